@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, in three independent reads (ordinary operation;
+limits, errors and mode changes; budgets). A second set of cases came from a
+later read of the plan. Each row gives the failing case, its severity, the fix,
+and the test or run that covers it. The status column says whether that test
+or run has been carried out on the current design.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - Without rotation, pair p+1's row pass overwrites 15 of the 64 transpose words before the column pass has read them for pair p.
+     - Serious
+     - The transpose address is rotated from pair to pair, so each pair writes only words already read for the previous pair.
+     - Transform unit bench with back-to-back pairs of distinct data; assertion in the row pass; every top-level bench run.
+     - Open
+   * - R2
+     - A per-write rule admits a block between the ~60 table writes, so a block runs with mixed tables.
+     - Serious
+     - ``HOLD`` bit set by reset; no block is admitted while it is set; protected writes are accepted only while held and idle, otherwise refused with ``WRITE_REFUSED``.
+     - Bench run ``test=tables``; register unit bench.
+     - Open
+   * - R3
+     - The kit model of ``fakeram_256x128`` ORs each write into the old word, so a 0 written over a 1 reads back wrong.
+     - Serious
+     - Own behavioural models of all three macro types with the LEF pin names.
+     - SRAM model bench (writes 0 over 1); every bench run.
+     - Open
+   * - R4
+     - With back-to-back blocks, block 1 waits for the lanes and its latency reaches 1,619 cycles.
+     - Serious
+     - Admission control holds beat 540 until the lanes can take the block when its coefficients are complete.
+     - Bench run ``test=workload`` prints the worst latency in a block-rate and a back-to-back phase.
+     - Open
+   * - R5
+     - Prediction memories and coefficient banks stacked in one column leave 8 um of 176 for halos and channels.
+     - Serious
+     - No two macros share a column. Prediction memories in the north of the west arm, banks on either side of the column transform in the south band.
+     - Floorplan check script (macro columns and halos); placed run.
+     - Open
+   * - R6
+     - Banks shared by both lanes put 900 to 1,400 nets over the banks on M6 against about 1,075 tracks.
+     - Serious
+     - Each bank holds one lane's pairs for two blocks; ``u_coef_b`` is mirrored to face lane 1; each lane keeps its own rate table copy.
+     - Global route with no overflow and its congestion map.
+     - Open
+   * - R7
+     - Stock straps on M5 and M6 take 18% of the tracks and join none of the macros' M4 stripes, against the requirement of power on M8 and M9.
+     - Serious
+     - M1 and M2 rails, via stacks, an M8 and M9 mesh with M9 pins; macro M4 stripes joined under the M9 straps; no straps on M3 to M7.
+     - Sign-off ``ir`` and the floorplan check of routing layers.
+     - Open
+   * - R8
+     - Level zero and the nonzero even level lead to the same state, so a two-input ACS loses a candidate.
+     - Moderate
+     - The front end keeps the lower of the two for each quantizer and class (ties to level zero).
+     - Model test: the two-input trellis equals a plain three-candidate trellis on random blocks.
+     - Open
+   * - R9
+     - A single-port source memory with 64-bit words cannot take a 128-bit beat every cycle.
+     - Moderate
+     - Source beats are accepted at most every second cycle, stated in the interface.
+     - Bench run with ``in_valid`` held high through the source section.
+     - Open
+   * - R10
+     - The reverse diagonal scan needs a whole 4x4 group live, and no write mask exists on the banks.
+     - Moderate
+     - Bank words hold half a 4x4 group in scan order; the column pass assembles groups; each lane has a stream buffer.
+     - First synthesis cell count by unit.
+     - Open
+   * - R11
+     - An ICG test enable held at 1 blocks clock propagation in OpenSTA, so shift hold goes unrepaired.
+     - Moderate
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free; the sign-off modes hold them.
+     - Sign-off hold in ``shift`` at the fast corner.
+     - Open
+   * - R12
+     - A scan output has no budget in ``func``.
+     - Moderate
+     - Scan ports get 30% of their clock's period in each mode.
+     - Sign-off ``sdc`` and ``constrained`` in both modes.
+     - Open
+   * - R13
+     - The reset pins had no constraint.
+     - Moderate
+     - ``set_max_delay`` bounds with hold false paths and reset crossing entries in both modes.
+     - Sign-off ``constrained`` and ``crossings``.
+     - Open
+   * - R14
+     - A request raised during a register reset reaches the core and is carried out while ``reg_ack`` is held low.
+     - Moderate
+     - The port is registered in ``clk_reg`` flops that the synchronized register reset clears, before it crosses.
+     - Bench run with a request pending across a register reset and an access in the first cycle after it.
+     - Open
+   * - R15
+     - Flops and cell area were understated (8,400 flops and 6,700 um2 against about 11,000 and 8,200).
+     - Moderate
+     - Budget and outline use the corrected figures; read ports 0 to 3 reduce to 4:1 selects.
+     - First synthesis cell and flop count by unit.
+     - Open
+   * - R16
+     - The fakeram inputs need 50 ps of hold at every corner, and a flop's clock-to-output at FF is about 30 ps.
+     - Moderate
+     - SRAM clock pins hung early on the register tree, or the hold buffers counted.
+     - Sign-off hold at FF.
+     - Open
+   * - R17
+     - The transpose memory draws about 4.7 mW with both clocks running every cycle, more than the stated 1.5 mW.
+     - Moderate
+     - Drop analysis uses the Liberty power plus the stated figure; idle macro clocks are gated.
+     - Sign-off ``power`` and ``ir``.
+     - Open
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - S1
+     - ``out_ready`` low for 1,100 cycles: the next block starts in the lanes and overwrites the finished block's final states.
+     - Serious
+     - A lane holds its results until the ranking unit takes them and only then starts the next block; a held lane counts as busy for admission control.
+     - Bench run ``test=backpressure`` with a stall of more than 1,100 cycles.
+     - Open
+   * - S2
+     - 14 bits cannot hold the VVC intermediate prediction (-6,138 to 22,506), and the sign and offset were undefined.
+     - Serious
+     - Each lane is a signed 16-bit value equal to the VVC prediction minus 8,192, and 16,384 is added back before the shift.
+     - Model test with overshoot values; bench run with extreme predictions.
+     - Open
+   * - S3
+     - A core reset while ``reg_ack`` is high and the host holds ``reg_req`` repeats an acknowledged write.
+     - Serious
+     - The handshake phase is kept in ``clk_reg``: ``reg_ack`` is latched until ``reg_req`` falls, and the request to the core is dropped at once; the core reset's minimum length covers the remaining crossing.
+     - Register unit bench and the top-level reset runs.
+     - Open
+   * - S4
+     - A path rate saturated at 24 bits corrupts the reported distortion.
+     - Moderate
+     - The rate file carries the full path rate (32 bits, which cannot saturate); distortion is formed before the rate field is saturated.
+     - Model test; bench run with an escape weight of 65535.
+     - Open
+   * - S5
+     - The outcome of a table write during a block in flight was undefined.
+     - Moderate
+     - A refused write is acknowledged, changes nothing and sets ``WRITE_REFUSED``; ``IDLE`` covers partly received blocks.
+     - Bench run ``test=tables``; register unit bench.
+     - Open

@@ -1,0 +1,222 @@
+Interface
+=========
+
+``rdo_ranker`` has two clocks. The core clock ``clk_core`` (850 MHz) runs the
+prediction input, the ranking output and all processing. The register clock
+``clk_reg`` (250 MHz) is asynchronous to it and runs the register port. All
+inputs are sampled and all outputs change on the rising edge of their clock.
+
+Ports
+-----
+
+=====================  =====  =========  ==================================================
+Port                   Dir    Clock      Function
+=====================  =====  =========  ==================================================
+``clk_core``           in                Core clock
+``rst_core_n``         in     async      Core reset, active low
+``clk_reg``            in                Register clock
+``rst_reg_n``          in     async      Register reset, active low
+``in_valid``           in     clk_core   Input beat valid
+``in_ready``           out    clk_core   Input beat accepted when high with ``in_valid``
+``in_last``            in     clk_core   Last beat of a block
+``in_data[127:0]``     in     clk_core   Eight 16-bit samples
+``out_valid``          out    clk_core   Ranking beat valid
+``out_ready``          in     clk_core   Ranking beat taken when high with ``out_valid``
+``out_last``           out    clk_core   Last beat of a block's ranking
+``out_pair[2:0]``      out    clk_core   Pair index of this rank
+``out_data[95:0]``     out    clk_core   Cost, rate and distortion of the pair
+``reg_req``            in     clk_reg    Register request (four-phase)
+``reg_write``          in     clk_reg    1 for a write, 0 for a read
+``reg_addr[11:0]``     in     clk_reg    Register word address
+``reg_wdata[31:0]``    in     clk_reg    Write data
+``reg_ack``            out    clk_reg    Register acknowledge (four-phase)
+``reg_rdata[31:0]``    out    clk_reg    Read data, valid while ``reg_ack`` is high
+``scan_en``            in     any        Scan shift enable, 0 in function
+``test_mode``          in     static     Test mode, 0 in function
+``scan_in[16:0]``      in     clk_core   Scan chain inputs (chain 16 is on ``clk_reg``)
+``scan_out[16:0]``     out    clk_core   Scan chain outputs (chain 16 is on ``clk_reg``)
+=====================  =====  =========  ==================================================
+
+Prediction and source input
+---------------------------
+
+A beat is transferred in every ``clk_core`` cycle in which ``in_valid`` and
+``in_ready`` are both high. While ``in_valid`` is high, ``in_data`` and
+``in_last`` must hold their values until the beat is transferred.
+``in_data[16 i + 15 : 16 i]`` is sample ``i`` of the beat (``i`` from 0 to 7),
+and a beat carries eight horizontally adjacent samples.
+
+A block is 544 beats, in this order:
+
+==============  =======================================================
+Beats           Content
+==============  =======================================================
+0 to 31         Source block, row 0 to 15, two beats a row (columns 0 to 7, then 8 to 15)
+32 + 64 p + 4 r  L0 prediction of pair ``p``, row ``r``, columns 0 to 7
+... + 1         L0 prediction, columns 8 to 15
+... + 2         L1 prediction, columns 0 to 7
+... + 3         L1 prediction, columns 8 to 15
+==============  =======================================================
+
+``p`` runs from 0 to 7 and ``r`` from 0 to 15, so beat 540 is the first beat
+of the block's last prediction row and beat 543 is its last beat. A source
+sample is an unsigned 10-bit value in bits 9:0 of its lane, and bits 15:10 are
+ignored. A prediction sample is the signed 16-bit value defined in the
+algorithm page (the VVC intermediate prediction minus 8,192).
+
+``in_last`` must be high on beat 543 and low on every other beat. A block ends
+at its 544th beat, or earlier at a beat with ``in_last`` high. A block that
+ends early, or whose 544th beat has ``in_last`` low, is discarded: it gives
+no ranking and sets ``FRAME_ERROR``. The next beat is beat 0 of a new block.
+Blocks before and after it are ranked as usual.
+
+``in_ready`` can be low in any cycle. It is always low in these cases:
+
+* while the core is in reset, and until the core has left reset (see Resets);
+* at beat 0 of a block while ``HOLD`` is set, or while the coefficient bank
+  half that the block will use is still being read by the lanes;
+* at every source beat that follows another source beat in the previous
+  cycle, since the source memory takes a 128-bit beat as two 64-bit writes
+  (source beats are accepted at most every second cycle);
+* at beat 540 (admission control, below).
+
+Admission control holds beat 540 of a block until the lanes can start that
+block no later than the cycle in which its coefficients are complete. The
+rule bounds the latency of every block without back-pressure, because a block
+whose last row has been accepted never waits for the lanes. A lane that still
+holds a finished block's results, because the ranking output is stalled,
+counts as busy. Any wait therefore shows as back-pressure on ``in_ready``.
+
+Ranking output
+--------------
+
+Each block that is not discarded gives eight beats, in rank order (the lowest
+cost first, ties to the lower pair index). A beat is transferred in every
+cycle in which ``out_valid`` and ``out_ready`` are both high. While
+``out_valid`` is high and ``out_ready`` is low, ``out_valid``, ``out_last``,
+``out_pair`` and ``out_data`` hold their values. ``out_last`` is high on the
+eighth beat only. Rankings leave in the order in which their blocks arrived,
+and none is lost or repeated however long ``out_ready`` stays low: the lanes
+hold a finished block until the ranking unit can take it, and the input then
+stops.
+
+============  ==============================================
+Bits          Field
+============  ==============================================
+95:56         Cost ``J``, 40 bits
+55:32         Rate, saturated to 24 bits
+31:0          Distortion ``J - Rp``, saturated to 32 bits
+============  ==============================================
+
+Throughput and latency
+----------------------
+
+With ``out_ready`` high, the block accepts a new block every 1,024 cycles when
+blocks are offered back to back (the interval between the first beats of
+consecutive rankings is 1,024 cycles). From the cycle in which beat 540 of a
+block is accepted to the cycle in which its last ranking beat is transferred,
+at most 1,200 cycles pass.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``clk_reg``:
+
+1. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and, for a
+   write, ``reg_wdata``. These hold their values until ``reg_ack`` is high.
+2. The block raises ``reg_ack`` once the access is done. For a read,
+   ``reg_rdata`` is valid while ``reg_ack`` is high and keeps its value until
+   the next read is acknowledged.
+3. The host drops ``reg_req``.
+4. The block drops ``reg_ack``. The host may raise the next request in the
+   cycle after it sees ``reg_ack`` low.
+
+An access takes about eight ``clk_reg`` cycles from request to acknowledge,
+because the request and the acknowledge each cross a two-stage synchronizer.
+Once ``reg_ack`` is high it stays high until ``reg_req`` falls, even if the
+core is reset meanwhile.
+
+Registers
+---------
+
+Addresses are word addresses. Reads of unmapped addresses return 0, and
+writes to them are acknowledged and ignored.
+
+============  ================  ======  =====  ============================================
+Address       Name              Access  Reset  Function
+============  ================  ======  =====  ============================================
+0x000         ``CONTROL``       RW      1      Bit 0 ``HOLD``: no new block is admitted
+0x001         ``STATUS``        RO/W1C  0x1    See below
+0x002         ``STEP``          RW, P   --     Bits 11:0, quantizer step
+0x003         ``RECIP``         RW, P   --     Bits 16:0, reciprocal of the step
+0x004         ``ESCAPE``        RW, P   --     Bits 15:0, λ-weighted rate of one escape bin
+0x005         ``BLOCKS``        RO      0      Number of rankings sent, wraps at 2**32
+0x100-0x13B   ``TABLE[i]``      RW, P   --     Bits 15:0, rate table entry ``i = 30 q + 6 c + b``
+============  ================  ======  =====  ============================================
+
+``STATUS`` bits:
+
+=====  ==================  ====================================================
+Bit    Name                Function
+=====  ==================  ====================================================
+0      ``IDLE``            No block is partly received, being processed, or waiting to be sent
+1      ``WRITE_REFUSED``   Sticky. A write to a protected register was refused. Write 1 to clear
+2      ``FRAME_ERROR``     Sticky. A block was discarded for its framing. Write 1 to clear
+=====  ==================  ====================================================
+
+Registers marked P are protected. A write to them takes effect only while
+``HOLD`` is set and ``IDLE`` is high. Otherwise the write is acknowledged as
+usual, changes nothing, and sets ``WRITE_REFUSED``. Protected registers are
+not reset, and their contents are undefined until the host writes them. Reads
+of them are always allowed, and a ``TABLE`` read returns lane 0's copy.
+
+To load a slice, the host sets ``HOLD``, polls ``STATUS`` until ``IDLE`` is
+high, writes the parameters and the 60 table entries, and clears ``HOLD``.
+Each block then sees one complete set of tables. A block that is partly
+received when ``HOLD`` is set is completed and ranked, and only a block's
+first beat waits for ``HOLD`` to clear.
+
+Resets
+------
+
+Both reset pins are asynchronous. Each passes through a two-stage reset
+synchronizer in its own clock domain, and then acts synchronously. Both clocks
+must run while either reset is low.
+
+============  ============================  ==============================================
+Reset         Minimum length                What it clears
+============  ============================  ==============================================
+``rst_core_n``  32 ``clk_core`` cycles      All core state: blocks in flight and rankings not yet sent are dropped, ``HOLD`` is set, ``STATUS`` is cleared, ``BLOCKS`` is 0. Protected registers keep their values.
+``rst_reg_n``   8 ``clk_reg`` cycles        The register port: ``reg_ack`` falls, and a request that has not been acknowledged is abandoned
+============  ============================  ==============================================
+
+A reset of one domain alone has these effects on the other:
+
+* ``rst_core_n`` alone. ``in_ready`` and ``out_valid`` are low from the third
+  ``clk_core`` rising edge after the pin falls, and stay low at least until
+  the third rising edge after it rises.
+  A register access that is waiting for the core is carried out once the core
+  leaves reset, and then acknowledged. An access whose acknowledge has already
+  reached the port is never repeated. An access whose acknowledge had not
+  reached the port when the core reset began is carried out at most once more
+  after the reset, and then acknowledged: its effect before the reset may have
+  been undone by the reset itself (for example, ``HOLD`` is set again).
+* ``rst_reg_n`` alone. ``reg_ack`` is low from the third ``clk_reg`` cycle
+  after the pin falls. While the register domain is in reset, no request
+  reaches the core. An access that had not been acknowledged when the reset
+  began may or may not have taken effect, and the host must repeat it. The
+  core keeps working and blocks are not affected. A request that is high when
+  the reset ends is taken as a new request.
+
+The 32-cycle minimum of ``rst_core_n`` covers the reset synchronizer and the
+longest crossing of a register handshake in flight (the acknowledge crossing
+into ``clk_reg`` and the request's fall crossing back, about 3 ``clk_reg`` and
+3 ``clk_core`` cycles, or 16 ns).
+
+Scan and test
+-------------
+
+In function ``scan_en`` and ``test_mode`` are 0. In scan shift both clocks run
+at 100 MHz and ``scan_en`` is 1. The chains are inserted in the layout, so
+``scan_out`` is 0 in the RTL. ``test_mode`` also bypasses both reset
+synchronizers, so that the reset pins control the resets directly during test.
