@@ -1,0 +1,32 @@
+// 256x128 SRAM wrapper
+
+module sram_256x128 (
+  input  logic         clk,
+  input  logic         test_enable,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata
+);
+
+  logic macro_clk;
+
+  // Stop the macro clock while the memory is idle
+  clock_gate u_clock_gate (
+    .clk        (clk),
+    .enable     (ce),
+    .test_enable(test_enable),
+    .gated_clk  (macro_clk)
+  );
+
+  fakeram_256x128 u_macro (
+    .clk    (macro_clk),
+    .ce_in  (ce),
+    .we_in  (we),
+    .addr_in(addr),
+    .wd_in  (wdata),
+    .rd_out (rdata)
+  );
+
+endmodule
