@@ -53,7 +53,9 @@ shifts and clips to 16 bits::
     coef[v][k]  = clip(-32768, 32767, (sum over r of M[v][r] inter[r][k] + 512) >> 10)
 
 ``k`` is the horizontal frequency (x) and ``v`` the vertical frequency (y) of
-the coefficient.
+the coefficient. With residuals in -1023 to 1023 neither clip can act: the
+largest magnitude of either pass is 32,736. The transform therefore has no
+clipping logic, and the clips stay in the definition for the model.
 
 Scan order
 ----------

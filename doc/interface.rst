@@ -131,8 +131,9 @@ The register port is a four-phase handshake on ``clk_reg``:
 4. The block drops ``reg_ack``. The host may raise the next request in the
    cycle after it sees ``reg_ack`` low.
 
-An access takes about eight ``clk_reg`` cycles from request to acknowledge,
+An access takes six ``clk_reg`` cycles from the request to the acknowledge,
 because the request and the acknowledge each cross a two-stage synchronizer.
+``reg_ack`` falls two cycles after ``reg_req`` falls.
 Once ``reg_ack`` is high it stays high until ``reg_req`` falls, even if the
 core is reset meanwhile.
 
@@ -220,3 +221,5 @@ In function ``scan_en`` and ``test_mode`` are 0. In scan shift both clocks run
 at 100 MHz and ``scan_en`` is 1. The chains are inserted in the layout, so
 ``scan_out`` is 0 in the RTL. ``test_mode`` also bypasses both reset
 synchronizers, so that the reset pins control the resets directly during test.
+Every clock gate is held open while ``scan_en`` or ``test_mode`` is 1, so the
+block's function is defined only with both at 0.
