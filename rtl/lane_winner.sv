@@ -7,9 +7,8 @@ module lane_winner (
   input  logic             extract_valid,
   input  logic [1:0]       extract_pair,
   input  logic [3:0][39:0] state_cost,
-  output logic [3:0]       winner_address,
-  input  logic [39:0]      winner_cost,
-  input  logic [31:0]      winner_distortion,
+  output logic [3:0]       winner_state_hot,
+  input  logic [29:0]      winner_path,
   output logic             results_done,
   output logic [159:0]     result_cost,
   output logic [127:0]     result_rate
@@ -21,10 +20,11 @@ module lane_winner (
   logic [39:0] high_cost;
   logic        low_pick;
   logic        high_pick;
+  logic        pick_high;
+  logic [39:0] winner_cost;
   logic        select_valid;
   logic [1:0]  select_pair;
-  logic [1:0]  select_state;
-  logic        pick_high;
+  logic [29:0] select_cost;
 
   // Compare states 0 and 1, and 2 and 3, ties to the lower state
   always_ff @(posedge clk)
@@ -41,8 +41,9 @@ module lane_winner (
     high_cost <= state_cost[3] < state_cost[2] ? state_cost[3] : state_cost[2];
   end
 
-  // Compare the two survivors
+  // Compare the survivors and point the fifth rate file port at the winner
   assign pick_high = high_cost < low_cost;
+  assign winner_cost = pick_high ? high_cost : low_cost;
 
   always_ff @(posedge clk)
     if (rst)
@@ -52,35 +53,48 @@ module lane_winner (
 
   always_ff @(posedge clk) begin
     select_pair <= compare_pair;
-    select_state <= pick_high ? {1'b1, high_pick} : {1'b0, low_pick};
+    select_cost <= winner_cost[29:0];
+    winner_state_hot[0] <= !pick_high && !low_pick;
+    winner_state_hot[1] <= !pick_high && low_pick;
+    winner_state_hot[2] <= pick_high && !high_pick;
+    winner_state_hot[3] <= pick_high && high_pick;
   end
 
-  // Read the winner through the fifth ports
-  assign winner_address = {select_pair, select_state};
   assign results_done = select_valid && select_pair == 2'd3;
 
-  // Store the results of a pair. The rate file holds the path distortion
-  // modulo 2**32, and a winning cost never saturates, so the cost minus
-  // that distortion is the exact path rate.
+  // Store each pair's cost, and its rate a cycle later. The rate file holds the path
+  // distortion modulo 2**30 and a winner's path rate is below 2**30, so the cost minus
+  // that distortion is the exact rate. The registers hold complements, because the kit
+  // flop has only an inverted output and a true value would need an inverter at every
+  // result bit.
   for (genvar pair = 0; pair < 4; pair++) begin : g_result
-    logic result_clk;
-    logic [39:0] cost_held;
-    logic [31:0] rate_held;
+    logic        cost_clk;
+    logic        rate_clk;
+    logic [39:0] cost_held_n;
+    logic [29:0] rate_held_n;
 
-    clock_gate u_gate (
+    clock_gate u_cost_gate (
+      .clk        (clk),
+      .enable     (compare_valid && compare_pair == 2'(pair)),
+      .test_enable(test_enable),
+      .gated_clk  (cost_clk)
+    );
+
+    clock_gate u_rate_gate (
       .clk        (clk),
       .enable     (select_valid && select_pair == 2'(pair)),
       .test_enable(test_enable),
-      .gated_clk  (result_clk)
+      .gated_clk  (rate_clk)
     );
 
-    always_ff @(posedge result_clk) begin
-      cost_held <= winner_cost;
-      rate_held <= winner_cost[31:0] - winner_distortion;
-    end
+    always_ff @(posedge cost_clk)
+      cost_held_n <= ~winner_cost;
 
-    assign result_cost[40 * pair +: 40] = cost_held;
-    assign result_rate[32 * pair +: 32] = rate_held;
+    always_ff @(posedge rate_clk)
+      rate_held_n <= ~(select_cost - winner_path);
+
+    assign result_cost[40 * pair +: 40] = ~cost_held_n;
+    assign result_rate[32 * pair +: 32] = {2'd0, ~rate_held_n};
   end
 
 endmodule

@@ -4,126 +4,131 @@ module quant_candidates (
   input  logic             clk,
   input  logic             test_enable,
   input  logic [15:0]      magnitude,
-  input  logic             scaled_valid,
+  input  logic             offset_valid,
   input  logic [11:0]      step,
   input  logic [16:0]      recip,
   input  logic [15:0]      escape,
-  output logic [1:0][31:0] even_distortion,
-  output logic [1:0][31:0] odd_distortion,
-  output logic [1:0][20:0] even_escape,
-  output logic [1:0][20:0] odd_escape,
+  output logic [3:0][31:0] role_distortion,
+  output logic [3:0][20:0] role_escape,
   output logic [30:0]      zero_distortion,
   output logic [1:0][17:0] margin,
-  output logic [1:0][5:0]  even_capped,
-  output logic [1:0][5:0]  odd_capped,
-  output logic [1:0][4:0]  even_index,
-  output logic [1:0][4:0]  odd_index,
-  output logic [1:0]       odd_is_one
+  output logic [1:0][2:0]  even_bucket_hot,
+  output logic [1:0][2:0]  odd_bucket_hot,
+  output logic [7:0]       center_small
 );
 
-  logic [15:0] magnitude_delay [1:4];
-  logic [24:0] product_high;
-  logic [23:0] product_low;
-  logic [32:0] product;
-  logic [15:0] quotient;
-  logic [15:0] center [2:3];
-  logic [19:0] scaled_high;
-  logic [19:0] scaled_low;
-  logic [29:0] offset;
-  logic [29:0] offset_ones;
-  logic [16:0] factor;
-  logic        offset_valid;
-  logic        offset_negative [4:5];
-  logic        offset_in_range [4:5];
-  logic        square_pending;
-  logic        step_square_clk;
-  logic [23:0] step_square;
-  logic [34:0] offset_square_sum;
-  logic [34:0] offset_square;
-  logic [28:0] offset_product;
-  logic [32:0] zero_square_sum;
-  logic [30:0] zero_square;
-  logic [1:0]  shift_next [4];
-  logic [15:0] level [4];
-  logic [15:0] excess [4];
-  logic [15:0] top_excess;
-  logic [3:0]  top_log;
-  logic [1:0]  role_shift [4:5][4];
-  logic [3:0]  escape_log;
-  logic [3:0]  role_escaped;
-  logic [3:0]  role_top;
-  logic [5:0]  role_capped [4:5][4];
-  logic [4:0]  role_index [4:5][4];
-  logic [1:0]  odd_level_one [4:5];
-  logic [19:0] escape_scaled;
-  logic [20:0] escape_upper;
-  logic [20:0] escape_lower;
-  logic [20:0] role_escape [4];
-  logic [20:0] role_escape_held [4];
-  logic [35:0] role_term [4];
-  logic [3:0]  role_subtract;
-  logic [25:0] role_step_term [4];
-  logic [35:0] role_total [4];
-  logic [31:0] role_distortion [4];
-  logic [37:0] margin_full [2];
-  logic [17:0] margin_next [2];
+  logic [15:0]      magnitude_line [2:5];
+  logic [15:0]      magnitude_at_3;
+  logic [15:0]      magnitude_at_5;
+  logic [15:0]      quotient;
+  logic [15:0]      center;
+  logic             center_floor;
+  logic [27:0]      quotient_product;
+  logic [27:0]      scaled_n;
+  logic [27:0]      scaled;
+  logic [1:0]       role_shift [4];
+  logic [1:0]       role_lag [4];
+  logic [3:0]       role_escaped;
+  logic [3:0]       role_top;
+  logic [15:0]      top_excess;
+  logic [15:0]      below_leading;
+  logic [3:0]       top_log;
+  logic [3:0]       escape_log_line [3:4];
+  logic [20:0]      escape_upper_at_5;
+  logic [3:0]       escaped_line [3:5];
+  logic [3:0]       top_line [3:5];
+  logic [7:0]       center_line [3:6];
+  logic [7:0]       center_at_6;
+  logic [29:0]      offset;
+  logic [29:0]      offset_negated;
+  logic [29:0]      offset_abs;
+  logic [16:0]      factor;
+  logic             factor_step;
+  logic             negative_line [4:5];
+  logic             in_range_line [4:6];
+  logic [33:0]      square_sum;
+  logic [33:0]      square_n;
+  logic [28:0]      step_product_n;
+  logic [33:0]      square;
+  logic [28:0]      step_product;
+  logic             square_pending;
+  logic             step_square_clk;
+  logic [23:0]      step_square;
+  logic [34:0]      above_sum;
+  logic [34:0]      below_sum;
+  logic [34:0]      twice_sum;
+  logic [3:0][31:0] shift_distortion;
+  logic [3:0]       shift_over;
+  logic [3:0]       shift_over_at_6;
+  logic [30:0]      zero_square_sum;
+  logic [20:0]      escape_upper;
+  logic [20:0]      escape_lower;
+  logic [3:0][20:0] escape_next;
+  logic [3:0][31:0] shift_distortion_n;
+  logic [3:0][20:0] escape_at_6;
+  logic [30:0]      zero_at_6;
+  logic [7:0]       center_at_5;
+  logic             negative_at_5;
+  logic [1:0]       route_shift [4];
+  logic [3:0][3:0]  route_next;
+  logic [3:0][3:0]  route;
+  logic [3:0][31:0] distortion_next;
+  logic [33:0]      margin_full [2];
+  logic [1:0][17:0] margin_next;
+  logic [3:0][6:0]  bucket_level;
+  logic [3:0][2:0]  bucket_next;
+  logic [3:0][2:0]  bucket_hot;
+  logic [3:0][31:0] role_distortion_n;
+  logic [3:0][20:0] role_escape_n;
+  logic [30:0]      zero_square_n;
+  logic [1:0][17:0] margin_n;
+  logic [1:0][2:0]  even_bucket_n;
+  logic [1:0][2:0]  odd_bucket_n;
+  logic [7:0]       center_small_n;
 
-  // Carry the magnitude along the multiplier stages
+  // Carry the magnitude to F3 and F5. The kit flop has only an inverted output, so each
+  // register of a delay line holds the complement of the one before it, which saves an
+  // inverter between flops. A line is indexed by the stage it feeds: magnitude_line[k]
+  // holds the complement for odd k.
   always_ff @(posedge clk) begin
-    magnitude_delay[1] <= magnitude;
-    magnitude_delay[2] <= magnitude_delay[1];
-    magnitude_delay[3] <= magnitude_delay[2];
-    magnitude_delay[4] <= magnitude_delay[3];
+    magnitude_line[2] <= magnitude;
+    for (int stage = 3; stage < 6; stage++)
+      magnitude_line[stage] <= ~magnitude_line[stage - 1];
   end
 
-  // Multiply by the reciprocal in two halves
-  always_ff @(posedge clk) begin
-    product_high <= magnitude * recip[16:8];
-    product_low <= magnitude * recip[7:0];
-  end
+  // F1: t, the magnitude times the reciprocal over 2**16. The magnitude is at most
+  // 2**15, so the product fits 32 bits.
+  always_ff @(posedge clk)
+    quotient <= 16'(32'(magnitude * recip) >> 16);
 
-  // Form t and the centre multiple max(2, t)
-  assign product = {product_high, 8'd0} + 33'(product_low);
-  assign quotient = product[31:16];
+  // F2: reconstruct the centre multiple max(2, t). The register holds the complement,
+  // which the F3 adder takes without inverters.
+  assign center_floor = quotient[15:1] == 15'd0;
+  assign center = center_floor ? 16'd2 : quotient;
+
+  // Multiply the quotient itself and substitute the floor after, so that the floor test
+  // runs beside the multiplier instead of in front of it
+  assign quotient_product = quotient * step;
 
   always_ff @(posedge clk)
-    if (quotient[15:1] == 15'd0)
-      center[2] <= 16'd2;
-    else
-      center[2] <= quotient;
+    scaled_n <= ~(center_floor ? {15'd0, step, 1'b0} : quotient_product);
 
-  // Reconstruct the centre multiple in two halves
-  always_ff @(posedge clk) begin
-    scaled_high <= center[2][15:8] * step;
-    scaled_low <= center[2][7:0] * step;
-    center[3] <= center[2];
-  end
-
-  // Offset of the magnitude from the centre reconstruction
-  assign offset = 30'(magnitude_delay[3]) - {2'd0, scaled_high, 8'd0} - 30'(scaled_low);
-  assign offset_ones = offset ^ {30{offset[29]}};
-
-  // A cycle without a coefficient passes the step on instead, so that the offset product
-  // squares the step, which is static while a block runs
-  always_ff @(posedge clk) begin
-    factor <= scaled_valid ? offset_ones[16:0] : 17'(step);
-    offset_valid <= scaled_valid;
-    offset_negative[4] <= offset[29];
-    offset_in_range[4] <= offset_ones[29:17] == 13'd0;
-    offset_negative[5] <= offset_negative[4];
-    offset_in_range[5] <= offset_in_range[4];
-  end
-
-  // Levels of the four multiples around the centre, one role each
+  // F2: the four candidate multiples are t' - 1 to t' + 2 for the centre t'. Role r is
+  // the multiple that is r modulo 4: Q0 ke, Q1 ko, Q0 ko and Q1 ke for roles 0 to 3.
+  // The level of a multiple m is (m + 1) >> 1, so role r lies lag 0, 1 or 2 below the
+  // top level (t' + 3) >> 1. A level of 5 or more takes an escape code of the log of
+  // its excess over 4. With x the top level's excess and g its log, a role takes log g
+  // unless x less its leading one is below the role's lag, and then log g - 1.
   always_comb
     for (int role = 0; role < 4; role++) begin
-      shift_next[role] = 2'(role) - center[3][1:0] + 2'd1;
-      level[role] = 16'((17'(center[3]) + 17'(shift_next[role])) >> 1);
-      excess[role] = level[role] - 16'd4;
+      role_shift[role] = 2'(role) - center[1:0] + 2'd1;
+      role_lag[role] = 2'((3'(center[0]) + 3'd3) >> 1) - 2'((3'(center[0]) + 3'(role_shift[role])) >> 1);
+      role_escaped[role] = center[15:4] != 12'd0 || 5'(center[3:0]) + 5'(role_shift[role]) >= 5'd10;
     end
 
-  assign top_excess = 16'((17'(center[3]) + 17'd3) >> 1) - 16'd4;
+  assign top_excess = 16'((17'(center) + 17'd3) >> 1) - 16'd4;
 
+  // Find the log of the top level's excess, and what is left below its leading one
   always_comb begin
     top_log = 4'd0;
     for (int bit_index = 1; bit_index < 16; bit_index++)
@@ -131,61 +136,71 @@ module quant_candidates (
         top_log = 4'(bit_index);
   end
 
-  always_ff @(posedge clk) begin
-    escape_log <= top_log;
-    odd_level_one[4][0] <= level[2] == 16'd1;
-    odd_level_one[4][1] <= level[1] == 16'd1;
-    odd_level_one[5] <= odd_level_one[4];
-    for (int role = 0; role < 4; role++) begin
-      role_shift[4][role] <= shift_next[role];
-      role_escaped[role] <= level[role] >= 16'd5;
-      role_top[role] <= excess[role][top_log];
-      role_capped[4][role] <= level[role] >= 16'd63 ? 6'd63 : level[role][5:0];
-      role_index[4][role] <= level[role] >= 16'd5 ? 5'b10000 : 5'(5'b00001 << (level[role] - 16'd1));
-      role_shift[5][role] <= role_shift[4][role];
-      role_capped[5][role] <= role_capped[4][role];
-      role_index[5][role] <= role_index[4][role];
-    end
-  end
-
-  // Escape weight, E(2g + 1) for the top log g or E(2g - 1) just below it
-  assign escape_scaled = escape * escape_log;
-  assign escape_upper = {escape_scaled, 1'b0} + 21'(escape);
-  assign escape_lower = {escape_scaled, 1'b0} - 21'(escape);
+  assign below_leading = top_excess & ~(16'(1) << top_log);
 
   always_comb
     for (int role = 0; role < 4; role++)
-      if (!role_escaped[role])
-        role_escape[role] = '0;
-      else if (role_top[role])
-        role_escape[role] = escape_upper;
-      else
-        role_escape[role] = escape_lower;
+      role_top[role] = role_lag[role] == 2'd0
+                    || (role_lag[role] == 2'd1 && below_leading != 16'd0)
+                    || (role_lag[role] == 2'd2 && below_leading[15:1] != 15'd0);
 
-  always_ff @(posedge clk)
-    for (int role = 0; role < 4; role++)
-      role_escape_held[role] <= role_escape[role];
+  // Register the level features. The centre is saturated to 8 bits: bit 7 flags a
+  // centre of 128 or more, and bits 1:0 are always the centre's own.
+  always_ff @(posedge clk) begin
+    escape_log_line[3] <= top_log;
+    center_line[3] <= center[15:7] == 9'd0 ? {1'b0, center[6:0]} : {1'b1, 5'd0, center[1:0]};
+    for (int role = 0; role < 4; role++) begin
+      escaped_line[3][role] <= role_escaped[role];
+      top_line[3][role] <= role_top[role];
+    end
+    escape_log_line[4] <= ~escape_log_line[3];
+    for (int stage = 4; stage < 6; stage++) begin
+      escaped_line[stage] <= ~escaped_line[stage - 1];
+      top_line[stage] <= ~top_line[stage - 1];
+    end
+    for (int stage = 4; stage < 7; stage++)
+      center_line[stage] <= ~center_line[stage - 1];
+  end
 
-  // Square and scale the offset, with the one's complement corrected
-  squarer #(.WIDTH(17)) u_offset_square (
+  assign center_at_6 = ~center_line[6];
+
+  // F3: offset c of the magnitude from the centre reconstruction and its magnitude,
+  // formed both ways round beside each other. An offset of 2**17 or more saturates all
+  // four distortions.
+  assign scaled = ~scaled_n;
+  assign magnitude_at_3 = ~magnitude_line[3];
+  assign offset = 30'(magnitude_at_3) - 30'(scaled);
+  assign offset_negated = 30'(scaled) - 30'(magnitude_at_3);
+  assign offset_abs = offset[29] ? offset_negated : offset;
+
+  // A cycle without a coefficient passes the step on instead, so that the step product
+  // squares the step, which is static while a block runs.
+  always_ff @(posedge clk) begin
+    factor <= offset_valid ? offset_abs[16:0] : 17'(step);
+    factor_step <= !offset_valid;
+    negative_line[4] <= offset_valid && offset[29];
+    in_range_line[4] <= offset_abs[29:17] == 13'd0;
+    negative_line[5] <= !negative_line[4];
+    in_range_line[5] <= !in_range_line[4];
+    in_range_line[6] <= !in_range_line[5];
+  end
+
+  // F4: square the offset and multiply it by the step
+  squarer #(.WIDTH(17), .SQUARE_WIDTH(34)) u_offset_square (
     .value (factor),
-    .addend(offset_negative[4] ? {17'd0, factor, 1'b1} : 35'd0),
-    .square(offset_square_sum)
-  );
-
-  squarer #(.WIDTH(16)) u_zero_square (
-    .value (magnitude_delay[4]),
-    .addend('0),
-    .square(zero_square_sum)
+    .square(square_sum)
   );
 
   always_ff @(posedge clk) begin
-    offset_square <= offset_square_sum;
-    offset_product <= step * factor + (offset_valid && offset_negative[4] ? 29'(step) : 29'd0);
-    zero_square <= zero_square_sum[30:0];
-    square_pending <= !offset_valid;
+    square_n <= ~square_sum;
+    step_product_n <= ~(step * factor);
+    square_pending <= factor_step;
   end
 
+  assign square = ~square_n;
+  assign step_product = ~step_product_n;
+
+  // Keep the step square from a cycle without a coefficient
   clock_gate u_step_square_gate (
     .clk        (clk),
     .enable     (square_pending),
@@ -194,72 +209,138 @@ module quant_candidates (
   );
 
   always_ff @(posedge step_square_clk)
-    step_square <= offset_product[23:0];
+    step_square <= step_product[23:0];
 
-  // Distortion of each role from the offset square, offset product and step square
+  // F5: distortion of the multiples t' - 1 to t' + 2 for the offset c and the step S:
+  // c^2 + 2Sc + S^2 and c^2 - 2Sc + S^2 for one step either side (swapped for a negative
+  // c), c^2 at the centre, and c^2 - 4Sc + 4S^2 two steps above. A sum stays below
+  // 2**35 and saturates at 2**32 - 1 in F6.
+  assign above_sum = square + 35'(step_square) + {5'd0, step_product, 1'b0};
+  assign below_sum = square + 35'(step_square) - {5'd0, step_product, 1'b0};
+  assign twice_sum = square + {9'd0, step_square, 2'd0}
+                   + ({4'd0, step_product, 2'd0} ^ {35{negative_line[5]}}) + 35'(negative_line[5]);
+
+  always_comb begin
+    shift_distortion[0] = square[31:0];
+    shift_distortion[1] = above_sum[31:0];
+    shift_distortion[2] = below_sum[31:0];
+    shift_distortion[3] = twice_sum[31:0];
+    shift_over[0] = square[33:32] != 2'd0;
+    shift_over[1] = above_sum[34:32] != 3'd0;
+    shift_over[2] = below_sum[34:32] != 3'd0;
+    shift_over[3] = twice_sum[34:32] != 3'd0;
+  end
+
+  // F5: square the magnitude for level 0
+  assign magnitude_at_5 = ~magnitude_line[5];
+
+  squarer #(.WIDTH(16), .SQUARE_WIDTH(31)) u_zero_square (
+    .value (magnitude_at_5),
+    .square(zero_square_sum)
+  );
+
+  // F4 and F5: escape weight, E(2g + 1) for the top log g or E(2g - 1) just below it
+  always_ff @(posedge clk)
+    escape_upper_at_5 <= escape * {~escape_log_line[4], 1'b1};
+
+  assign escape_upper = escape_upper_at_5;
+  assign escape_lower = escape_upper - {4'd0, escape, 1'b0};
+
+  always_comb
+    for (int role = 0; role < 4; role++)
+      if (!escaped_line[5][role])
+        escape_next[role] = '0;
+      else if (top_line[5][role])
+        escape_next[role] = escape_upper;
+      else
+        escape_next[role] = escape_lower;
+
+  // Register F6, the distortions as complements, which the routing selects take as
+  // they are
+  always_ff @(posedge clk) begin
+    shift_distortion_n <= ~shift_distortion;
+    shift_over_at_6 <= shift_over;
+    escape_at_6 <= escape_next;
+    zero_at_6 <= zero_square_sum;
+  end
+
+  // F5: route each multiple to its role. The multiple one step below the centre is the
+  // sum with +2Sc for a positive offset and with -2Sc otherwise.
+  assign center_at_5 = center_line[5];
+  assign negative_at_5 = !negative_line[5];
+
   always_comb
     for (int role = 0; role < 4; role++) begin
-      role_subtract[role] = role_shift[5][role] == 2'd0 ? offset_negative[5] : !offset_negative[5];
-      case (role_shift[5][role])
-        2'd0: role_term[role] = {6'd0, offset_product, 1'b0};
-        2'd1: role_term[role] = 36'd0;
-        2'd2: role_term[role] = {6'd0, offset_product, 1'b0};
-        default: role_term[role] = {5'd0, offset_product, 2'b0};
+      route_shift[role] = 2'(role) - center_at_5[1:0] + 2'd1;
+      route_next[role] = '0;
+      case (route_shift[role])
+        2'd0:    route_next[role][negative_at_5 ? 2 : 1] = 1'b1;
+        2'd1:    route_next[role][0] = 1'b1;
+        2'd2:    route_next[role][negative_at_5 ? 1 : 2] = 1'b1;
+        default: route_next[role][3] = 1'b1;
       endcase
-      case (role_shift[5][role])
-        2'd0: role_step_term[role] = 26'(step_square);
-        2'd1: role_step_term[role] = 26'd0;
-        2'd2: role_step_term[role] = 26'(step_square);
-        default: role_step_term[role] = {step_square, 2'd0};
-      endcase
-      role_total[role] = 36'(offset_square) + 36'(role_step_term[role]) + (role_term[role] ^ {36{role_subtract[role]}}) + 36'(role_subtract[role]);
-      if (!offset_in_range[5] || role_total[role][35:32] != 4'd0)
-        role_distortion[role] = '1;
-      else
-        role_distortion[role] = role_total[role][31:0];
     end
 
-  // Margin of ke over level 0 before the table rates, for Q0 (role 0) and Q1 (role 3),
-  // summed beside the distortion to keep the stage short. A saturated distortion lies far
-  // above the clamp, so the unsaturated sum serves.
+  // F5: rate buckets, 2, 4 or 5 for an even level and 1, 3 or 5 for an odd one
+  always_comb
+    for (int role = 0; role < 4; role++) begin
+      bucket_level[role] = 7'((8'(center_at_5[6:0]) + 8'(route_shift[role])) >> 1);
+      if (role == 0 || role == 3) begin
+        bucket_next[role][0] = !center_at_5[7] && bucket_level[role] == 7'd2;
+        bucket_next[role][1] = !center_at_5[7] && bucket_level[role] == 7'd4;
+      end else begin
+        bucket_next[role][0] = !center_at_5[7] && bucket_level[role] == 7'd1;
+        bucket_next[role][1] = !center_at_5[7] && bucket_level[role] == 7'd3;
+      end
+      bucket_next[role][2] = center_at_5[7] || bucket_level[role] >= 7'd5;
+    end
+
+  always_ff @(posedge clk) begin
+    route <= route_next;
+    bucket_hot <= bucket_next;
+  end
+
+  // F6: select each role's multiple and saturate it
+  always_comb
+    for (int role = 0; role < 4; role++) begin
+      distortion_next[role] = '0;
+      for (int shift = 0; shift < 4; shift++)
+        distortion_next[role] = distortion_next[role] | (~shift_distortion_n[shift] & {32{route[role][shift] && in_range_line[6]}});
+      distortion_next[role] = distortion_next[role] | {32{!in_range_line[6] || |(route[role] & shift_over_at_6)}};
+    end
+
+  // F6: margin of ke over level 0 before the table rates, for Q0 (role 0) and Q1 (role 3).
+  // Only its sign matters beyond 2**16, where the table rates cannot reverse it.
   always_comb
     for (int q = 0; q < 2; q++) begin
-      margin_full[q] = 38'(offset_square)
-                     + 38'(role_step_term[3 * q])
-                     + ({2'd0, role_term[3 * q]} ^ {38{role_subtract[3 * q]}})
-                     + 38'(role_subtract[3 * q])
-                     + 38'(role_escape_held[3 * q])
-                     - 38'(zero_square);
-      if (!offset_in_range[5] || (!margin_full[q][37] && margin_full[q][36:16] != 21'd0))
+      margin_full[q] = 34'(distortion_next[3 * q]) + 34'(escape_at_6[3 * q]) - 34'(zero_at_6);
+      if (!margin_full[q][33] && margin_full[q][32:16] != 17'd0)
         margin_next[q] = 18'sd65536;
-      else if (margin_full[q][37] && margin_full[q][36:16] != '1)
+      else if (margin_full[q][33] && margin_full[q][32:16] != '1)
         margin_next[q] = -18'sd65536;
       else
         margin_next[q] = margin_full[q][17:0];
     end
 
-  // Sort the roles by quantizer and parity
+  // Register the results for F7, as complements so that they leave without inverters
   always_ff @(posedge clk) begin
-    even_distortion[0] <= role_distortion[0];
-    odd_distortion[0] <= role_distortion[2];
-    even_distortion[1] <= role_distortion[3];
-    odd_distortion[1] <= role_distortion[1];
-    even_escape[0] <= role_escape_held[0];
-    odd_escape[0] <= role_escape_held[2];
-    even_escape[1] <= role_escape_held[3];
-    odd_escape[1] <= role_escape_held[1];
-    even_capped[0] <= role_capped[5][0];
-    odd_capped[0] <= role_capped[5][2];
-    even_capped[1] <= role_capped[5][3];
-    odd_capped[1] <= role_capped[5][1];
-    even_index[0] <= role_index[5][0];
-    odd_index[0] <= role_index[5][2];
-    even_index[1] <= role_index[5][3];
-    odd_index[1] <= role_index[5][1];
-    odd_is_one <= odd_level_one[5];
-    zero_distortion <= zero_square;
-    margin[0] <= margin_next[0];
-    margin[1] <= margin_next[1];
+    role_distortion_n <= ~distortion_next;
+    role_escape_n <= ~escape_at_6;
+    zero_square_n <= ~zero_at_6;
+    margin_n <= ~margin_next;
+    even_bucket_n[0] <= ~bucket_hot[0];
+    even_bucket_n[1] <= ~bucket_hot[3];
+    odd_bucket_n[0] <= ~bucket_hot[2];
+    odd_bucket_n[1] <= ~bucket_hot[1];
+    center_small_n <= ~center_at_6;
   end
+
+  assign role_distortion = ~role_distortion_n;
+  assign role_escape = ~role_escape_n;
+  assign zero_distortion = ~zero_square_n;
+  assign margin = ~margin_n;
+  assign even_bucket_hot = ~even_bucket_n;
+  assign odd_bucket_hot = ~odd_bucket_n;
+  assign center_small = ~center_small_n;
 
 endmodule

@@ -3,43 +3,49 @@
 module rate_file (
   input  logic             clk,
   input  logic             test_enable,
-  input  logic             write_enable,
-  input  logic [1:0]       write_pair,
-  input  logic [3:0][31:0] write_data,
-  input  logic [1:0]       read_pair,
-  output logic [3:0][31:0] read_data,
-  input  logic [3:0]       winner_address,
-  output logic [31:0]      winner_data
+  input  logic [3:0]       write_pair_hot,
+  input  logic [3:0][29:0] write_data_n,
+  input  logic [3:0]       read_pair_hot,
+  output logic [3:0][29:0] read_data,
+  input  logic [3:0]       winner_state_hot,
+  output logic [29:0]      winner_data
 );
 
-  logic [31:0] entry [16];
+  logic [3:0][3:0][29:0] entry;
 
-  // Write ports, one clock gate for the four states of a pair
+  // Write ports, one clock gate for the four states of a pair. The entries hold
+  // complements, because the kit flop has only an inverted output and the read
+  // selects map to fewer cells from true values. The writers supply complements.
   for (genvar pair = 0; pair < 4; pair++) begin : g_pair
     logic pair_clk;
-    logic [3:0][31:0] held;
+    logic [3:0][29:0] held_n;
 
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (write_enable && write_pair == 2'(pair)),
+      .enable     (write_pair_hot[pair]),
       .test_enable(test_enable),
       .gated_clk  (pair_clk)
     );
 
     always_ff @(posedge pair_clk)
-      held <= write_data;
+      held_n <= write_data_n;
 
-    for (genvar state = 0; state < 4; state++) begin : g_state
-      assign entry[4 * pair + state] = held[state];
+    assign entry[pair] = ~held_n;
+  end
+
+  // Read port s returns state s of the selected pair
+  always_comb
+    for (int state = 0; state < 4; state++) begin
+      read_data[state] = '0;
+      for (int pair = 0; pair < 4; pair++)
+        read_data[state] = read_data[state] | (entry[pair][state] & {30{read_pair_hot[pair]}});
     end
-  end
 
-  // Read port s returns state s of the pair
-  for (genvar state = 0; state < 4; state++) begin : g_read
-    assign read_data[state] = entry[{read_pair, 2'(state)}];
+  // Fifth read port returns the winner among the states of the same pair
+  always_comb begin
+    winner_data = '0;
+    for (int state = 0; state < 4; state++)
+      winner_data = winner_data | (read_data[state] & {30{winner_state_hot[state]}});
   end
-
-  // Fifth read port returns the winner
-  assign winner_data = entry[winner_address];
 
 endmodule

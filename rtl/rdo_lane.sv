@@ -35,7 +35,12 @@ module rdo_lane (
 
   logic                  launch;
   logic [1:0]            slot;
+  logic [1:0]            slot_next;
+  logic [3:0]            read_hot;
+  logic [3:0]            path_hot;
+  logic [3:0]            write_hot;
   logic [1:0]            fetch_pair;
+  logic [1:0]            write_pair;
   logic [15:0]           magnitude;
   logic                  step_valid;
   logic                  step_first;
@@ -54,35 +59,27 @@ module rdo_lane (
   logic                  compare_last;
   logic                  hold_last;
   logic                  window_last;
-  logic [59:0][15:0]     table_entry;
-  logic [1:0][31:0]      even_distortion;
-  logic [1:0][31:0]      odd_distortion;
-  logic [1:0][20:0]      even_escape;
-  logic [1:0][20:0]      odd_escape;
+  logic [1:0][2:0]       even_bucket_hot;
+  logic [1:0][2:0]       odd_bucket_hot;
+  logic [1:0][4:0][15:0] table_zero_rate;
+  logic [1:0][4:0][15:0] table_even_rate;
+  logic [1:0][4:0][15:0] table_odd_rate;
+  logic [3:0][31:0]      role_distortion;
+  logic [3:0][20:0]      role_escape;
   logic [30:0]           zero_distortion;
   logic [1:0][17:0]      margin;
-  logic [1:0][5:0]       even_capped;
-  logic [1:0][5:0]       odd_capped;
-  logic [1:0][4:0]       even_index;
-  logic [1:0][4:0]       odd_index;
-  logic [1:0]            odd_is_one;
-  logic [1:0][4:0]       zero_choice;
-  logic [1:0][4:0][15:0] even_rate;
-  logic [1:0][4:0][15:0] odd_rate;
-  logic [30:0]           branch_zero_distortion;
-  logic [1:0][32:0]      branch_even_cost;
+  logic [7:0]            center_small;
+  logic [3:0][32:0]      branch_even_cost;
   logic [1:0][32:0]      branch_odd_cost;
   logic [1:0][5:0]       branch_even_capped;
   logic [1:0][5:0]       branch_odd_capped;
   logic [1:0]            branch_odd_is_one;
-  logic [30:0]           path_zero_distortion;
-  logic [1:0][31:0]      path_even_distortion;
-  logic [1:0][31:0]      path_odd_distortion;
-  logic [1:0]            write_pair;
+  logic [3:0][29:0]      branch_even_distortion;
+  logic [1:0][29:0]      branch_odd_distortion;
   logic [3:0][55:0]      state_read;
-  logic [3:0][55:0]      state_write;
-  logic [3:0][31:0]      distortion_read;
-  logic [3:0][31:0]      distortion_write;
+  logic [3:0][55:0]      state_write_n;
+  logic [3:0][29:0]      path_read;
+  logic [3:0][29:0]      path_write_n;
   logic [3:0][39:0]      read_cost;
   logic [3:0][39:0]      start_cost;
   logic [3:0][6:0]       start_template;
@@ -91,25 +88,26 @@ module rdo_lane (
   logic [3:0]            select_zero;
   logic [3:0][15:0]      select_even_rate;
   logic [3:0][15:0]      select_odd_rate;
-  logic [3:0][31:0]      path_distortion;
+  logic [3:0][39:0]      loop_cost_n;
+  logic [3:0][6:0]       loop_template_n;
+  logic [3:0][8:0]       loop_remaining_n;
+  logic [3:0][4:0]       loop_class;
   logic [3:0][39:0]      loop_cost;
   logic [3:0][6:0]       loop_template;
   logic [3:0][8:0]       loop_remaining;
-  logic [3:0]            loop_zero;
-  logic [3:0][15:0]      loop_even_rate;
-  logic [3:0][15:0]      loop_odd_rate;
-  logic [3:0][39:0]      next_cost;
-  logic [3:0][31:0]      next_distortion;
-  logic [3:0][6:0]       next_template;
-  logic [3:0][8:0]       next_remaining;
+  logic [3:0][29:0]      path_prior;
+  logic [3:0][39:0]      next_cost_n;
+  logic [3:0][29:0]      next_path_n;
+  logic [3:0][6:0]       next_template_n;
+  logic [3:0][8:0]       next_remaining_n;
   logic                  extract_deferred;
   logic                  deferred_run;
   logic                  extract_now;
   logic                  extract_valid;
-  logic [3:0]            winner_address;
-  logic [39:0]           winner_cost;
-  logic [31:0]           winner_distortion;
+  logic [3:0]            winner_state_hot;
+  logic [29:0]           winner_path;
   logic                  results_done;
+  logic                  reset_seen;
 
   // Accept a block when the results are taken and the previous block is far enough along.
   // While a block runs, a start is taken only in every fourth cycle, so that both blocks
@@ -121,6 +119,7 @@ module rdo_lane (
                   || (cycles_left <= OVERLAP_CYCLES && cycles_left[1:0] == BLOCK_CYCLES[1:0]));
   assign launch = start && ready;
 
+  // Count down to result_valid of the latest block
   always_ff @(posedge clk)
     if (rst)
       cycles_left <= '0;
@@ -129,28 +128,47 @@ module rdo_lane (
     else if (cycles_left != 11'd0)
       cycles_left <= cycles_left - 11'd1;
 
-  // Pair in S1, and in the fetch stage seven cycles earlier. An idle start puts pair 0 in
-  // the fetch stage in the third cycle.
+  // Step the pair in S1, and in F0 seven cycles earlier. The front end takes the seven
+  // stages ahead of S1, F0 in the stream buffer to F6, and its last stage F7 runs in the
+  // rate lookup beside S1, because the loop needs the rates only in S2. An idle start puts
+  // pair 0 in F0 in the third cycle, the first after its first word arrives.
+  assign slot_next = launch && cycles_left == 11'd0 ? 2'd3 : slot + 2'd1;
+
   always_ff @(posedge clk)
     if (rst)
       slot <= '0;
-    else if (launch && cycles_left == 11'd0)
-      slot <= 2'd3;
     else
-      slot <= slot + 2'd1;
+      slot <= slot_next;
 
   assign fetch_pair = slot - 2'd1;
 
+  // Decode the read and write pairs into registers, one for each file port, so that no
+  // select line of the files has a decoder in front of it
+  always_ff @(posedge clk)
+    if (rst) begin
+      read_hot <= 4'b0001;
+      path_hot <= 4'b0100;
+      write_hot <= '0;
+    end else begin
+      read_hot <= 4'(1) << slot_next;
+      path_hot <= 4'(1) << 2'(slot_next + 2'd2);
+      write_hot <= {4{add_valid}} & (4'(1) << 2'(slot_next + 2'd2));
+    end
+
   // Rate table
   rate_table u_rate_table (
-    .clk        (clk),
-    .test_enable(test_enable),
-    .table_we   (table_we),
-    .table_addr (table_addr),
-    .table_wdata(table_wdata),
-    .table_raddr(table_raddr),
-    .table_rdata(table_rdata),
-    .table_entry(table_entry)
+    .clk            (clk),
+    .test_enable    (test_enable),
+    .table_we       (table_we),
+    .table_addr     (table_addr),
+    .table_wdata    (table_wdata),
+    .table_raddr    (table_raddr),
+    .table_rdata    (table_rdata),
+    .even_bucket_hot(even_bucket_hot),
+    .odd_bucket_hot (odd_bucket_hot),
+    .zero_rate      (table_zero_rate),
+    .even_rate      (table_even_rate),
+    .odd_rate       (table_odd_rate)
   );
 
   // Front end
@@ -174,49 +192,40 @@ module rdo_lane (
     .clk            (clk),
     .test_enable    (test_enable),
     .magnitude      (magnitude),
-    .scaled_valid   (front_valid[2]),
+    .offset_valid   (front_valid[1]),
     .step           (step),
     .recip          (recip),
     .escape         (escape),
-    .even_distortion(even_distortion),
-    .odd_distortion (odd_distortion),
-    .even_escape    (even_escape),
-    .odd_escape     (odd_escape),
+    .role_distortion(role_distortion),
+    .role_escape    (role_escape),
     .zero_distortion(zero_distortion),
     .margin         (margin),
-    .even_capped    (even_capped),
-    .odd_capped     (odd_capped),
-    .even_index     (even_index),
-    .odd_index      (odd_index),
-    .odd_is_one     (odd_is_one)
+    .even_bucket_hot(even_bucket_hot),
+    .odd_bucket_hot (odd_bucket_hot),
+    .center_small   (center_small)
   );
 
   rate_lookup u_rate_lookup (
     .clk                   (clk),
-    .table_entry           (table_entry),
-    .even_distortion       (even_distortion),
-    .odd_distortion        (odd_distortion),
-    .even_escape           (even_escape),
-    .odd_escape            (odd_escape),
+    .role_distortion       (role_distortion),
+    .role_escape           (role_escape),
     .zero_distortion       (zero_distortion),
-    .even_capped           (even_capped),
-    .odd_capped            (odd_capped),
-    .even_index            (even_index),
-    .odd_index             (odd_index),
-    .odd_is_one            (odd_is_one),
     .margin                (margin),
-    .zero_choice           (zero_choice),
-    .even_rate             (even_rate),
-    .odd_rate              (odd_rate),
-    .branch_zero_distortion(branch_zero_distortion),
+    .center_small          (center_small),
+    .zero_rate             (table_zero_rate),
+    .even_level_rate       (table_even_rate),
+    .odd_level_rate        (table_odd_rate),
+    .class_hot             (loop_class),
+    .select_zero           (select_zero),
+    .select_even_rate      (select_even_rate),
+    .select_odd_rate       (select_odd_rate),
     .branch_even_cost      (branch_even_cost),
     .branch_odd_cost       (branch_odd_cost),
     .branch_even_capped    (branch_even_capped),
     .branch_odd_capped     (branch_odd_capped),
     .branch_odd_is_one     (branch_odd_is_one),
-    .path_zero_distortion  (path_zero_distortion),
-    .path_even_distortion  (path_even_distortion),
-    .path_odd_distortion   (path_odd_distortion)
+    .branch_even_distortion(branch_even_distortion),
+    .branch_odd_distortion (branch_odd_distortion)
   );
 
   // Carry the step flags through the front end to S1
@@ -263,36 +272,32 @@ module rdo_lane (
   assign write_pair = slot + 2'd2;
 
   for (genvar state = 0; state < 4; state++) begin : g_port
-    assign state_write[state] = {next_cost[state], next_remaining[state], next_template[state]};
-    assign distortion_write[state] = next_distortion[state];
+    assign state_write_n[state] = {next_cost_n[state], next_remaining_n[state], next_template_n[state]};
+    assign path_write_n[state] = next_path_n[state];
     assign read_cost[state] = state_read[state][55:16];
   end
 
   state_file u_state_file (
     .clk           (clk),
     .test_enable   (test_enable),
-    .write_enable  (compare_valid),
-    .write_pair    (write_pair),
-    .write_data    (state_write),
-    .read_pair     (slot),
-    .read_data     (state_read),
-    .winner_address(winner_address),
-    .winner_cost   (winner_cost)
+    .write_pair_hot(write_hot),
+    .write_data_n  (state_write_n),
+    .read_pair_hot (read_hot),
+    .read_data     (state_read)
   );
 
   rate_file u_rate_file (
-    .clk           (clk),
-    .test_enable   (test_enable),
-    .write_enable  (compare_valid),
-    .write_pair    (write_pair),
-    .write_data    (distortion_write),
-    .read_pair     (write_pair),
-    .read_data     (distortion_read),
-    .winner_address(winner_address),
-    .winner_data   (winner_distortion)
+    .clk             (clk),
+    .test_enable     (test_enable),
+    .write_pair_hot  (write_hot),
+    .write_data_n    (path_write_n),
+    .read_pair_hot   (path_hot),
+    .read_data       (path_read),
+    .winner_state_hot(winner_state_hot),
+    .winner_data     (winner_path)
   );
 
-  // S1: take the start state at the first position, derive each class and pick its rates
+  // S1: take the start state at the first position and derive each class
   for (genvar state = 0; state < 4; state++) begin : g_state
     always_comb begin
       if (read_first) begin
@@ -311,155 +316,159 @@ module rdo_lane (
     assign class_hot[state][1] = !class_hot[state][4] && start_template[state] >= 7'd1 && start_template[state] <= 7'd2;
     assign class_hot[state][2] = !class_hot[state][4] && start_template[state] >= 7'd3 && start_template[state] <= 7'd5;
     assign class_hot[state][3] = !class_hot[state][4] && start_template[state] >= 7'd6;
-    assign select_zero[state] = |(class_hot[state] & zero_choice[state / 2]);
-
-    always_comb begin
-      select_even_rate[state] = '0;
-      select_odd_rate[state] = '0;
-      for (int c = 0; c < 5; c++) begin
-        select_even_rate[state] = select_even_rate[state] | (class_hot[state][c] ? even_rate[state / 2][c] : 16'd0);
-        select_odd_rate[state] = select_odd_rate[state] | (class_hot[state][c] ? odd_rate[state / 2][c] : 16'd0);
-      end
-    end
   end
 
+  // Register S1 for S2, which selects the branch rates by the class. The state registers
+  // hold complements, because the kit flop has only an inverted output and a true value
+  // would need an inverter at each ACS input.
   always_ff @(posedge clk) begin
-    loop_cost <= start_cost;
-    loop_template <= start_template;
-    loop_remaining <= start_remaining;
-    loop_zero <= select_zero;
-    loop_even_rate <= select_even_rate;
-    loop_odd_rate <= select_odd_rate;
+    loop_cost_n <= ~start_cost;
+    loop_template_n <= ~start_template;
+    loop_remaining_n <= ~start_remaining;
+    loop_class <= class_hot;
   end
+
+  assign loop_cost = ~loop_cost_n;
+  assign loop_template = ~loop_template_n;
+  assign loop_remaining = ~loop_remaining_n;
 
   // S3: path distortion of each state, zero at the first position
-  assign path_distortion = compare_first ? '0 : distortion_read;
+  assign path_prior = compare_first ? '0 : path_read;
+
+  // Wait for the first reset before checking, because the state is random until then.
+  // Only assertions read the flag, so synthesis removes it with them.
+  initial
+    reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
 
   // Check that every read after the first position sees the write-back of the step four cycles earlier
   always_ff @(posedge clk)
-    if (!rst && read_valid && !read_first)
+    if (reset_seen && !rst && read_valid && !read_first)
       assert ($past(read_valid, 4)
               && $past(compare_valid, 2)
               && $past(write_pair, 2) == slot
-              && state_read == $past(state_write, 2));
+              && state_read == ~$past(state_write_n, 2));
 
+  // Check the same for the path distortion read in S3
   always_ff @(posedge clk)
-    if (!rst && compare_valid && !compare_first)
+    if (reset_seen && !rst && compare_valid && !compare_first)
       assert ($past(compare_valid, 4)
               && $past(write_pair, 4) == write_pair
-              && distortion_read == $past(distortion_write, 4));
+              && path_read == ~$past(path_write_n, 4));
+
+  // Check the decoded pair registers against the slot
+  always_ff @(posedge clk)
+    if (reset_seen && !rst)
+      assert (read_hot == 4'(1) << slot
+              && path_hot == 4'(1) << write_pair
+              && write_hot == ({4{compare_valid}} & path_hot));
 
   // S2 and S3: one ACS unit for each next state
   acs_unit #(.TIE_TO_EVEN(1'b1)) u_acs0 (
-    .clk                 (clk),
-    .even_cost           (loop_cost[0]),
-    .even_template       (loop_template[0]),
-    .even_remaining      (loop_remaining[0]),
-    .even_zero           (loop_zero[0]),
-    .even_rate           (loop_even_rate[0]),
-    .odd_cost            (loop_cost[1]),
-    .odd_template        (loop_template[1]),
-    .odd_remaining       (loop_remaining[1]),
-    .odd_rate            (loop_odd_rate[1]),
-    .zero_distortion     (branch_zero_distortion),
-    .even_level_cost     (branch_even_cost[0]),
-    .odd_level_cost      (branch_odd_cost[0]),
-    .even_level_capped   (branch_even_capped[0]),
-    .odd_level_capped    (branch_odd_capped[0]),
-    .odd_level_is_one    (branch_odd_is_one[0]),
-    .even_distortion     (path_distortion[0]),
-    .odd_distortion      (path_distortion[1]),
-    .path_zero_distortion(path_zero_distortion),
-    .path_even_distortion(path_even_distortion[0]),
-    .path_odd_distortion (path_odd_distortion[0]),
-    .next_cost           (next_cost[0]),
-    .next_distortion     (next_distortion[0]),
-    .next_template       (next_template[0]),
-    .next_remaining      (next_remaining[0])
+    .clk                   (clk),
+    .even_cost             (loop_cost[0]),
+    .even_template         (loop_template[0]),
+    .even_remaining        (loop_remaining[0]),
+    .even_zero             (select_zero[0]),
+    .even_rate             (select_even_rate[0]),
+    .odd_cost              (loop_cost[1]),
+    .odd_template          (loop_template[1]),
+    .odd_remaining         (loop_remaining[1]),
+    .odd_rate              (select_odd_rate[1]),
+    .even_branch_cost      (branch_even_cost[0]),
+    .odd_branch_cost       (branch_odd_cost[0]),
+    .even_level_capped     (branch_even_capped[0]),
+    .odd_level_capped      (branch_odd_capped[0]),
+    .odd_level_is_one      (branch_odd_is_one[0]),
+    .even_path             (path_prior[0]),
+    .odd_path              (path_prior[1]),
+    .even_branch_distortion(branch_even_distortion[0]),
+    .odd_branch_distortion (branch_odd_distortion[0]),
+    .next_cost_n           (next_cost_n[0]),
+    .next_path_n           (next_path_n[0]),
+    .next_template_n       (next_template_n[0]),
+    .next_remaining_n      (next_remaining_n[0])
   );
 
   acs_unit #(.TIE_TO_EVEN(1'b1)) u_acs1 (
-    .clk                 (clk),
-    .even_cost           (loop_cost[2]),
-    .even_template       (loop_template[2]),
-    .even_remaining      (loop_remaining[2]),
-    .even_zero           (loop_zero[2]),
-    .even_rate           (loop_even_rate[2]),
-    .odd_cost            (loop_cost[3]),
-    .odd_template        (loop_template[3]),
-    .odd_remaining       (loop_remaining[3]),
-    .odd_rate            (loop_odd_rate[3]),
-    .zero_distortion     (branch_zero_distortion),
-    .even_level_cost     (branch_even_cost[1]),
-    .odd_level_cost      (branch_odd_cost[1]),
-    .even_level_capped   (branch_even_capped[1]),
-    .odd_level_capped    (branch_odd_capped[1]),
-    .odd_level_is_one    (branch_odd_is_one[1]),
-    .even_distortion     (path_distortion[2]),
-    .odd_distortion      (path_distortion[3]),
-    .path_zero_distortion(path_zero_distortion),
-    .path_even_distortion(path_even_distortion[1]),
-    .path_odd_distortion (path_odd_distortion[1]),
-    .next_cost           (next_cost[1]),
-    .next_distortion     (next_distortion[1]),
-    .next_template       (next_template[1]),
-    .next_remaining      (next_remaining[1])
+    .clk                   (clk),
+    .even_cost             (loop_cost[2]),
+    .even_template         (loop_template[2]),
+    .even_remaining        (loop_remaining[2]),
+    .even_zero             (select_zero[2]),
+    .even_rate             (select_even_rate[2]),
+    .odd_cost              (loop_cost[3]),
+    .odd_template          (loop_template[3]),
+    .odd_remaining         (loop_remaining[3]),
+    .odd_rate              (select_odd_rate[3]),
+    .even_branch_cost      (branch_even_cost[2]),
+    .odd_branch_cost       (branch_odd_cost[1]),
+    .even_level_capped     (branch_even_capped[1]),
+    .odd_level_capped      (branch_odd_capped[1]),
+    .odd_level_is_one      (branch_odd_is_one[1]),
+    .even_path             (path_prior[2]),
+    .odd_path              (path_prior[3]),
+    .even_branch_distortion(branch_even_distortion[2]),
+    .odd_branch_distortion (branch_odd_distortion[1]),
+    .next_cost_n           (next_cost_n[1]),
+    .next_path_n           (next_path_n[1]),
+    .next_template_n       (next_template_n[1]),
+    .next_remaining_n      (next_remaining_n[1])
   );
 
   acs_unit #(.TIE_TO_EVEN(1'b0)) u_acs2 (
-    .clk                 (clk),
-    .even_cost           (loop_cost[1]),
-    .even_template       (loop_template[1]),
-    .even_remaining      (loop_remaining[1]),
-    .even_zero           (loop_zero[1]),
-    .even_rate           (loop_even_rate[1]),
-    .odd_cost            (loop_cost[0]),
-    .odd_template        (loop_template[0]),
-    .odd_remaining       (loop_remaining[0]),
-    .odd_rate            (loop_odd_rate[0]),
-    .zero_distortion     (branch_zero_distortion),
-    .even_level_cost     (branch_even_cost[0]),
-    .odd_level_cost      (branch_odd_cost[0]),
-    .even_level_capped   (branch_even_capped[0]),
-    .odd_level_capped    (branch_odd_capped[0]),
-    .odd_level_is_one    (branch_odd_is_one[0]),
-    .even_distortion     (path_distortion[1]),
-    .odd_distortion      (path_distortion[0]),
-    .path_zero_distortion(path_zero_distortion),
-    .path_even_distortion(path_even_distortion[0]),
-    .path_odd_distortion (path_odd_distortion[0]),
-    .next_cost           (next_cost[2]),
-    .next_distortion     (next_distortion[2]),
-    .next_template       (next_template[2]),
-    .next_remaining      (next_remaining[2])
+    .clk                   (clk),
+    .even_cost             (loop_cost[1]),
+    .even_template         (loop_template[1]),
+    .even_remaining        (loop_remaining[1]),
+    .even_zero             (select_zero[1]),
+    .even_rate             (select_even_rate[1]),
+    .odd_cost              (loop_cost[0]),
+    .odd_template          (loop_template[0]),
+    .odd_remaining         (loop_remaining[0]),
+    .odd_rate              (select_odd_rate[0]),
+    .even_branch_cost      (branch_even_cost[1]),
+    .odd_branch_cost       (branch_odd_cost[0]),
+    .even_level_capped     (branch_even_capped[0]),
+    .odd_level_capped      (branch_odd_capped[0]),
+    .odd_level_is_one      (branch_odd_is_one[0]),
+    .even_path             (path_prior[1]),
+    .odd_path              (path_prior[0]),
+    .even_branch_distortion(branch_even_distortion[1]),
+    .odd_branch_distortion (branch_odd_distortion[0]),
+    .next_cost_n           (next_cost_n[2]),
+    .next_path_n           (next_path_n[2]),
+    .next_template_n       (next_template_n[2]),
+    .next_remaining_n      (next_remaining_n[2])
   );
 
   acs_unit #(.TIE_TO_EVEN(1'b0)) u_acs3 (
-    .clk                 (clk),
-    .even_cost           (loop_cost[3]),
-    .even_template       (loop_template[3]),
-    .even_remaining      (loop_remaining[3]),
-    .even_zero           (loop_zero[3]),
-    .even_rate           (loop_even_rate[3]),
-    .odd_cost            (loop_cost[2]),
-    .odd_template        (loop_template[2]),
-    .odd_remaining       (loop_remaining[2]),
-    .odd_rate            (loop_odd_rate[2]),
-    .zero_distortion     (branch_zero_distortion),
-    .even_level_cost     (branch_even_cost[1]),
-    .odd_level_cost      (branch_odd_cost[1]),
-    .even_level_capped   (branch_even_capped[1]),
-    .odd_level_capped    (branch_odd_capped[1]),
-    .odd_level_is_one    (branch_odd_is_one[1]),
-    .even_distortion     (path_distortion[3]),
-    .odd_distortion      (path_distortion[2]),
-    .path_zero_distortion(path_zero_distortion),
-    .path_even_distortion(path_even_distortion[1]),
-    .path_odd_distortion (path_odd_distortion[1]),
-    .next_cost           (next_cost[3]),
-    .next_distortion     (next_distortion[3]),
-    .next_template       (next_template[3]),
-    .next_remaining      (next_remaining[3])
+    .clk                   (clk),
+    .even_cost             (loop_cost[3]),
+    .even_template         (loop_template[3]),
+    .even_remaining        (loop_remaining[3]),
+    .even_zero             (select_zero[3]),
+    .even_rate             (select_even_rate[3]),
+    .odd_cost              (loop_cost[2]),
+    .odd_template          (loop_template[2]),
+    .odd_remaining         (loop_remaining[2]),
+    .odd_rate              (select_odd_rate[2]),
+    .even_branch_cost      (branch_even_cost[3]),
+    .odd_branch_cost       (branch_odd_cost[1]),
+    .even_level_capped     (branch_even_capped[1]),
+    .odd_level_capped      (branch_odd_capped[1]),
+    .odd_level_is_one      (branch_odd_is_one[1]),
+    .even_path             (path_prior[3]),
+    .odd_path              (path_prior[2]),
+    .even_branch_distortion(branch_even_distortion[3]),
+    .odd_branch_distortion (branch_odd_distortion[1]),
+    .next_cost_n           (next_cost_n[3]),
+    .next_path_n           (next_path_n[3]),
+    .next_template_n       (next_template_n[3]),
+    .next_remaining_n      (next_remaining_n[3])
   );
 
   // Extract the winners in the four cycles after a pair's last write-back, or later
@@ -484,20 +493,20 @@ module rdo_lane (
       deferred_run <= 1'b0;
 
   lane_winner u_lane_winner (
-    .clk              (clk),
-    .rst              (rst),
-    .test_enable      (test_enable),
-    .extract_valid    (extract_valid),
-    .extract_pair     (slot),
-    .state_cost       (read_cost),
-    .winner_address   (winner_address),
-    .winner_cost      (winner_cost),
-    .winner_distortion(winner_distortion),
-    .results_done     (results_done),
-    .result_cost      (result_cost),
-    .result_rate      (result_rate)
+    .clk             (clk),
+    .rst             (rst),
+    .test_enable     (test_enable),
+    .extract_valid   (extract_valid),
+    .extract_pair    (slot),
+    .state_cost      (read_cost),
+    .winner_state_hot(winner_state_hot),
+    .winner_path     (winner_path),
+    .results_done    (results_done),
+    .result_cost     (result_cost),
+    .result_rate     (result_rate)
   );
 
+  // Hold the results until they are taken
   always_ff @(posedge clk)
     if (rst)
       result_valid <= 1'b0;

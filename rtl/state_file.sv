@@ -1,47 +1,42 @@
 // Trellis state file
 
 module state_file (
-  input  logic            clk,
-  input  logic            test_enable,
-  input  logic            write_enable,
-  input  logic [1:0]      write_pair,
-  input  logic [3:0][55:0] write_data,
-  input  logic [1:0]      read_pair,
-  output logic [3:0][55:0] read_data,
-  input  logic [3:0]      winner_address,
-  output logic [39:0]     winner_cost
+  input  logic             clk,
+  input  logic             test_enable,
+  input  logic [3:0]       write_pair_hot,
+  input  logic [3:0][55:0] write_data_n,
+  input  logic [3:0]       read_pair_hot,
+  output logic [3:0][55:0] read_data
 );
 
-  logic [55:0] entry [16];
-  logic [55:0] winner_entry;
+  logic [3:0][3:0][55:0] entry;
 
-  // Write ports, one clock gate for the four states of a pair
+  // Write ports, one clock gate for the four states of a pair. The entries hold
+  // complements, because the kit flop has only an inverted output and the read
+  // selects map to fewer cells from true values. The writers supply complements.
   for (genvar pair = 0; pair < 4; pair++) begin : g_pair
     logic pair_clk;
-    logic [3:0][55:0] held;
+    logic [3:0][55:0] held_n;
 
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (write_enable && write_pair == 2'(pair)),
+      .enable     (write_pair_hot[pair]),
       .test_enable(test_enable),
       .gated_clk  (pair_clk)
     );
 
     always_ff @(posedge pair_clk)
-      held <= write_data;
+      held_n <= write_data_n;
 
-    for (genvar state = 0; state < 4; state++) begin : g_state
-      assign entry[4 * pair + state] = held[state];
+    assign entry[pair] = ~held_n;
+  end
+
+  // Read port s returns state s of the selected pair
+  always_comb
+    for (int state = 0; state < 4; state++) begin
+      read_data[state] = '0;
+      for (int pair = 0; pair < 4; pair++)
+        read_data[state] = read_data[state] | (entry[pair][state] & {56{read_pair_hot[pair]}});
     end
-  end
-
-  // Read port s returns state s of the pair
-  for (genvar state = 0; state < 4; state++) begin : g_read
-    assign read_data[state] = entry[{read_pair, 2'(state)}];
-  end
-
-  // Fifth read port returns the cost of a winner
-  assign winner_entry = entry[winner_address];
-  assign winner_cost = winner_entry[55:16];
 
 endmodule

@@ -52,6 +52,19 @@ def mixed_pairs(rng):
     return pairs
 
 
+def level_edge_pairs(rng, step):
+    """Magnitudes near the rate buckets and the escape code lengths for a small step."""
+    levels = list(range(0, 13)) + [4 + (1 << k) + d for k in range(10) for d in (-1, 0, 1)]
+    pairs = []
+    for _ in range(PAIRS):
+        coefs = []
+        for _ in range(POSITIONS):
+            magnitude = min(32767, max(0, 2 * rng.choice(levels) * step + rng.randint(-step, step)))
+            coefs.append(magnitude if rng.random() < 0.5 else -magnitude)
+        pairs.append(coefs)
+    return pairs
+
+
 def slice_with(step, recip, escape, table):
     return model.SliceParams(step=step, recip=recip, escape=escape, table=table)
 
@@ -89,6 +102,13 @@ def build_groups(rng):
     # Ordinary slice again, one of its blocks held in the lane
     params = model.slice_from_qp(37)
     groups.append(("QP 37, held results", params, [realistic_pairs(rng), realistic_pairs(rng), realistic_pairs(rng, 512)]))
+
+    # Levels at the bucket and escape code edges
+    table = model.slice_from_qp(27).table
+    groups.append(("bucket and escape edges", slice_with(1, model.reciprocal(1), 1500, table),
+                   [level_edge_pairs(rng, 1)]))
+    params = model.random_table_slice(rng, step=3)
+    groups.append(("bucket and escape edges, random table", params, [level_edge_pairs(rng, 3)]))
     return groups
 
 

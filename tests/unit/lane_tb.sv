@@ -11,8 +11,8 @@ module lane_tb;
   localparam int PAIRS = 4;
   localparam logic [31:0] MANIFEST_MAGIC = 32'h4C414E45;
   localparam int BLOCK_CYCLES = 1064;
-  localparam int BLOCK_INTERVAL = 1024;
-  localparam int READ_INTERVAL = 8;
+  localparam longint BLOCK_INTERVAL = 1024;
+  localparam longint READ_INTERVAL = 8;
   localparam int STALL_CYCLES = 3000;
   localparam longint TIMEOUT_CYCLES = 100000;
 
@@ -70,6 +70,7 @@ module lane_tb;
   int           counted_from = 0;
   logic [15:0]  current_table [64];
   logic         table_loading = 1'b0;
+  logic         table_loaded = 1'b0;
   logic         table_checking = 1'b0;
   int           table_reads = 0;
 
@@ -119,9 +120,9 @@ module lane_tb;
       $finish;
     end
 
-  // Read the table at random while blocks run
+  // Read the table at random while blocks run, once it holds a slice
   always @(negedge clk)
-    if (!rst && !table_loading) begin
+    if (!rst && !table_loading && table_loaded) begin
       if (table_checking && table_rdata != current_table[table_raddr]) begin
         $display("cycle %0d: table entry %0d reads %04x, expected %04x", cycle, table_raddr, table_rdata,
                  current_table[table_raddr]);
@@ -231,6 +232,7 @@ module lane_tb;
       end
     end
     table_loading = 1'b0;
+    table_loaded = 1'b1;
   endtask
 
   // Start a block and reset the lane in the middle of it
