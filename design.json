@@ -94,8 +94,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/rdo_ranker_func.sdc",
-      "constraints/rdo_ranker_shift.sdc"
+      "constraints/rdo_ranker_flow.sdc"
     ]
   },
   "goal": {

@@ -29,3 +29,40 @@ model = ["macros/fakeram7_128x64.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
+
+# Drivers of the clock, reset and test pins, and the function budgets kept in scan shift
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_*"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.0, 0.59]
+output_ns = [0.0, 0.59]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 6
