@@ -158,7 +158,7 @@ Second review
    * - S4
      - A path rate saturated at 24 bits corrupts the reported distortion.
      - Moderate
-     - The rate file carries the full path rate (32 bits, which cannot saturate); distortion is formed before the rate field is saturated.
+     - The rate file carries each path's full distortion (30 bits, exact for every winner), the rate is the cost minus it, and both output fields are saturated only after that.
      - Model test; bench run with an escape weight of 65535.
      - Open
    * - S5

@@ -54,23 +54,37 @@ stages, and there is no multicycle path.
 =====  ============================================================================
 Stage  Work
 =====  ============================================================================
-S1     Read ports 0 to 3 return the four states of the pair. Each state's class is derived.
+S1     Read ports 0 to 3 return the four states of the pair. Each state's class is derived and registered one-hot.
 S2     Each ACS unit selects ``E`` and ``O`` by its predecessors' classes and adds them to the predecessors' costs.
-S3     Each ACS unit compares, with ties to the lower predecessor, and forms the new template, bin count and path rate.
-S4     Write ports 0 to 3 store the four new states. The pair's next read, in the next cycle, sees them.
+S3     Each ACS unit compares, with ties to the lower predecessor, and writes the new cost, template, bin count and path distortion.
+S4     The new states wait in the file. The pair's next read, in the following cycle, sees them.
 =====  ============================================================================
 
 The state file holds 16 entries of 56 bits (cost 40, remaining bins 9,
-template 7), and the rate file 16 entries of 32 bits. Both have four write
-ports and five read ports. Write port ``s`` writes state ``s`` of the pair in
-S4, and read port ``s`` reads state ``s`` of the pair in S1, so each reduces to
-a 4:1 select. The fifth read port returns the winner of each pair after its
-last step.
+template 7). Write port ``s`` writes state ``s`` of the pair in S3, and read
+port ``s`` reads state ``s`` of the pair in S1, so each reduces to a 4:1 select
+on a registered one-hot pair line. A written state waits one cycle in the file
+before the pair's next read, which keeps the loop at exactly four cycles. The
+entries are stored inverted, because the kit's flop has only an inverted
+output.
 
-The front end works ahead of the loop. For each coefficient it forms the
-candidates of both quantizers, their distortion and rate, and the values
-``E`` and ``O`` of the algorithm page for every quantizer and class, with the
-level of each. It reads the coefficients in reverse scan from a stream buffer
+The requirements describe a fifth read port on the state file, for the
+winners. The winner logic instead compares the four states as S1 reads them after a pair's last
+step, so the file has four read ports and no 16:1 select. The rate file
+(16 entries of 30 bits, same write ports) holds each path's distortion modulo
+``2**30`` rather than its rate, and its fifth port is a 4:1 select of the
+states read in S3. The path rate is then the cost minus that distortion, which
+is exact because a winning path's rate is below ``2**30``. Both changes save
+area and leave every output bit as the algorithm page defines it.
+
+The front end works ahead of the loop, in eight stages (F0 to F7). For each
+coefficient it forms the candidates of both quantizers, their distortion and
+rate, and the values ``E`` and ``O`` of the algorithm page for every quantizer
+and class, with the level of each. The choice between level 0 and ``ke`` is
+made in F7 for all ten quantizer and class combinations, so S2 needs only a
+class select ahead of its add. Each pair starts two steps after the one
+before, so one word register per pair serves the stream buffer. A lane takes
+exactly 1,064 cycles from its start to its results. It reads the coefficients in reverse scan from a stream buffer
 that the lane's coefficient bank refills one 8-coefficient word every 8
 cycles. Each lane keeps its own copy of the rate table, which the register
 unit writes to both lanes together.
@@ -99,3 +113,87 @@ that stops the macro clock while the memory is idle. The kit's model of
 usable model of the other two, so the project has its own behavioural models
 with the LEF pin names. The SRAM Liberty views are typical only, so their
 timing carries a 10% derate, and figures that rest on them are estimates.
+
+Clocks, resets and test
+-----------------------
+
+=============  ================  ==============  ===========================
+Clock          Function period   Shift period    Uncertainty (setup, hold)
+=============  ================  ==============  ===========================
+``clk_core``   1,176 ps          10,000 ps       35 ps, 8 ps
+``clk_reg``    4,000 ps          10,000 ps       35 ps, 8 ps
+=============  ================  ==============  ===========================
+
+The two clocks are asynchronous. The register port is registered in
+``clk_reg`` flops that the register reset clears, and its request level
+enters the core through a two-stage synchronizer (``u_regs.u_req_sync``).
+Address, write flag and write data are held by the port until the access is
+acknowledged, and the core samples them only on the synchronized request. The
+acknowledge level returns through ``u_regs.u_ack_sync``, and read data is held
+until the synchronized acknowledge has taken it. The constraints bound each of
+these crossings to one core period with ``set_max_delay
+-ignore_clock_latency`` and remove their hold checks, and each reset pin is
+bounded into its synchronizer the same way.
+
+Both reset pins pass through ``reset_sync`` (two flops) in their own domain
+and then act synchronously, because the kit's scan flops have no asynchronous
+reset. ``test_mode`` bypasses both synchronizers. Every flop is a scan flop.
+The core domain is planned for 16 chains and the register domain for its
+own, so that no chain crosses clocks. Clock gates are the kit's ICG cells
+behind ``clock_gate``, with the test enable driven by ``scan_en`` or
+``test_mode``; they stop each SRAM macro's clock while it is idle, and the
+clocks of register groups that load together. The flow's own constraints
+leave ``scan_en`` and ``test_mode`` free, so that shift paths are timed and
+repaired through the gates; the sign-off modes hold them by case analysis.
+
+Floorplan
+---------
+
+The die is an L polygon whose north-east notch holds the interpolator. The
+outline follows from the synthesized cell area (after the scan swap) and the
+macro area at 52% utilization over the L's own core, with the notch at 40%
+of the width and 45% of the height. Every edge lies on a 1.08 um grid, and
+the core stands one grid step inside the die. ``flow/scripts/floorplan.tcl``
+derives the outline, and ``flow/scripts/geometry.tcl`` derives every macro,
+region and pin place from it. The figures of the current outline are in the
+placement records under ``runs/``.
+
+Data flows from the notch to the south edge:
+
+* The input pins lie along the notch's west-facing edge, in the order of
+  ``flow/pin_order.txt`` (north to south), and the input unit beside them.
+* The prediction memories stand in the north-west corner with their pin
+  edges facing each other across a channel (``u_pred_l1`` is mirrored). The
+  source memory sits at the channel's south end, and the residual unit in the
+  channel.
+* The row transform lies east of the prediction memories, with the transpose
+  memory at its south end. The column transform lies below it in the middle
+  of the south band.
+* The coefficient banks stand on either side of the column transform.
+  ``u_coef_a`` faces lane 0 in the south-west, and ``u_coef_b`` is mirrored to
+  face lane 1 under the notch. No two macros share a column.
+* Each lane's state file, rate file and ACS units are placed in a region
+  beside its bank. The group's instance bounding box must stay under
+  4,800 um2, and the two boxes apart.
+* The ranking and register units sit above the middle of the south edge,
+  where the output and register pins are. Clocks, resets and scan pins are on
+  the west edge.
+
+Signals use M2 to M7. Power uses M1 and M2 rails, via stacks, and an M8 and
+M9 mesh whose M9 straps are the block's supply pins; no straps run on M3 to
+M7. Every macro keeps a halo of 2.16 um free of rows.
+
+Budgets
+-------
+
+The plan's budget was about 51,500 synthesized cells and 11,000 flops, with
+31,000 cells for the two lanes and 14,000 for both transform passes. The
+first full synthesis measured far more (see the synthesis record in
+``runs/``), mostly in the lanes. Two lanes are kept, because the sustained
+interval of 1,024 cycles and the latency bound of 1,200 cycles cannot be met
+by one lane, which needs 2,048 cycles for a block. The outline is sized from
+the measured area, so the die is larger than the plan's 182 x 182 um.
+
+At the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps of uncertainty a
+stage has about 1.0 ns of logic and wire, and each loop stage holds at most
+one 40-bit carry-propagate add or compare.

@@ -34,6 +34,7 @@ module rdo_lane (
   localparam logic [8:0]  START_REMAINING = 9'd448;
 
   logic                  launch;
+  logic                  in_reset;
   logic [1:0]            slot;
   logic [1:0]            slot_next;
   logic [3:0]            read_hot;
@@ -109,10 +110,15 @@ module rdo_lane (
   logic                  results_done;
   logic                  reset_seen;
 
+  // Hold off starts while in reset. The registered copy keeps the reset tree out of the
+  // start path, which runs through block_control and back.
+  always_ff @(posedge clk)
+    in_reset <= rst;
+
   // Accept a block when the results are taken and the previous block is far enough along.
   // While a block runs, a start is taken only in every fourth cycle, so that both blocks
   // keep the same pair order in the loop.
-  assign ready = !rst
+  assign ready = !in_reset
               && !result_valid
               && !extract_deferred
               && (cycles_left == 11'd0

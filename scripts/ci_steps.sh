@@ -26,10 +26,11 @@ step() {
 }
 
 step model make model
-step function signoff run signoff/rdo_ranker.toml --only lock,design,bench
+step function signoff run signoff/rdo_ranker.toml --only lock,design,bench,mutants,coverage
 step flow make flow-ci THREADS=8
 step early bash -c 'signoff run signoff/rdo_ranker.toml --early "$(cat build/flow/ci_placed_db)"'
 step floorplan make check-floorplan
+step floorplan_bad_case make check-floorplan-bad
 
 if [ "$failed" -gt 0 ]; then
     echo "failed steps: ${failed_steps[*]}"
