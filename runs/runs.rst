@@ -1,0 +1,24 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner
+(SS, 0.63 V, 100 C) in the function mode after detailed placement, with
+placement parasitics, ideal clocks, 5% OCV, 10% on the SRAMs and 35 ps of
+setup uncertainty. Overflow is from a trial global route. No run has been
+routed, so there is no DRC count yet. Area is the standard-cell area after
+the scan swap, without the 6,213 um2 of macros. Figures that rest on the SRAM
+views (typical only) are estimates.
+
+=============  ==========  ==============  =========  ==========  ========  =========  ========  ==========  ===============================
+Run            Stage       Commit          WNS (ps)   TNS (ps)    Hold      Overflow   DRC       Cells       Record
+=============  ==========  ==============  =========  ==========  ========  =========  ========  ==========  ===============================
+place-1        placement   a1553b4 (a)     -415.7     -420,795    +13.3     0          not run   137,596     ``placement.rst``
+place-2        placement   529406b         -84.8      -2,247      +21.9     not run    not run   144,534     ``placement_2.rst``
+place-2-fa     placement   529406b (b)     -225.5     -24,388     +11.2     not run    not run   117,293     ``placement_2.rst``
+place-3        placement   bc1ef1e         -26.5      -408        +29.3     0          not run   143,744     ``placement_2.rst``
+=============  ==========  ==============  =========  ==========  ========  =========  ========  ==========  ===============================
+
+(a) With the lane and transform files as they stood in the working tree during
+that run, between commits a1553b4 and 8b86d42.
+(b) With the synthesis script changed to map full adders onto the kit's
+``FAx1`` cell (an experiment, not committed).
