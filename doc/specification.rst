@@ -37,8 +37,10 @@ Instance           Module              Function
 ``u_regs``         ``register_unit``   Register port, clock crossing, control, status, slice parameters
 =================  ==================  ==========================================================
 
-The lane count is the top-level parameter ``LANES`` (2). With one lane, a lane
-runs eight pairs and a block takes 2,048 cycles.
+The lane count is the top-level parameter ``LANES``. Only ``LANES = 2`` is
+built and tested. A one-lane build, in which a lane would run eight pairs in
+2,048 cycles a block, is not implemented, because it cannot meet the
+interval of 1,024 cycles or the latency bound of 1,200 cycles.
 
 Lane and state recurrence
 -------------------------
