@@ -115,7 +115,8 @@ With ``out_ready`` high, the block accepts a new block every 1,024 cycles when
 blocks are offered back to back (the interval between the first beats of
 consecutive rankings is 1,024 cycles). From the cycle in which beat 540 of a
 block is accepted to the cycle in which its last ranking beat is transferred,
-at most 1,200 cycles pass.
+at most 1,200 cycles pass, not counting cycles in which ``in_valid`` is low
+while beats 541 to 543 are due (the host's own delay).
 
 Register port
 -------------

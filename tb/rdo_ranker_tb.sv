@@ -229,6 +229,7 @@ module rdo_ranker_tb;
     int slice;
     longint first_cycle;
     longint admit_cycle;
+    int host_wait;
   } ranking_t;
 
   typedef enum {READY_HIGH, READY_LOW, READY_RANDOM, READY_BURSTS} ready_mode_t;
@@ -334,6 +335,10 @@ module rdo_ranker_tb;
       if (core_quiet && (in_ready || out_valid))
         fail($sformatf("in_ready %b out_valid %b inside the core reset window", in_ready, out_valid));
 
+      // Leave out of the latency the cycles in which the bench held back beats 541 to 543
+      if (job_active && beat > 540 && !in_valid)
+        receiving.host_wait++;
+
       // Take an input beat
       if (in_valid && in_ready && !core_quiet) begin
         if (beat < SOURCE_BEATS && last_source_cycle == cycle - 1)
@@ -349,6 +354,7 @@ module rdo_ranker_tb;
           receiving.slice = active_slice;
           receiving.first_cycle = cycle;
           receiving.admit_cycle = -1;
+          receiving.host_wait = 0;
         end
         if (beat == 540)
           receiving.admit_cycle = cycle;
@@ -384,7 +390,7 @@ module rdo_ranker_tb;
         last_progress = cycle;
         out_rank++;
         if (out_rank == 8) begin
-          latency = int'(cycle - expect_q[0].admit_cycle);
+          latency = int'(cycle - expect_q[0].admit_cycle) - expect_q[0].host_wait;
           if (latency > latency_max_any)
             latency_max_any = latency;
           if (ready_low_cycle < expect_q[0].admit_cycle) begin
@@ -750,6 +756,16 @@ module rdo_ranker_tb;
       fail($sformatf("bench sequence: beat %0d of a block never came", target));
   endtask
 
+  task automatic wait_first_beat(input int block, input int limit);
+    int n = 0;
+    while (!(job_active && job.block == block && beat == 0 && in_valid) && n < limit) begin
+      @(negedge clk_core);
+      n++;
+    end
+    if (n >= limit)
+      fail($sformatf("bench sequence: beat 0 of block %0d was never offered", block));
+  endtask
+
   task automatic wait_ranking_beat(input int rank);
     int n = 0;
     while (!(out_valid && out_rank == rank) && n < 20000) begin
@@ -909,6 +925,22 @@ module rdo_ranker_tb;
     ready_percent = 90;
     wait_drain(30000, "after the stall");
     ready_mode = READY_HIGH;
+
+    // Hold out_ready low across two whole block times, so that a lane finishes a block while
+    // the results of its previous block are still waiting for the ranking unit
+    for (int round = 0; round < 2; round++) begin
+      stall = 2400 + 700 * round + $urandom_range(300);
+      note($sformatf("stall of %0d cycles in back-to-back traffic", stall));
+      for (int k = 0; k < 5; k++)
+        offer(16 + 5 * round + k);
+      wait_ranking_beat(2 + 3 * round);
+      ready_mode = READY_LOW;
+      wait_core(stall);
+      note($sformatf("stall ends with %0d rankings waiting and %0d blocks not yet accepted", expect_q.size(),
+                     jobs.size() + job_active));
+      ready_mode = READY_HIGH;
+      wait_drain(30000, "after a long stall");
+    end
     expect_status(1, 0, 0, "after back-pressure");
     expect_block_count("after back-pressure");
   endtask
@@ -935,6 +967,22 @@ module rdo_ranker_tb;
       jobs.push_back(entry);
     end
     wait_drain(40000, "input gaps");
+
+    // Shift each block against the lanes' reads of the previous one by a different pause
+    note("pauses of 1 to 32 cycles in back-to-back traffic");
+    idle_junk = 0;
+    for (int k = 0; k < 32; k++) begin
+      job_t entry;
+      entry.block = k;
+      entry.length = BEATS;
+      entry.last = 1;
+      entry.not_before = 0;
+      entry.gap_percent = 0;
+      entry.pause_at = SOURCE_BEATS + 64 * (k % 8);
+      entry.pause_cycles = k + 1;
+      jobs.push_back(entry);
+    end
+    wait_drain(60000, "swept pauses");
     expect_status(1, 0, 0, "after input gaps");
     expect_block_count("after input gaps");
   endtask
@@ -1341,6 +1389,32 @@ module rdo_ranker_tb;
     offer(6);
     wait_drain(8000, "missing in_last");
     expect_status(1, 0, 1, "after a missing in_last");
+    reg_write_word(ADDR_STATUS, 32'h4);
+
+    // Pause before the 544th beat so that the input is otherwise free to take the next beat 0 at once
+    note("missing in_last with HOLD set during the block");
+    offer_framing(27, BEATS, 0);
+    jobs[$].pause_at = BEATS - 1;
+    jobs[$].pause_cycles = 60;
+    offer(30);
+    wait_beat(300);
+    set_hold(1);
+    wait_first_beat(30, 4000);
+    wait_core(200);
+    if (!(job_active && job.block == 30 && beat == 0))
+      fail("block 30 was accepted while HOLD was set");
+    set_hold(0);
+    wait_drain(8000, "missing in_last under HOLD");
+    expect_status(1, 0, 1, "after a missing in_last under HOLD");
+    reg_write_word(ADDR_STATUS, 32'h4);
+
+    // Cut a block short while the good block ahead of it is still being transformed
+    note("framing errors shortly after an isolated good block");
+    for (int length = 60; length <= 300; length += 80) begin
+      offer(length / 10);
+      offer_framing(length / 10 + 1, length, 1);
+      wait_drain(8000, "framing error after an isolated block");
+    end
     reg_write_word(ADDR_STATUS, 32'h4);
 
     note("framing errors at every stage of a block");

@@ -60,3 +60,20 @@ its SIGNOFF PASS counts as signed off), Yosys with `read_slang`, OpenROAD,
 OpenSTA, Verilator, Icarus Verilog, Python 3 with NumPy, and the ASAP7
 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. The flow's scripts are
 the project's own and read the platform files where they lie.
+
+## Known weaknesses
+
+* Four mutants survive the benches (within the sign-off bars). Two are
+  believed to change no port behaviour, by reasoning that no tool has
+  proved: `rtl/rdo_lane.sv` line 141 (`cycles_left == 0` stuck at 1 in the
+  next slot, because slot and count are loaded together at every start) and
+  `rtl/residual.sv` line 51 (`row_issue` inverted, because the pair is read
+  two cycles after a row issue and rows are at least four cycles apart). Two
+  are missed: `rtl/row_dct.sv` line 64 (`live` stuck at 1, which needs a new
+  block to start while the row pass is still busy) and `rtl/col_dct.sv`
+  line 226 (a column-storage clock gate stuck open, which needs the bank to
+  refuse a write during a column stall). No port stimulus found so far
+  reaches either.
+* The design is 2.7 times its planned cell count (`runs/synth_cells.rst`).
+* The front end's multiplier stages are the slowest left (the worst placed
+  path runs from `STEP` into the step product).
