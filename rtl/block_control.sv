@@ -107,7 +107,7 @@ module block_control #(
   // results, of which the last 41 overlap the next block), so in A + cycles_left(A) - 41.
   // in_ready is registered, so cycles_left(A) = cycles_left(A - 1) - 1 <= ADMIT_CYCLES - 1.
   // The lanes are then ready by A + 101 when ADMIT_CYCLES = 101 + 41 + 1 = 143, and the
-  // latency is 101 + 1,065 + 17 = 1,183 cycles. Memory conflicts on beats 541 to 543 and the
+  // latency is 101 + 1,065 + 18 = 1,184 cycles, 18 being the ranking's take to last beat. Memory conflicts on beats 541 to 543 and the
   // lanes' four-cycle start phase can add a few cycles.
   assign last_row_allowed = ~bank_busy[~port_half]
                           | (running[~port_half] & ~|lane_result_valid & (cycles_left <= ADMIT_CYCLES));

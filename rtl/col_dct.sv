@@ -75,6 +75,7 @@ module col_dct (
 
   logic [3:0]   port_valid;
   logic [7:0]   port_phase;
+  logic [7:0]   port_index;
   logic [63:0]  port_data;
   logic [7:0]   port_column [4];
   logic [3:0]   port_stall;
@@ -173,7 +174,8 @@ module col_dct (
     .INPUT_WIDTH   (16),
     .SHIFT         (10),
     .LOW_HALF_FIRST(1'b0),
-    .STALL         (1'b1)
+    .STALL         (1'b1),
+    .COLUMN_TIMING (1'b1)
   ) u_dct (
     .clk        (clk),
     .rst        (rst),
@@ -185,27 +187,31 @@ module col_dct (
     .in_data    (tr_rdata),
     .out_valid  (port_valid),
     .out_phase  (port_phase),
+    .out_index  (port_index),
     .out_data   (port_data)
   );
 
   // Keep the last four columns. Column x of the next four replaces column x value by value,
   // and the whole pass stops while a value that it would replace is still needed by a word
-  // waiting for the bank. Port t loads value v = 4p + t in phase p, port 0 last.
+  // waiting for the bank. Port t loads value v = 4m + t, with m its index, and port 0 ends
+  // each column.
   for (genvar t = 0; t < 4; t++) begin : port_storage
     logic [1:0] phase;
+    logic [1:0] index;
     logic [5:0] slot;
     logic [8:0] needed;
 
     assign phase = port_phase[2*t +: 2];
+    assign index = port_index[2*t +: 2];
     assign slot = port_column[t][7:2];
 
     // Find the word of the previous four columns that reads this value
     always_comb
       case ({port_column[t][1:0], 2'(t)})
         4'b00_00, 4'b00_01, 4'b01_00, 4'b00_10, 4'b01_01, 4'b10_00, 4'b00_11, 4'b01_10:
-          needed = {slot - 6'd1, 1'b0, phase};
+          needed = {slot - 6'd1, 1'b0, index};
         default:
-          needed = {slot - 6'd1, 1'b1, phase};
+          needed = {slot - 6'd1, 1'b1, index};
       endcase
 
     assign port_stall[t] = port_valid[t] && slot != 6'd0 && {1'b0, emitted} <= needed;
@@ -223,7 +229,7 @@ module col_dct (
 
         clock_gate u_gate (
           .clk        (clk),
-          .enable     (advance && port_valid[t] && port_column[t][1:0] == 2'(x) && phase == 2'(p)),
+          .enable     (advance && port_valid[t] && port_column[t][1:0] == 2'(x) && index == 2'(p)),
           .test_enable(test_enable),
           .gated_clk  (load_clk)
         );
@@ -305,9 +311,18 @@ module col_dct (
     assign coef_wr_data[16*lane +: 16] = candidate[emit_word][emit_gy];
   end
 
-  // Check that every read finds its word written
+  // Check that every read finds its word written. The check starts after the first reset,
+  // because until then simulation can start the counters anywhere.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk)
-    if (!rst && tr_re && col_tag == row_tag)
+    if (rst)
+      reset_seen <= 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk)
+    if (reset_seen && !rst && tr_re && col_tag == row_tag)
       assert ({1'b0, read_pair, read_group, read_high, write_position} < write_done);
 
 endmodule

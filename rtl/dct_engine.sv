@@ -1,159 +1,75 @@
 // Constant coefficient dot product
 
 module dct_engine #(
-  parameter int KIND = 1,
+  parameter int SLOTS = 8,
   parameter int OPERAND_WIDTH = 12,
   parameter int SHIFT = 5,
-  parameter bit LOW_HALF_FIRST = 1'b1
+  parameter logic [8*SLOTS-1:0] MAGNITUDE = '0,
+  parameter logic [SLOTS-1:0] NEGATIVE = '0,
+  parameter logic [4*SLOTS-1:0] COMPLEMENTED = '0
 ) (
-  input  logic                       clk,
-  input  logic [1:0]                 phase,
-  input  logic [8*OPERAND_WIDTH-1:0] operands,
-  output logic [15:0]                result
+  input  logic                           clk,
+  input  logic [1:0]                     phase,
+  input  logic [SLOTS*OPERAND_WIDTH-1:0] operands,
+  output logic [15:0]                    result
 );
 
-  // Phase p gives output k = 4p + KIND. Kinds 1 and 3 take the eight odd differences O,
-  // kind 2 the four EO values and kind 0 the sums and differences EE0 +- EE3, EE1 +- EE2.
+  // Slot s adds MAGNITUDE[s] times its operand, negated when NEGATIVE[s] is set. An operand
+  // that arrives complemented in phase p (COMPLEMENTED[SLOTS p + s]) is one below the
+  // negated value, and the phase constant makes up for it.
   localparam int ACC_WIDTH = SHIFT + 16;
-  localparam int SLOTS = KIND == 0 ? 2 : KIND == 2 ? 4 : 8;
-  localparam int TERMS = KIND == 0 ? 7 : KIND == 2 ? 13 : 25;
   localparam int W = OPERAND_WIDTH;
 
-  // H.266 matrix entry M[k][n]
-  function automatic int angle_value(int angle);
-    case (angle)
-      1:       return 90;
-      2:       return 89;
-      3:       return 87;
-      4:       return 83;
-      5:       return 80;
-      6:       return 75;
-      7:       return 70;
-      8:       return 64;
-      9:       return 57;
-      10:      return 50;
-      11:      return 43;
-      12:      return 36;
-      13:      return 25;
-      14:      return 18;
-      15:      return 9;
-      default: return 0;
-    endcase
+  function automatic int slot_magnitude(int slot);
+    return int'(MAGNITUDE[8*slot +: 8]);
   endfunction
 
-  function automatic int dct_coefficient(int k, int n);
-    int angle;
-    if (k == 0)
-      return 64;
-    angle = ((2 * n + 1) * k) % 64;
-    if (angle > 32)
-      angle = 64 - angle;
-    if (angle > 16)
-      return -angle_value(32 - angle);
-    return angle_value(angle);
-  endfunction
-
-  // Give every slot a fixed magnitude. In kind 0 slot 0 multiplies by 64 or 83 and slot 1
-  // by 64 or 36, so their digits depend on the phase.
-  function automatic int magnitude(int slot);
-    if (KIND == 2)
-      case (slot)
-        0:       return 89;
-        1:       return 75;
-        2:       return 50;
-        default: return 18;
-      endcase
-    case (slot)
-      0:       return 90;
-      1:       return 87;
-      2:       return 80;
-      3:       return 70;
-      4:       return 57;
-      5:       return 43;
-      6:       return 25;
-      default: return 9;
-    endcase
-  endfunction
-
-  // Find the operand lane of a slot, plus 8 when the operand enters negated
-  function automatic int operand_code(int slot, int step);
-    int k;
+  // Write each magnitude in non-adjacent form, a digit of +-1 at every second bit at most
+  function automatic int digit_count(int slot);
     int value;
-    int lane;
-    int sign;
-    k = 4 * step + KIND;
-    if (KIND == 0) begin
-      sign = LOW_HALF_FIRST ? 1 : -1;
-      case (step * 2 + slot)
-        0:       return 0;
-        1:       return 1;
-        2:       return sign < 0 ? 10 : 2;
-        3:       return sign < 0 ? 11 : 3;
-        4:       return 0;
-        5:       return 9;
-        6:       return sign < 0 ? 3 : 11;
-        default: return sign < 0 ? 10 : 2;
-      endcase
+    int count;
+    value = slot_magnitude(slot);
+    count = 0;
+    while (value != 0) begin
+      if (value % 2 != 0) begin
+        count++;
+        value = value % 4 == 1 ? value - 1 : value + 1;
+      end
+      value = value / 2;
     end
-    for (int n = 0; n < 8; n++) begin
-      value = dct_coefficient(k, n);
-      if (KIND == 2 && n < 4 && (value == magnitude(slot) || value == -magnitude(slot))) begin
-        lane = LOW_HALF_FIRST ? n : 3 - n;
-        return value < 0 ? lane + 8 : lane;
+    return count;
+  endfunction
+
+  // Give the shift of a digit, plus 8 when the digit is negative
+  function automatic int digit_code(int slot, int digit);
+    int value;
+    int shift;
+    int index;
+    value = slot_magnitude(slot);
+    shift = 0;
+    index = 0;
+    while (value != 0) begin
+      if (value % 2 != 0) begin
+        if (index == digit)
+          return value % 4 == 1 ? shift : shift + 8;
+        index++;
+        value = value % 4 == 1 ? value - 1 : value + 1;
       end
-      if (KIND != 2 && (value == magnitude(slot) || value == -magnitude(slot))) begin
-        // Read -O[3-a] from lane 4 + a in the low-half-last order
-        if (LOW_HALF_FIRST) begin
-          lane = n;
-          sign = 1;
-        end else if (n >= 4) begin
-          lane = n - 4;
-          sign = 1;
-        end else begin
-          lane = 7 - n;
-          sign = -1;
-        end
-        return value * sign < 0 ? lane + 8 : lane;
-      end
+      value = value / 2;
+      shift++;
     end
     return 0;
   endfunction
 
-  // Code each canonical signed digit as its shift, plus 8 when negative, plus 16 when it
-  // applies to odd phases only and 32 when to even phases only
-  function automatic int digit_count(int slot);
-    if (KIND == 0)
-      return slot == 0 ? 4 : 3;
-    case (magnitude(slot))
-      90, 87, 43, 89, 75: return 4;
-      70, 57, 25, 50:     return 3;
-      default:            return 2;
-    endcase
+  function automatic int term_count();
+    int count;
+    count = 0;
+    for (int slot = 0; slot < SLOTS; slot++)
+      count += digit_count(slot);
+    return count;
   endfunction
 
-  function automatic int digit_code(int slot, int digit);
-    if (KIND == 0)
-      case (slot * 4 + digit)
-        0:       return 6;
-        1:       return 16 + 4;
-        2:       return 16 + 1;
-        3:       return 16 + 0;
-        4:       return 32 + 6;
-        5:       return 16 + 5;
-        default: return 16 + 2;
-      endcase
-    case (magnitude(slot) * 4 + digit)
-      90*4+0, 87*4+0, 80*4+0, 70*4+0, 57*4+0, 89*4+0, 75*4+0: return 6;
-      43*4+0, 50*4+0:                                           return 5;
-      90*4+1, 87*4+1, 80*4+1, 25*4+0, 89*4+1, 50*4+1, 18*4+0:  return 4;
-      90*4+2, 87*4+2, 70*4+1, 43*4+1, 25*4+1, 9*4+0, 89*4+2, 75*4+1: return 3;
-      57*4+1:                                                   return 8 + 3;
-      90*4+3, 43*4+2, 75*4+2, 50*4+2, 18*4+1:                  return 1;
-      70*4+2:                                                   return 8 + 1;
-      87*4+3:                                                   return 8 + 0;
-      default:                                                  return 0;
-    endcase
-  endfunction
+  localparam int TERMS = term_count();
 
   // Flatten the digits of all slots into terms
   function automatic int term_slot(int term);
@@ -168,7 +84,7 @@ module dct_engine #(
     return 0;
   endfunction
 
-  function automatic int term_digit(int term);
+  function automatic int term_code(int term);
     int index;
     index = 0;
     for (int slot = 0; slot < SLOTS; slot++)
@@ -180,34 +96,9 @@ module dct_engine #(
     return 0;
   endfunction
 
-  function automatic bit term_active(int term, int step);
-    int code;
-    code = term_digit(term);
-    if (code >= 32)
-      return step % 2 == 0;
-    if (code >= 16)
-      return step % 2 == 1;
-    return 1'b1;
-  endfunction
-
-  // Add the rounding, the 1 of every complement and the offset that lets each term enter
-  // with its sign bit inverted and no sign extension
-  function automatic logic [ACC_WIDTH-1:0] phase_constant(int step);
-    longint total;
-    int code;
-    int shift;
-    total = longint'(1) << (SHIFT - 1);
-    for (int term = 0; term < TERMS; term++)
-      if (term_active(term, step)) begin
-        code = term_digit(term);
-        shift = code % 8;
-        if (operand_code(term_slot(term), step) >= 8)
-          total += ((code % 16) >= 8 ? -1 : 1) * (longint'(1) << shift);
-        if ((code % 16) >= 8)
-          total += longint'(1) << shift;
-        total -= longint'(1) << (shift + W - 1);
-      end
-    return ACC_WIDTH'(total);
+  // A term subtracts when its digit and its slot have opposite signs
+  function automatic bit term_subtracts(int term);
+    return (term_code(term) >= 8) != NEGATIVE[term_slot(term)];
   endfunction
 
   // Count the terms left after each full-adder level
@@ -229,42 +120,40 @@ module dct_engine #(
 
   localparam int LEVELS = depth();
 
-  logic [W-1:0]         lane [8];
-  logic [W-1:0]         slot_value [SLOTS];
+  // Add the rounding, the 1 of every complemented term, the offset that lets each term enter
+  // with its sign bit inverted and no sign extension, and the correction of complemented operands
+  function automatic logic [ACC_WIDTH-1:0] phase_constant(int step);
+    longint total;
+    int shift;
+    int slot;
+    total = longint'(1) << (SHIFT - 1);
+    if (LEVELS % 2 == 1)
+      total -= 1;
+    for (int term = 0; term < TERMS; term++) begin
+      shift = term_code(term) % 8;
+      if (term_subtracts(term))
+        total += longint'(1) << shift;
+      total -= longint'(1) << (shift + W - 1);
+    end
+    for (slot = 0; slot < SLOTS; slot++)
+      if (COMPLEMENTED[SLOTS*step + slot])
+        total += (NEGATIVE[slot] ? -1 : 1) * longint'(slot_magnitude(slot));
+    return ACC_WIDTH'(total);
+  endfunction
+
   logic [ACC_WIDTH-1:0] field [TERMS+1];
   logic [ACC_WIDTH-1:0] constant [4];
-  logic [ACC_WIDTH-1:0] tree_sum;
-  logic [ACC_WIDTH-1:0] tree_carry;
-  logic [ACC_WIDTH-1:0] stage_sum;
-  logic [ACC_WIDTH-1:0] stage_carry;
-
-  // Unpack the operand lanes
-  always_comb
-    for (int index = 0; index < 8; index++)
-      lane[index] = operands[W*index +: W];
-
-  // Select each slot's operand for the phase, complemented where it enters negated
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : operand_slot
-    logic [W-1:0] candidate [4];
-
-    for (genvar p = 0; p < 4; p++) begin : coefficient
-      localparam int CODE = operand_code(slot, p);
-      assign candidate[p] = lane[CODE%8] ^ {W{CODE >= 8}};
-    end
-
-    assign slot_value[slot] = candidate[phase];
-  end
 
   // Place each digit's shifted copy with its sign bit inverted
   for (genvar term = 0; term < TERMS; term++) begin : digit_term
     localparam int SLOT = term_slot(term);
-    localparam int CODE = term_digit(term);
-    localparam logic [3:0] ACTIVE = {term_active(term, 3), term_active(term, 2), term_active(term, 1),
-                                     term_active(term, 0)};
+    localparam int SHIFT_BY = term_code(term) % 8;
+    localparam bit SUBTRACT = term_subtracts(term);
+
     logic [W-1:0] value;
 
-    assign value = slot_value[SLOT] ^ {W{(CODE % 16) >= 8}};
-    assign field[term] = ACTIVE[phase] ? ACC_WIDTH'({~value[W-1], value[W-2:0]}) << (CODE % 8) : '0;
+    assign value = operands[W*SLOT +: W] ^ {W{SUBTRACT}};
+    assign field[term] = ACC_WIDTH'({~value[W-1], value[W-2:0]}) << SHIFT_BY;
   end
 
   // Add the constant of the phase as one more term
@@ -275,7 +164,9 @@ module dct_engine #(
   assign field[TERMS] = constant[phase];
 
   // Reduce the terms in carry-save form. The tree stays in this module, so that synthesis
-  // sees the constant zeros around every field.
+  // sees the constant zeros around every field. Each level inverts its outputs, which the
+  // kit's full adder gives without an inverter, and then runs on inverted rows. Rows that
+  // skip a level are inverted to match.
   for (genvar level = 0; level <= LEVELS; level++) begin : reduction
     localparam int COUNT = count_after(level);
 
@@ -294,26 +185,41 @@ module dct_engine #(
         assign a = reduction[level-1].stage[3*group];
         assign b = reduction[level-1].stage[3*group+1];
         assign c = reduction[level-1].stage[3*group+2];
-        assign stage[2*group] = a ^ b ^ c;
-        assign stage[2*group+1] = {(a[ACC_WIDTH-2:0] & b[ACC_WIDTH-2:0]) | (a[ACC_WIDTH-2:0] & c[ACC_WIDTH-2:0])
-                                   | (b[ACC_WIDTH-2:0] & c[ACC_WIDTH-2:0]), 1'b0};
+        assign stage[2*group] = ~(a ^ b ^ c);
+        assign stage[2*group+1] = {~((a[ACC_WIDTH-2:0] & b[ACC_WIDTH-2:0]) | (a[ACC_WIDTH-2:0] & c[ACC_WIDTH-2:0])
+                                     | (b[ACC_WIDTH-2:0] & c[ACC_WIDTH-2:0])), 1'(level % 2)};
       end
 
       for (genvar rest = 2 * PREVIOUS_GROUPS; rest < COUNT; rest++) begin : pass_term
-        assign stage[rest] = reduction[level-1].stage[rest + PREVIOUS_GROUPS];
+        assign stage[rest] = ~reduction[level-1].stage[rest + PREVIOUS_GROUPS];
       end
     end
   end
 
-  assign tree_sum = reduction[LEVELS].stage[0];
-  assign tree_carry = reduction[LEVELS].stage[1];
+  // Resolve the carries. After an odd number of levels the rows are inverted, and the
+  // complement of their sum is the true sum, as the phase constant is one lower for it.
+  // Registers named _n hold the complement, because the kit flop has only an inverted output.
+  localparam logic [15:0] FINAL_INVERT = {16{LEVELS % 2 == 1}};
 
-  // Resolve the carries in the next cycle
+  logic [SHIFT:0] low_sum;
+  logic [15:0]    high_first_n;
+  logic [15:0]    high_second_n;
+  logic           low_carry_n;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [16:0]    high_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Register the rows above the shift and the carry out of the bits below it, then add them
+  // in the next cycle
+  assign low_sum = {1'b0, reduction[LEVELS].stage[0][SHIFT-1:0]} + {1'b0, reduction[LEVELS].stage[1][SHIFT-1:0]};
+
   always_ff @(posedge clk) begin
-    stage_sum <= tree_sum;
-    stage_carry <= tree_carry;
+    high_first_n <= ~reduction[LEVELS].stage[0][SHIFT +: 16];
+    high_second_n <= ~reduction[LEVELS].stage[1][SHIFT +: 16];
+    low_carry_n <= ~low_sum[SHIFT];
   end
 
-  assign result = 16'((stage_sum + stage_carry) >> SHIFT);
+  assign high_sum = {~high_first_n, 1'b1} + {~high_second_n, ~low_carry_n};
+  assign result = high_sum[16:1] ^ FINAL_INVERT;
 
 endmodule

@@ -19,6 +19,7 @@ module ranking (
   localparam int PAIRS = 8;
 
   logic             comparing;
+  logic             counting;
   logic             sending;
   logic [2:0]       step;
   logic             take;
@@ -34,13 +35,16 @@ module ranking (
   logic [31:0]      chosen_rate;
   logic [2:0]       chosen_pair;
   logic [PAIRS-1:0] less;
+  logic [PAIRS-1:0] less_held;
   logic [2:0]       new_rank;
   logic [39:0]      distortion;
   logic [23:0]      rate_field;
   logic [31:0]      distortion_field;
+  logic [95:0]      out_data_n;
+  logic [2:0]       out_pair_n;
 
   // Take both lanes' results while empty
-  assign result_ready = ~comparing & ~sending;
+  assign result_ready = ~comparing & ~counting & ~sending;
   assign take = result_valid & result_ready;
 
   // Capture results
@@ -57,18 +61,22 @@ module ranking (
       rate[pair] <= result_rate[32*pair +: 32];
     end
 
-  // Sequence the compare and send phases
+  // Sequence the compare, count and send phases. Each compare is counted in the next cycle.
   always_ff @(posedge clk)
     if (rst) begin
       comparing <= 1'b0;
+      counting <= 1'b0;
       sending <= 1'b0;
-    end else if (take) begin
-      comparing <= 1'b1;
-    end else if (comparing && step == 3'd7) begin
-      comparing <= 1'b0;
-      sending <= 1'b1;
-    end else if (out_valid && out_ready && out_last) begin
-      sending <= 1'b0;
+    end else begin
+      counting <= comparing;
+      if (take)
+        comparing <= 1'b1;
+      else if (comparing && step == 3'd7)
+        comparing <= 1'b0;
+      if (counting && !comparing)
+        sending <= 1'b1;
+      else if (out_valid && out_ready && out_last)
+        sending <= 1'b0;
     end
 
   // Count compare cycles, then beats. It wraps to 0 after each phase.
@@ -78,10 +86,20 @@ module ranking (
     else if (comparing || load)
       step <= step + 3'd1;
 
-  // Pick one pair, by index while comparing and by rank while sending
-  always_comb
-    for (int pair = 0; pair < PAIRS; pair++)
-      select[pair] = (comparing ? 3'(pair) : rank[pair]) == step;
+  // Pick one pair, by index while comparing and by rank while sending. The choice is decoded a
+  // cycle ahead: pair 0 at the take, the next pair in each compare cycle, the pair of rank 0
+  // as the last rank shifts in and the pair of the next rank with each beat.
+  always_ff @(posedge clk)
+    if (take)
+      select <= PAIRS'(1);
+    else if (comparing)
+      select <= {select[PAIRS-2:0], select[PAIRS-1]};
+    else if (counting)
+      for (int pair = 0; pair < PAIRS; pair++)
+        select[pair] <= (pair == PAIRS - 1 ? new_rank : rank[pair + 1]) == 3'd0;
+    else if (load)
+      for (int pair = 0; pair < PAIRS; pair++)
+        select[pair] <= rank[pair] == step + 3'd1;
 
   always_comb begin
     chosen_cost = '0;
@@ -100,16 +118,20 @@ module ranking (
     for (int pair = 0; pair < PAIRS; pair++)
       less[pair] = ~carry_out(cost[pair], chosen_cost, pair >= step);
 
+  always_ff @(posedge clk)
+    if (comparing)
+      less_held <= less;
+
   always_comb begin
     new_rank = '0;
     for (int pair = 0; pair < PAIRS; pair++)
-      new_rank = new_rank + 3'(less[pair]);
+      new_rank = new_rank + 3'(less_held[pair]);
   end
 
   // Shift ranks in, so that pair 0's rank ends in slot 0
   clock_gate u_rank_gate (
     .clk        (clk),
-    .enable     (comparing),
+    .enable     (counting),
     .test_enable(test_enable),
     .gated_clk  (rank_clk)
   );
@@ -135,10 +157,14 @@ module ranking (
     .gated_clk  (out_clk)
   );
 
+  // Keep the complement, because the kit flop has only an inverted output
   always_ff @(posedge out_clk) begin
-    out_data <= {chosen_cost, rate_field, distortion_field};
-    out_pair <= chosen_pair;
+    out_data_n <= ~{chosen_cost, rate_field, distortion_field};
+    out_pair_n <= ~chosen_pair;
   end
+
+  assign out_data = ~out_data_n;
+  assign out_pair = ~out_pair_n;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -157,13 +183,18 @@ module ranking (
     else
       block_sent <= out_valid & out_ready & out_last;
 
-  // Return only the carry of the sum
-  /* verilator lint_off UNUSEDSIGNAL */
+  // Return the carry of a + ~b + carry_in. The carry is written as a chain of inverting
+  // majority steps, with the polarity alternating from bit to bit, which maps to far fewer
+  // cells than a full adder and meets the cycle.
   function automatic logic carry_out(logic [39:0] a, logic [39:0] b, logic carry_in);
-    logic [40:0] sum;
-    sum = {1'b0, a} + {1'b0, ~b} + 41'(carry_in);
-    return sum[40];
+    logic carry;
+    carry = carry_in;
+    for (int index = 0; index < 40; index++)
+      if (index % 2 == 0)
+        carry = ~((a[index] & ~b[index]) | (a[index] & carry) | (~b[index] & carry));
+      else
+        carry = ~((~a[index] & b[index]) | (~a[index] & carry) | (b[index] & carry));
+    return carry;
   endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -43,6 +43,9 @@ module rdo_lane (
   logic [1:0]            fetch_pair;
   logic [1:0]            write_pair;
   logic [15:0]           magnitude;
+  logic [11:0]           step_local;
+  logic [16:0]           recip_local;
+  logic [15:0]           escape_local;
   logic                  step_valid;
   logic                  step_first;
   logic                  step_last;
@@ -194,14 +197,23 @@ module rdo_lane (
     .step_last   (step_last)
   );
 
+  // Copy the quantizer settings beside the lane. They cross the die from the register
+  // unit, and a write is refused while a block is in flight, so the copy is always
+  // current by the time a block reaches the front end.
+  always_ff @(posedge clk) begin
+    step_local <= step;
+    recip_local <= recip;
+    escape_local <= escape;
+  end
+
   quant_candidates u_quant_candidates (
     .clk            (clk),
     .test_enable    (test_enable),
     .magnitude      (magnitude),
     .offset_valid   (front_valid[1]),
-    .step           (step),
-    .recip          (recip),
-    .escape         (escape),
+    .step           (step_local),
+    .recip          (recip_local),
+    .escape         (escape_local),
     .role_distortion(role_distortion),
     .role_escape    (role_escape),
     .zero_distortion(zero_distortion),

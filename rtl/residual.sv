@@ -22,7 +22,7 @@ module residual (
   output logic [43:0]  res_data
 );
 
-  localparam logic signed [17:0] OFFSET = 18'sd16400;
+  localparam logic signed [17:0] OFFSET = 18'sd16399;
 
   logic [5:1]  step;
   logic        phantom;
@@ -35,7 +35,8 @@ module residual (
 
   logic signed [17:0] pred_sum [8];
   logic signed [17:0] pred_carry [8];
-  logic signed [12:0] bipred [8];
+  logic [12:0]        bipred_n [8];
+  logic [43:0]        res_data_n;
   logic [9:0]         pred_value [4];
   logic [10:0]        difference [4];
 
@@ -70,15 +71,18 @@ module residual (
   assign src_rd_en = (step[1] | step[2] | step[3] | step[4]) & ~phantom;
   assign src_rd_addr = {src_half, row, quarter};
 
-  // Average the two predictions with the 16384 offset and the rounding 16 in carry-save form
+  // Average the two predictions with the 16384 offset and the rounding 16 in carry-save form.
+  // The full adders give their outputs inverted, so both rows are kept inverted, and the
+  // complement of their sum is the true sum when the offset is one lower. Registers named _n
+  // hold the complement, because the kit flop has only an inverted output.
   always_comb
     for (int lane = 0; lane < 8; lane++) begin
       logic signed [17:0] first;
       logic signed [17:0] second;
       first = 18'(signed'(pred_l0_rdata[16*lane +: 16]));
       second = 18'(signed'(pred_l1_rdata[16*lane +: 16]));
-      pred_sum[lane] = first ^ second ^ OFFSET;
-      pred_carry[lane] = ((first & second) | (first & OFFSET) | (second & OFFSET)) <<< 1;
+      pred_sum[lane] = ~(first ^ second ^ OFFSET);
+      pred_carry[lane] = ~(((first & second) | (first & OFFSET) | (second & OFFSET)) <<< 1);
     end
 
   clock_gate u_average_gate (
@@ -90,7 +94,7 @@ module residual (
 
   always_ff @(posedge average_clk)
     for (int lane = 0; lane < 8; lane++)
-      bipred[lane] <= 13'((pred_sum[lane] + pred_carry[lane]) >>> 5);
+      bipred_n[lane] <= 13'((pred_sum[lane] + pred_carry[lane]) >>> 5);
 
   // Clip the prediction and subtract it from the source
   assign upper_lanes = step[3] | step[4];
@@ -98,7 +102,7 @@ module residual (
   always_comb
     for (int lane = 0; lane < 4; lane++) begin
       logic signed [12:0] average;
-      average = upper_lanes ? bipred[4+lane] : bipred[lane];
+      average = ~(upper_lanes ? bipred_n[4+lane] : bipred_n[lane]);
       if (average[12])
         pred_value[lane] = 10'd0;
       else if (average[11:10] != 2'd0)
@@ -117,7 +121,9 @@ module residual (
   always_ff @(posedge clk) begin
     res_pos <= {step[4] | step[5], step[3] | step[5]};
     for (int lane = 0; lane < 4; lane++)
-      res_data[11*lane +: 11] <= difference[lane];
+      res_data_n[11*lane +: 11] <= ~difference[lane];
   end
+
+  assign res_data = ~res_data_n;
 
 endmodule

@@ -48,6 +48,7 @@ module row_dct (
 
   logic [3:0]   port_valid;
   logic [7:0]   port_phase;
+  logic [7:0]   port_index;
   logic [63:0]  port_data;
   logic [63:0]  exit_word [4];
 
@@ -144,6 +145,7 @@ module row_dct (
     .in_data    (res_data),
     .out_valid  (port_valid),
     .out_phase  (port_phase),
+    .out_index  (port_index),
     .out_data   (port_data)
   );
 
@@ -167,7 +169,7 @@ module row_dct (
       .clk        (clk),
       .test_enable(test_enable),
       .load       (port_valid[tile]),
-      .element    (port_phase[2*tile +: 2]),
+      .element    (port_index[2*tile +: 2]),
       .across     (across),
       .value      (port_data[16*tile +: 16]),
       .word       (exit_word[tile])
@@ -228,9 +230,18 @@ module row_dct (
 
   assign tr_wdata = exit_word[write_low];
 
-  // Check that a write replaces only a word that the column pass has read
+  // Check that a write replaces only a word that the column pass has read. The check starts
+  // after the first reset, because until then simulation can start the counters anywhere.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk)
-    if (!rst && tr_we)
+    if (rst)
+      reset_seen <= 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk)
+    if (reset_seen && !rst && tr_we)
       assert (row_tag == col_tag && write_done < read_done + 10'd64);
 
 endmodule

@@ -45,10 +45,14 @@ module transpose_tile (
         assign down_source = cell_value[i-1][j];
       end
 
-      always_ff @(posedge element_clk)
-        stored <= across ? across_source : down_source;
+      // Keep the complement in every second cell, so that a shift takes the inverted flop
+      // output of the neighbour as it is
+      localparam logic [15:0] POLARITY = {16{(i + j) % 2 == 1}};
 
-      assign cell_value[i][j] = stored;
+      always_ff @(posedge element_clk)
+        stored <= (across ? across_source : down_source) ^ POLARITY;
+
+      assign cell_value[i][j] = stored ^ POLARITY;
     end
   end
 
