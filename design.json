@@ -80,7 +80,8 @@
       "+test=table_load",
       "+test=framing",
       "+test=corners",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=lane_results"
     ]
   },
   "spec": "doc/specification.rst",

@@ -171,8 +171,9 @@ Second review
 Architecture changes
 --------------------
 
-Two changes to the lane came after the review, both to save area. No
-independent review of them has been run yet; the benches cover their function.
+Two changes to the lane came after the review, both to save area. An
+independent reading of each against the algorithm found no fault, and added a
+directed bench run (``test=lane_results``).
 
 .. list-table::
    :header-rows: 1
@@ -188,11 +189,11 @@ independent review of them has been run yet; the benches cover their function.
      - The state file has four read ports; the winner is taken from the S1 reads after a pair's last step, not from a fifth port.
      - Not reviewed
      - A 16:1 fifth port at 56 bits cost about 900 cells a lane.
-     - Lane unit bench, every top-level bench run.
-     - Passed; independent review open
+     - Lane unit bench, every top-level bench run, ``test=lane_results`` (tied final states with different rates, and extraction deferred by a held result).
+     - Passed; independent review found no fault
    * - A2
      - The rate file holds each path's distortion (30 bits) instead of its rate; the rate is the cost minus it.
      - Not reviewed
      - The rate then needs no accumulator beside the cost, and the distortion field is exact by construction.
-     - Lane unit bench, ``test=corners``.
-     - Passed; independent review open
+     - Lane unit bench, ``test=corners``, ``test=lane_results`` (a full-swing block whose eight pairs all wrap the 30-bit rate subtraction). The subtraction is exact because the rate stays below 2**30 and the winning cost never saturates: the all-zero path from state 0 costs less than 256 x (2**30 + 2**16).
+     - Passed; independent review found no fault

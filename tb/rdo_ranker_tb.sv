@@ -5,8 +5,8 @@ module rdo_ranker_tb;
   timeprecision 1ps;
 
   // Case pool, in the order the case generator writes it
-  localparam int POOL_BLOCKS = 40;
-  localparam int SLICES = 6;
+  localparam int POOL_BLOCKS = 41;
+  localparam int SLICES = 7;
   localparam int BEATS = 544;
   localparam int SOURCE_BEATS = 32;
   localparam int SLICE_WORDS = 64;
@@ -19,6 +19,7 @@ module rdo_ranker_tb;
   localparam int FULL_SCALE = 37;
   localparam int FULL_RANGE = 38;
   localparam int RAMPS = 39;
+  localparam int FULL_SWING = 40;
   localparam logic [31:0] MANIFEST_MAGIC = 32'h5241_4E4B;
 
   localparam int SLICE_TYPICAL = 0;
@@ -27,6 +28,7 @@ module rdo_ranker_tb;
   localparam int SLICE_STEP_4095 = 3;
   localparam int SLICE_ESCAPE = 4;
   localparam int SLICE_SKEWED = 5;
+  localparam int SLICE_WRAPPING = 6;
 
   // Limits from the interface description
   localparam int LATENCY_LIMIT = 1200;
@@ -1503,6 +1505,38 @@ module rdo_ranker_tb;
     expect_block_count("end of mixed run");
   endtask
 
+  // lane_results: tied final states with results held in the lanes, and a rate subtraction that wraps
+  task automatic run_lane_results();
+    int tied [5] = '{8, 0, 23, 32, 28};
+    int stall;
+    start_run(SLICE_STEP_1);
+
+    // Hold the rankings long enough that a lane finishes a block while its previous results
+    // still wait, so that it reads the winners from the state file later
+    stall = 2600 + $urandom_range(300);
+    note($sformatf("tied final states, stall of %0d cycles", stall));
+    foreach (tied[i])
+      offer(tied[i]);
+    wait_ranking_beat(2);
+    ready_mode = READY_LOW;
+    wait_core(stall);
+    note($sformatf("stall ends with %0d rankings waiting and %0d blocks not yet accepted", expect_q.size(),
+                   jobs.size() + job_active));
+    ready_mode = READY_HIGH;
+    wait_drain(30000, "tied final states");
+
+    // Each full-swing pair has a path distortion plus rate above 2**30 in the lanes
+    note("path distortion and rate past 2**30");
+    load_slice(SLICE_WRAPPING, 0);
+    check_latency = 1;
+    offer(FULL_SWING);
+    offer(FULL_SCALE);
+    offer(FULL_SWING);
+    wait_drain(8000, "wrapped rate subtraction");
+    expect_status(1, 0, 0, "end of lane results run");
+    expect_block_count("end of lane results run");
+  endtask
+
   // Watchdog
   real limit_us = 300.0;
 
@@ -1539,6 +1573,7 @@ module rdo_ranker_tb;
       "framing": run_framing();
       "corners": run_corners();
       "mixed": run_mixed();
+      "lane_results": run_lane_results();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

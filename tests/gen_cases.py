@@ -38,7 +38,8 @@ SPECIAL_NAMES = (
     "full-range noise",
     "ramps",
 )
-BLOCKS = TEXTURED + LARGE_RESIDUAL + len(SPECIAL_NAMES)
+FULL_SWING = 1
+BLOCKS = TEXTURED + LARGE_RESIDUAL + len(SPECIAL_NAMES) + FULL_SWING
 
 
 def clip(low, high, value):
@@ -215,6 +216,22 @@ def special_block(rng, index):
     return src, p0_pairs, p1_pairs, name
 
 
+def full_swing_block():
+    """Residuals of +-1023, the largest coefficient energy, with pair p one step off in 8 p samples."""
+    # Draw no random numbers, so that the blocks and slices before this one keep their values
+    src = [[1023 * (((r >> 1) ^ c) & 1) for c in range(SIZE)] for r in range(SIZE)]
+    p0_pairs = []
+    p1_pairs = []
+    for pair in range(PAIRS):
+        pred = [[PRED_MIN if src[r][c] else PRED_MAX for c in range(SIZE)] for r in range(SIZE)]
+        for index in range(8 * pair):
+            r, c = divmod(index, SIZE)
+            pred[r][c] = to_prediction(16 * (1 if src[r][c] else 1022))
+        p0_pairs.append(pred)
+        p1_pairs.append(pred)
+    return src, p0_pairs, p1_pairs, "full-swing residual"
+
+
 # Slice parameter sets
 
 def slices(rng):
@@ -238,6 +255,11 @@ def slices(rng):
     skewed = model.SliceParams(step=4095, recip=(1 << 17) - 1, escape=rng.randint(0, 65535),
                                table=[rng.randint(0, 65535) for _ in range(60)])
 
+    # Make level 0 the only affordable choice at its highest rate. With the full-swing block the
+    # path distortion plus the rate then passes 2**30, which wraps the lanes' 30-bit subtraction.
+    wrapping = model.SliceParams(step=4095, recip=(1 << 17) - 1, escape=1000,
+                                 table=[65535 if index % 6 == 0 else 4096 for index in range(60)])
+
     return [
         (typical, "QP 22"),
         (second, "QP 30, perturbed table"),
@@ -245,6 +267,7 @@ def slices(rng):
         (coarse, "step 4095"),
         (costly, "step 1, escape 65535, large table"),
         (skewed, "step 4095 with reciprocal 0x1ffff"),
+        (wrapping, "step 4095 with reciprocal 0x1ffff, level 0 at rate 65535"),
     ]
 
 
@@ -292,6 +315,7 @@ def main(argv=None):
         pool.append(textured_block(rng, large=True))
     for index in range(len(SPECIAL_NAMES)):
         pool.append(special_block(rng, index))
+    pool.append(full_swing_block())
     slice_list = slices(rng)
     print(f"gen_cases: {len(pool)} blocks, {len(slice_list)} slices")
 
@@ -319,6 +343,8 @@ def main(argv=None):
     expected_lines = []
     expected_words = []
     saturated = 0
+    wrapped = 0
+    wrap_case = (len(slice_list) - 1, len(pool) - 1)
     for s, (params, label) in enumerate(slice_list):
         for b, (src, p0_pairs, p1_pairs, _) in enumerate(pool):
             ranking = model.rank_block(src, p0_pairs, p1_pairs, params)
@@ -328,8 +354,16 @@ def main(argv=None):
                 expected_lines.append(f"{word:025x}")
                 expected_words.append(word)
                 saturated += rate_field == (1 << 24) - 1
+                if (s, b) == wrap_case and cost % (1 << 30) < dist_field % (1 << 30):
+                    wrapped += 1
         print(f"gen_cases: slice {s} ({label}) ranked")
     print(f"gen_cases: {saturated} pair results with a saturated rate field")
+
+    # Check that the full-swing block wraps the 30-bit rate subtraction in every pair
+    print(f"gen_cases: {wrapped} of {PAIRS} full-swing pairs wrap the 30-bit rate subtraction")
+    if wrapped != PAIRS:
+        print("gen_cases: the full-swing block no longer wraps the rate subtraction")
+        return 1
 
     write_hex(args.out / "bench_blocks.hex", block_lines)
     write_hex(args.out / "bench_slices.hex", slice_lines)
