@@ -95,7 +95,7 @@ cost first, ties to the lower pair index). A beat is transferred in every
 cycle in which ``out_valid`` and ``out_ready`` are both high. While
 ``out_valid`` is high and ``out_ready`` is low, ``out_valid``, ``out_last``,
 ``out_pair`` and ``out_data`` hold their values. ``out_last`` is high on the
-eighth beat only. Rankings leave in the order in which their blocks arrived,
+eighth beat only. A core reset clears all four outputs to 0. Rankings leave in the order in which their blocks arrived,
 and none is lost or repeated however long ``out_ready`` stays low: the lanes
 hold a finished block until the ranking unit can take it, and the input then
 stops.

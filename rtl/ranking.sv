@@ -150,18 +150,23 @@ module ranking (
   // Load a beat at the start of sending and after every beat but the last
   assign load = sending & (~out_valid | (out_ready & ~out_last));
 
+  // Clock the output fields in reset too, so that they leave it at 0 like the strobes
   clock_gate u_out_gate (
     .clk        (clk),
-    .enable     (load),
+    .enable     (load | rst),
     .test_enable(test_enable),
     .gated_clk  (out_clk)
   );
 
   // Keep the complement, because the kit flop has only an inverted output
-  always_ff @(posedge out_clk) begin
-    out_data_n <= ~{chosen_cost, rate_field, distortion_field};
-    out_pair_n <= ~chosen_pair;
-  end
+  always_ff @(posedge out_clk)
+    if (rst) begin
+      out_data_n <= '1;
+      out_pair_n <= '1;
+    end else begin
+      out_data_n <= ~{chosen_cost, rate_field, distortion_field};
+      out_pair_n <= ~chosen_pair;
+    end
 
   assign out_data = ~out_data_n;
   assign out_pair = ~out_pair_n;
