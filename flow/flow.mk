@@ -26,11 +26,13 @@ export RTL_FILES
 SESSION_SCRIPTS := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SDC)
 
 .PHONY: synth floorplan place flow-ci check-floorplan check-floorplan-bad flow-clean FORCE
+.PHONY: scan scan-sim scan-sim-bad reset-sim reset-sim-bad
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_BUILD)/2_4_pdn.odb
 place: $(FLOW_REPORTS)/placed_timing_func.rpt $(FLOW_REPORTS)/placed_timing_flow.rpt $(FLOW_REPORTS)/placed.png \
     $(FLOW_REPORTS)/check_floorplan.txt
+scan: $(FLOW_BUILD)/3_3_scan.odb
 
 # A stage reruns only when the content of its inputs changes. Its hash file is
 # rewritten only when the hashes differ, so that the file's time follows the content.
@@ -101,6 +103,54 @@ $(FLOW_BUILD)/place_detail.hash: $(FLOW_BUILD)/3_1_place_global.odb $(SESSION_SC
 	$(hash_inputs)
 $(FLOW_BUILD)/3_2_place_detail.odb: $(FLOW_BUILD)/place_detail.hash
 	$(call openroad_stage,place_detail)
+
+# Scan stitching on the legalized placement. It only rewires and removes tie cells, so
+# the placement stays legal.
+$(FLOW_BUILD)/scan.hash: $(FLOW_BUILD)/3_2_place_detail.odb $(SESSION_SCRIPTS) $(FLOW_SCRIPTS)/scan_stitch.tcl FORCE
+	$(hash_inputs)
+$(FLOW_BUILD)/3_3_scan.odb: $(FLOW_BUILD)/scan.hash
+	$(call openroad_stage,scan_stitch)
+	@grep -E "^(Chain|Total|Removed)" $(FLOW_LOGS)/scan_stitch.log
+
+# Scan shift simulation of the stitched netlist, and a bad case with chain 5 broken
+SCAN_SIM_JOBS ?= 4
+SCAN_SIM_DB ?= $(FLOW_BUILD)/3_3_scan.odb
+SCAN_SIM := $(PYTHON) scripts/scan_shift_sim.py --odb $(SCAN_SIM_DB) \
+  --chains $(FLOW_REPORTS)/scan_chains.txt --jobs $(SCAN_SIM_JOBS)
+
+scan-sim: $(SCAN_SIM_DB)
+	$(SCAN_SIM) --work $(FLOW_BUILD)/scan_sim
+
+scan-sim-bad: $(FLOW_BUILD)/3_3_scan.odb
+	@mkdir -p $(FLOW_BUILD)/scan_sim_bad
+	@if set -o pipefail; $(SCAN_SIM) --work $(FLOW_BUILD)/scan_sim_bad --break-chain 5 2>&1 | \
+	    tee $(FLOW_BUILD)/scan_sim_bad/result.txt; then \
+	  echo "the shift simulation passed a broken chain"; exit 1; \
+	fi
+	@grep -q "^chain  5 .*FAIL$$" $(FLOW_BUILD)/scan_sim_bad/result.txt || \
+	  { echo "the bad case did not fail chain 5"; exit 1; }
+	@test "$$(grep -c '^chain .*PASS$$' $(FLOW_BUILD)/scan_sim_bad/result.txt)" = 16 || \
+	  { echo "the bad case failed more than chain 5"; exit 1; }
+	@echo "the shift simulation rejects the broken chain as it should"
+
+# Four-state reset simulation of the synthesized netlist, and a bad case in which a
+# flop that no reset reaches drives out_last
+RESET_SIM := $(PYTHON) scripts/reset_x_sim.py
+
+reset-sim: $(SYNTH_NETLIST)
+	$(RESET_SIM) --netlist $(SYNTH_NETLIST) --work $(FLOW_BUILD)/reset_sim
+
+reset-sim-bad:
+	@mkdir -p $(FLOW_BUILD)/reset_sim_bad
+	@if set -o pipefail; $(RESET_SIM) --netlist tests/cases/reset_unreset_flop.v --work $(FLOW_BUILD)/reset_sim_bad \
+	    2>&1 | tee $(FLOW_BUILD)/reset_sim_bad/result.txt; then \
+	  echo "the reset simulation passed a flop that no reset reaches"; exit 1; \
+	fi
+	@grep -q "^out_last: X or Z .*FAIL$$" $(FLOW_BUILD)/reset_sim_bad/result.txt || \
+	  { echo "the bad case did not fail out_last"; exit 1; }
+	@test "$$(grep -c '^[a-z_]*: known in all .*PASS$$' $(FLOW_BUILD)/reset_sim_bad/result.txt)" = 4 || \
+	  { echo "the bad case failed more than out_last"; exit 1; }
+	@echo "the reset simulation rejects the unreset flop as it should"
 
 # Timing after placement in the function mode of sign-off, with the congestion of a
 # trial global route, and under the flow's own constraints

@@ -100,6 +100,7 @@ def main():
     source.add_argument("--def", dest="def_file", help="placed DEF, read with the kit's LEFs")
     parser.add_argument("--pin-order", required=True, help="prediction port order on the notch edge")
     parser.add_argument("--settings", required=True, help="the flow's session settings (Tcl)")
+    parser.add_argument("--stitched", action="store_true", help="the scan chains are stitched")
     args = parser.parse_args()
 
     checker = Checker()
@@ -360,8 +361,27 @@ def main():
             reaches_enable[name] = result
         return result
 
+    # A stitched SI pin is driven, through buffers only, by a scan flop or a scan_in pin
+    def from_chain(net):
+        for _ in range(64):
+            if net is None:
+                return False
+            if any(bterm.getName().startswith("scan_in") for bterm in net.getBTerms()):
+                return True
+            drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+            if len(drivers) != 1:
+                return False
+            master = drivers[0].getInst().getMaster().getName()
+            if master.startswith("SDF"):
+                return True
+            if not master.startswith("BUF"):
+                return False
+            net = drivers[0].getInst().findITerm("A").getNet()
+        return False
+
     plain = []
     enable_off = []
+    unstitched = []
     scan_count = 0
     for inst in insts:
         master = inst.getMaster().getName()
@@ -371,13 +391,21 @@ def main():
             scan_count += 1
             if not from_scan_enable(inst.findITerm("SE").getNet()):
                 enable_off.append(inst.getName())
+            if args.stitched and not from_chain(inst.findITerm("SI").getNet()):
+                unstitched.append(inst.getName())
     checker.check("scan_flops", scan_count > 0 and not plain,
                   f"{scan_count} scan flops, {len(plain)} plain" + (f", first {plain[0]}" if plain else ""))
     checker.check("scan_enable", scan_count > 0 and not enable_off,
                   f"{len(enable_off)} scan flops whose SE does not come from scan_en through buffers"
                   + (f", first {enable_off[0]}" if enable_off else ""))
-    checker.report("SKIP", "scan_chains",
-                   "chains are stitched by a later stage of the flow; until then each SI pin joins its own D")
+    if not args.stitched:
+        checker.report("SKIP", "scan_chains",
+                       "chains are stitched by a later stage of the flow; until then each SI pin joins its own D")
+    else:
+        checker.check("scan_chains", scan_count > 0 and not unstitched,
+                      f"{len(unstitched)} of {scan_count} scan flops whose SI does not come from a flop or scan_in"
+                      + (f", first {unstitched[0]}" if unstitched else "")
+                      + "; the chains' order is checked by the shift simulation")
 
     print(f"{'FAIL' if checker.failed else 'PASS'} floorplan check: {checker.failed} failed", flush=True)
     return 1 if checker.failed else 0
