@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 THREADS ?= 8
 
-.PHONY: all test ci model bench cases signoff-function early check-floorplan unit clean
+.PHONY: all test ci model bench cases signoff-function signoff own-checks early check-floorplan unit clean
 
 all: ci
 
@@ -25,4 +25,25 @@ cases:
 signoff-function:
 	$(SIGNOFF) run signoff/rdo_ranker.toml --only lock,design,bench
 
+# Full sign-off from a clean checkout: the layout to GDS, the hand-off views, the
+# sign-off command and the project's own checks. Every part runs, and the target fails
+# if any of them failed.
+signoff: gds views
+	@failed=0; \
+	$(SIGNOFF) run signoff/rdo_ranker.toml || failed=1; \
+	$(MAKE) own-checks || failed=1; \
+	exit $$failed
+
+# Checks that the sign-off command does not make
+own-checks: gds
+	@failed=0; \
+	for target in check-final bench-figures "scan-sim SCAN_SIM_DB=build/flow/final/rdo_ranker.odb" reset-sim check-views; do \
+	  echo "=== own check $$target"; \
+	  $(MAKE) $$target || { failed=1; echo "=== own check $$target FAILED"; }; \
+	done; \
+	exit $$failed
+
 include flow/flow.mk
+include flow/backend.mk
+include flow/views.mk
+include tests/bench.mk

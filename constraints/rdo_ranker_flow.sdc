@@ -61,15 +61,14 @@ set_input_delay {*}$reg_outside -min 0 [get_ports scan_in[16]]
 set_output_delay {*}$reg_outside -max 1200 [get_ports scan_out[16]]
 set_output_delay {*}$reg_outside -min 0 [get_ports scan_out[16]]
 
-# scan_en and test_mode stay free here, so that shift paths and the clock gates' test
-# enables are timed and repaired at the function periods, which are the tighter ones.
-# scan_en is timed against the core clock. Its paths into register-clock flops get a
-# plain bound of one core period instead of the two clocks' edge relation, because it
-# is static in function and shift runs both clocks at 100 MHz.
-set_max_delay -ignore_clock_latency 1176 -from [get_ports scan_en] -to [get_clocks clk_reg]
-# scan_en changes only while the clocks are stopped or slow, so its paths into
-# register-clock flops have no hold check
-set_false_path -hold -from [get_ports scan_en] -to [get_clocks clk_reg]
+# scan_en and test_mode stay free here, so that both the function and the shift paths
+# through each scan flop are timed and repaired at the function periods, which are the
+# tighter ones. scan_en itself changes only while the clocks are stopped or slow, and
+# both sign-off modes hold it by case analysis, so its own paths are bounded by one
+# shift period, like test_mode.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en]
+# scan_en changes only while the clocks are stopped or slow, so its paths have no hold check
+set_false_path -hold -from [get_ports scan_en]
 # test_mode is set before a test and held through it, so its paths are bounded by one
 # shift period, like the reset pins that it routes to every register
 set_max_delay -ignore_clock_latency 10000 -from [get_ports test_mode]

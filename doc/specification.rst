@@ -185,6 +185,51 @@ Signals use M2 to M7. Power uses M1 and M2 rails, via stacks, and an M8 and
 M9 mesh whose M9 straps are the block's supply pins; no straps run on M3 to
 M7. Every macro keeps a halo of 2.16 um free of rows.
 
+Scan chains
+-----------
+
+The floorplan stage swaps every flop for the kit's scan flop (``SDFH``), and
+``flow/scripts/scan_stitch.tcl`` stitches the chains after detailed placement
+without adding or moving a cell. Each flop's domain is traced from its clock
+pin back to its port, through clock gates and buffers. The core flops are
+cut into 16 horizontal stripes of equal count and walked as a serpentine, so
+that each chain starts and ends on the west edge beside the scan pins. Chain
+16 holds the register domain's flops. No chain crosses clocks, so none needs
+a lockup latch.
+
+The kit's scan flop has only an inverted output, so a chain inverts at each
+stage. The two stages of every synchronizer shift next to each other, first
+stage then second, so that a first stage drives nothing but its own second
+stage and never ends a chain. ``make scan-sim`` shifts a random pattern
+through every chain of the stitched netlist and checks it at ``scan_out``.
+
+Clock tree
+----------
+
+Each clock has one tree from its pin on the west edge. The tree is built
+with ``BUFx24`` at the root and ``BUFx4`` to ``BUFx12f`` below it, with sink
+clusters of at most 16 flops within 40 um. Clock wires are timed as M5
+(19 ohm/um) during the flow, in place of the platform's average of 51 ohm/um,
+since the tree is routed on M4 to M7. Each SRAM macro is clocked by its own
+clock gate, which is a sink of the register tree, so the macros hang on that
+tree at a gate's depth and are clocked about 250 ps before the flops at the
+slow corner. The early clock gives the macros' read data, which leaves them
+218 ps after the edge, most of a cycle, and gives most macro inputs their
+50 ps of hold. The flow reads its constraints again after the tree with
+``clock_tree_built`` set, so that the port budgets count from the tree's
+mean arrival, and then repairs setup at the slow corner and hold at the fast
+corner, shift paths included.
+
+Hold is fixed by ``flow/scripts/hold_fix.tcl`` rather than by the resizer,
+whose hold repair did not finish one round in ten minutes on the 6,000
+endpoints that the tree leaves short. Most of them are scan paths between
+neighbouring flops on different branches of the tree, which differ by up to
+80 ps at the fast corner. Each round gives every endpoint short of 5 ps the
+``BUFx2`` cells that cover most of its shortfall, at its own pin, unless its
+setup slack at the slow corner is less than twice their delay. It runs four
+rounds after the tree and two on the global routes. The price is about
+13,000 buffers, or 9% of the cells.
+
 Budgets
 -------
 

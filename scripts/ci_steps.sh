@@ -31,6 +31,10 @@ step flow make flow-ci THREADS=8
 step early bash -c 'signoff run signoff/rdo_ranker.toml --early "$(cat build/flow/ci_placed_db)"'
 step floorplan make check-floorplan
 step floorplan_bad_case make check-floorplan-bad
+step reset_sim make reset-sim
+step reset_sim_bad_case make reset-sim-bad
+step views_bad_case make check-views-bad
+step bench_figures_bad_case make bench-figures-bad
 
 if [ "$failed" -gt 0 ]; then
     echo "failed steps: ${failed_steps[*]}"

@@ -3,10 +3,22 @@ include = "signoff/rdo_ranker.limits.toml"
 design = "design.json"
 patience = 4
 
+# The final database's folder; a trial run may point it elsewhere with -D final=...
+[vars]
+final = "build/flow/final"
+
 [files]
 synth = "build/flow/synth/rdo_ranker.v"
-odb = "build/flow/final/rdo_ranker.odb"
-gds = "build/flow/final/rdo_ranker.gds"
+odb = "$final/rdo_ranker.odb"
+gds = "$final/rdo_ranker.gds"
+
+# Scan chains are stitched after placement. The scan ports stand in the RTL, scan_out
+# tied low, so the layout rewires them, and the comparison holds scan_en at 0.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched by location after placement"
 
 # Timing modes
 [[mode]]
@@ -66,3 +78,39 @@ input_ns = [0.0, 1.8]
 output_ns = [0.0, 1.8]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 6
+
+# Register write data above the widest register
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register is wider than RECIP's 17 bits, so write data bits 31 to 17 are ignored, as the register map states"
+
+# Clock-domain crossings of the register unit and the reset pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_file.core_ack_reg", "u_regs.u_port.core_req_reg"]
+reason = "request and acknowledge levels of the four-phase register handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_port.held_write_reg", "u_regs.u_port.held_addr_reg", "u_regs.u_port.held_wdata_reg"]
+reason = "access fields held from before the request rises until the acknowledge returns; the core samples them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_file.read_data_reg"]
+reason = "read data held from before the acknowledge rises until the next read; the register side samples it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.first_stage_reg"]
+modes = ["func"]
+reason = "asynchronous core reset pin, asserted and released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reg_reset_sync.first_stage_reg"]
+modes = ["func"]
+reason = "asynchronous register reset pin, asserted and released through a two-flop synchronizer"

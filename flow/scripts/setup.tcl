@@ -15,18 +15,27 @@ foreach macro {fakeram_256x128 fakeram7_128x64 fakeregfile_64x64} {
   read_lef $platform/lef/$macro.lef
 }
 
-# Read the slow LVT and SLVT views and the SRAM views. Each output-pin timing group
-# of the kit draws a warning, so those are silenced.
+# Read the LVT and SLVT views and the SRAM views at each corner of the stage: the slow
+# one alone up to placement, slow and fast from the clock tree on. Each output-pin timing
+# group of the kit draws a warning, so those are silenced.
 suppress_message STA 1212
-foreach flavour {LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "ss"}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-foreach macro {fakeram_256x128 fakeram7_128x64 fakeregfile_64x64} {
-  read_liberty $lib_dir/$macro.lib
+foreach corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  set kit_corner [string toupper $corner]
+  foreach flavour {LVT SLVT} {
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_AO_${flavour}_${kit_corner}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${kit_corner}_nldm_220122.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_OA_${flavour}_${kit_corner}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${kit_corner}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${flavour}_${kit_corner}_nldm_220123.lib
+  }
+  foreach macro {fakeram_256x128 fakeram7_128x64 fakeregfile_64x64} {
+    read_liberty {*}$corner_option $lib_dir/$macro.lib
+  }
 }
 
 # Settings that need the loaded design
@@ -44,6 +53,10 @@ proc design_settings {} {
   source $::platform/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
+
+  # Time clock wires as M5, where the tree is routed, in place of the platform's average
+  # of 51 ohm/um, which made the tree's leaf wires look slower than the extracted ones
+  set_wire_rc -clock -layer M5
 
   # Limit the resizer to the synthesis cells and scan flops. SLVT stays out of repair
   # until timing repair needs it, so that its share stays under 25%.

@@ -1,0 +1,74 @@
+# rdo_ranker clock tree, routing and final database
+
+ROUTE_THREADS ?= 12
+BACKEND_CORNERS := FLOW_CORNERS="ss ff"
+KLAYOUT ?= klayout
+PYTHON_EXE ?= python3
+FINAL_DIR := $(FLOW_BUILD)/final
+
+.PHONY: cts route final gds
+
+cts: $(FLOW_BUILD)/4_2_repair.odb
+route: $(FLOW_BUILD)/5_2_route.odb
+final: $(FINAL_DIR)/rdo_ranker.odb
+gds: $(FINAL_DIR)/rdo_ranker.gds
+
+# Clock tree, then timing repair at both corners
+$(FLOW_BUILD)/cts.hash: $(FLOW_BUILD)/3_3_scan.odb $(SESSION_SCRIPTS) $(FLOW_SCRIPTS)/cts.tcl FORCE
+	$(hash_inputs)
+$(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/cts.hash
+	$(call openroad_stage,cts,,$(BACKEND_CORNERS))
+
+$(FLOW_BUILD)/cts_repair.hash: $(FLOW_BUILD)/4_1_cts.odb $(SESSION_SCRIPTS) $(FLOW_SCRIPTS)/cts_repair.tcl $(FLOW_SCRIPTS)/hold_fix.tcl FORCE
+	$(hash_inputs)
+$(FLOW_BUILD)/4_2_repair.odb: $(FLOW_BUILD)/cts_repair.hash
+	$(call openroad_stage,cts_repair,,$(BACKEND_CORNERS))
+
+# Global routing with repair, then detailed routing
+$(FLOW_BUILD)/global_route.hash: $(FLOW_BUILD)/4_2_repair.odb $(SESSION_SCRIPTS) $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/hold_fix.tcl FORCE
+	$(hash_inputs)
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/global_route.hash
+	$(call openroad_stage,global_route,,$(BACKEND_CORNERS))
+
+$(FLOW_BUILD)/detail_route.hash: $(FLOW_BUILD)/5_1_grt.odb $(SESSION_SCRIPTS) $(FLOW_SCRIPTS)/detail_route.tcl FORCE
+	$(hash_inputs)
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/detail_route.hash
+	$(call openroad_stage,detail_route,,$(BACKEND_CORNERS) ROUTE_THREADS=$(ROUTE_THREADS))
+
+# Fill and the final database, DEF and netlists
+$(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/5_2_route.odb $(SESSION_SCRIPTS) $(FLOW_SCRIPTS)/final.tcl FORCE
+	$(hash_inputs)
+$(FINAL_DIR)/rdo_ranker.odb: $(FLOW_BUILD)/final.hash
+	$(call openroad_stage,final,,$(BACKEND_CORNERS))
+
+# Stream the GDS from the final DEF and the kit's cell layouts. The technology file's
+# LEF paths count from the DEF's folder, so it is written there. The SRAM models have no
+# layout and stay empty cells.
+$(FINAL_DIR)/rdo_ranker.gds: $(FINAL_DIR)/rdo_ranker.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(FINAL_DIR)/klayout.lyt \
+	  --lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	    $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	    $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+	    $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef \
+	    $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
+	  --reference-dir $(FINAL_DIR)
+	@set -o pipefail; GDS_ALLOW_EMPTY="fake.*" $(KLAYOUT) -zz -rd design_name=rdo_ranker \
+	  -rd in_def=$(FINAL_DIR)/rdo_ranker.def \
+	  -rd in_files="$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds" \
+	  -rd seal_file="" \
+	  -rd out_file=$@.new \
+	  -rd tech_file=$(FINAL_DIR)/klayout.lyt \
+	  -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_LOGS)/gds.log
+	@mv $@.new $@
+
+# The floorplan check again on the final layout: lane groups, SLVT share, utilization
+# over the L, pins, keep-outs and scan flops
+.PHONY: check-final
+check-final: $(FINAL_DIR)/rdo_ranker.odb scripts/check_floorplan.py $(FLOW_DIR)/pin_order.txt $(FLOW_SCRIPTS)/setup.tcl
+	@mkdir -p $(FLOW_REPORTS)
+	@set -o pipefail; $(OPENROAD) -python -exit scripts/check_floorplan.py --odb $(FINAL_DIR)/rdo_ranker.odb \
+	  --pin-order $(FLOW_DIR)/pin_order.txt --settings $(FLOW_SCRIPTS)/setup.tcl --stitched 2>&1 | tee $(FLOW_REPORTS)/check_final.txt

@@ -1,0 +1,49 @@
+# rdo_ranker timing repair after the clock tree
+
+# Read the constraints with the tree built, so that port budgets follow its mean arrival
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/scripts/setup.tcl
+read_db $build_dir/4_1_cts.odb
+design_settings
+estimate_parasitics -placement
+
+# Source the constraints again now that the wires have parasitics, since the mean
+# arrival is measured when they are read
+read_sdc $sdc_file
+
+# Report before repair
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair setup at the slow corner, with SLVT cells allowed where LVT runs out
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQ* DFFASRHQN* DFFLQ* SDFL*}
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
+
+# Fix hold at the fast corner, shift paths included
+source $::env(FLOW_DIR)/scripts/hold_fix.tcl
+foreach round {1 2 3 4} {
+  estimate_parasitics -placement
+  fix_hold 5 12
+}
+global_connect
+detailed_placement -max_displacement 40
+
+# Repair what is left at the fast corner, shift paths included, keeping setup
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 5 -max_utilization 70
+
+# Legalize the repair cells
+detailed_placement -max_displacement 40
+check_placement -verbose
+
+# Report after repair
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+global_connect
+write_db $build_dir/4_2_repair.odb
