@@ -10,7 +10,6 @@ set_thread_count $::env(ROUTE_THREADS)
 detailed_route \
   -output_drc $build_dir/reports/route_drc.rpt \
   -output_maze $build_dir/logs/route_maze.log \
-  -top_routing_layer M7 \
   -droute_end_iter 64 \
   -drc_report_iter_step 8 \
   -verbose 1
