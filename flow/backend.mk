@@ -59,11 +59,11 @@ $(FINAL_DIR)/rdo_ranker.gds: $(FINAL_DIR)/rdo_ranker.odb
 	  -rd in_def=$(FINAL_DIR)/rdo_ranker.def \
 	  -rd in_files="$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds" \
 	  -rd seal_file="" \
-	  -rd out_file=$@.new \
+	  -rd out_file=$(FINAL_DIR)/rdo_ranker.partial.gds \
 	  -rd tech_file=$(FINAL_DIR)/klayout.lyt \
 	  -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_LOGS)/gds.log
-	@mv $@.new $@
+	@mv $(FINAL_DIR)/rdo_ranker.partial.gds $@
 
 # The floorplan check again on the final layout: lane groups, SLVT share, utilization
 # over the L, pins, keep-outs and scan flops

@@ -5,9 +5,15 @@ source $::env(FLOW_DIR)/scripts/setup.tcl
 read_db $build_dir/5_2_route.odb
 design_settings
 
-# Fill every free site of the rows, as the deck needs, and tie the fill to the rails
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Fill every free site of the rows, as the deck needs, with fill of each flavour that
+# the rows hold, and tie the fill to the rails
+set fill_cells {}
+foreach flavour {L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
