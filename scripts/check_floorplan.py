@@ -28,6 +28,19 @@ MACRO_ORIENTATIONS = {"R0", "MY"}
 FACING = {"u_pred_l0": "MY", "u_pred_l1": "R0", "u_coef_b": "MY"}
 
 
+def wire_in(wire, area, box_um):
+    """Whether any segment or via of a routed wire overlaps an area in um."""
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            if overlaps(box_um(shape.shape.getBox()), area):
+                return True
+    return False
+
+
 class Checker:
     """Collects the verdict of each check."""
 
@@ -148,6 +161,8 @@ def main():
         area = um(master.getWidth()) * um(master.getHeight())
         if master.isBlock():
             macro_area += area
+        elif master.getName().startswith(("FILLER", "DECAP")):
+            continue
         else:
             cell_area += area
             cell_count += 1
@@ -183,10 +198,8 @@ def main():
                         if overlaps(box_um(box), notch):
                             supply_shapes += 1
             wire = net.getWire()
-            if wire is not None:
-                bbox = wire.getBBox()
-                if bbox is not None and overlaps(box_um(bbox), notch):
-                    signal_shapes += 1
+            if wire is not None and wire_in(wire, notch, box_um):
+                signal_shapes += 1
         checker.check("notch_power", supply_shapes == 0, f"{supply_shapes} supply shapes in the notch")
         checker.check("notch_wires", signal_shapes == 0, f"{signal_shapes} routed signal nets reach the notch")
 

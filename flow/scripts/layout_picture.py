@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Layout picture of a placed rdo_ranker database."""
+"""Layout picture of a placed or routed rdo_ranker database."""
 
 import argparse
 import struct
@@ -85,6 +85,9 @@ def main():
             continue
         box = inst.getBBox()
         if inst.getMaster().isBlock():
+            continue
+        # Leave out fill, decap and taps, which would cover the units
+        if inst.getMaster().getName().startswith(("FILLER", "DECAP", "TAPCELL")):
             continue
         unit = inst.getName().split(".")[0]
         fill(box.xMin(), box.yMin(), box.xMax(), box.yMax(), UNIT_COLOURS.get(unit, OTHER))
