@@ -185,6 +185,25 @@ Signals use M2 to M7. Power uses M1 and M2 rails, via stacks, and an M8 and
 M9 mesh whose M9 straps are the block's supply pins; no straps run on M3 to
 M7. Every macro keeps a halo of 2.16 um free of rows.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 277ff10. From then on an RTL change needs a reason
+from a report, a review finding or a failing test, named in its commit and in
+its run record. The outline that 52% utilization over the L gives from this
+RTL's measured cell area (124,408 cells after synthesis) is:
+
+=======================  ==========================================
+Figure                   Value
+=======================  ==========================================
+Die bounding box         237.60 x 237.60 um, origin at (0, 0)
+Notch (north-east)       95.04 x 106.92 um, from (142.56, 130.68)
+Die area of the L        46,292 um2
+Die bounding box area    56,454 um2 (sign-off's ``die_area_um2``)
+Core area of the L       45,270 um2
+Utilization              51.8% from synthesis, after the scan swap
+=======================  ==========================================
+
 Scan chains
 -----------
 

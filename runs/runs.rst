@@ -4,8 +4,9 @@ Runs
 One row for each run that decided something. Timing is at the slow corner
 (SS, 0.63 V, 100 C) in the function mode after detailed placement, with
 placement parasitics, ideal clocks, 5% OCV, 10% on the SRAMs and 35 ps of
-setup uncertainty. Overflow is from a trial global route. No run has been
-routed, so there is no DRC count yet. Area is the standard-cell area after
+setup uncertainty. Overflow is from a trial global route. Run route-1 is the
+exception: its timing is sign-off's, on the extracted routed layout with
+propagated clocks, and its hold is the worst at any corner. Area is the standard-cell area after
 the scan swap, without the 6,213 um2 of macros. Figures that rest on the SRAM
 views (typical only) are estimates.
 
@@ -16,9 +17,12 @@ place-1        placement   a1553b4 (a)     -415.7     -420,795    +13.3     0   
 place-2        placement   529406b         -84.8      -2,247      +21.9     not run    not run   144,534     ``placement_2.rst``
 place-2-fa     placement   529406b (b)     -225.5     -24,388     +11.2     not run    not run   117,293     ``placement_2.rst``
 place-3        placement   bc1ef1e         -26.5      -408        +29.3     0          not run   143,744     ``placement_2.rst``
+route-1        sign-off    2ed7b6c (c)     +27.4      0           -8.4      0          0 (d)     142,027     ``route_1.rst``
 =============  ==========  ==============  =========  ==========  ========  =========  ========  ==========  ===============================
 
 (a) With the lane and transform files as they stood in the working tree during
 that run, between commits a1553b4 and 8b86d42.
 (b) With the synthesis script changed to map full adders onto the kit's
 ``FAx1`` cell (an experiment, not committed).
+(c) RTL of commit 277ff10, flow of commit 2ed7b6c.
+(d) Router violations and the DRC deck's judged rules.

@@ -7,33 +7,39 @@ flattens the netlist. The counts are taken before the flops become scan flops,
 and every flop still has the inverter that its QN output needs. Areas are
 Liberty areas, and a memory unit counts its SRAM macro.
 
-Current RTL (commit bc1ef1e)
-----------------------------
+Frozen RTL (commit 277ff10)
+---------------------------
 
 =====================  ========  ======  ==========
 Unit                   Cells     Flops   Area (um2)
 =====================  ========  ======  ==========
-``u_lane0``            43,243    5,742   5,549
-``u_lane1``            44,116    5,742   5,642
-``u_col_dct``          21,484    2,038   2,544
-``u_row_dct``          17,813    1,805   2,119
-``u_ranking``          4,141     707     543
-``u_residual``         2,215     165     256
+``u_lane0``            43,621    5,787   5,600
+``u_lane1``            43,623    5,787   5,609
+``u_col_dct``          15,268    1,812   1,934
+``u_row_dct``          14,286    1,647   1,778
+``u_ranking``          2,736     724     410
+``u_residual``         2,274     165     256
 ``u_regs``             1,261     245     161
-``u_input``            1,073     308     152
-``u_coef_a``           745       274     1,493
-``u_coef_b``           745       274     1,493
+``u_input``            1,075     308     154
+``u_coef_a``           745       274     1,495
+``u_coef_b``           745       274     1,495
 ``u_control``          78        11      9
 ``u_pred_l0``          2         0       1,376
 ``u_pred_l1``          2         0       1,376
 ``u_source``           2         0       344
 ``u_transpose``        3         0       230
 Reset synchronizers    12        4       2
-Total                  136,938   17,315  23,290
+Total                  125,736   17,038  22,228
 =====================  ========  ======  ==========
 
 Each lane's placement group (state file, rate file and four ACS units) holds
-14,250 cells, 1,824 flops and 1,820 um2.
+about 14,150 cells, 1,824 flops and 1,822 um2. The flattened netlist holds
+124,408 cells. The transform and ranking area pass (commit cb9aa35) took
+11,400 cells out of the column and row transforms and the ranking unit, and
+the lane-local copies of the quantizer settings added 45 flops a lane.
+
+At commit bc1ef1e the total was 136,938 cells and 17,315 flops, with 21,484
+cells in ``u_col_dct``, 17,813 in ``u_row_dct`` and 4,141 in ``u_ranking``.
 
 First synthesis
 ---------------
@@ -47,9 +53,9 @@ Size against the plan
 
 The plan was about 50,000 cells (about 11,000 flops), with 31,000 cells for
 both lanes and 14,000 for both transform passes. The measured design is
-2.7 times that, and above the specification's ceiling of 100,000 cells,
+2.5 times that, and above the specification's ceiling of 100,000 cells,
 though within the 1.5 times that sign-off's size check allows. The two lanes
-hold 64% of the cells. Their front ends compute, for every coefficient and
+hold 69% of the cells. Their front ends compute, for every coefficient and
 cycle, the candidates of both quantizers with five products and squares, and
 ten class-dependent costs with their levels, and every one of these values is
 pipelined; the state and rate files and the two table copies add 2,400 flops
