@@ -57,7 +57,7 @@ commit 277ff10 through the flow of commit 2ed7b6c, judged by one whole
 
 The block is flat: its timing is sign-off's own. `signoff run` extracts the
 final layout and times it whole, in one OpenROAD session for each mode
-(`func`, `shift`) and corner (slow, fast), with propagated clocks. No timing
+(`func`, `shift`) and corner (slow, typical, fast), with propagated clocks. No timing
 view of a part stands in for the netlist, and the Liberty views under
 `build/flow/views/` are written only for the parent.
 
