@@ -95,6 +95,75 @@ proc split_leaves {root size span} {
 set ::leaf_buffers 0
 split_leaves clk_reg 8 30
 
+# Share the widest leaves between copies of their buffer. The tree builder gave some of
+# the lanes' state-file leaves 16 flops over up to 69 um (the mean leaf spans 19 um), and
+# in run route-2 their clock pins saw 76 ps of slew at the typical corner against 60.
+# Each register leaf whose pins span more than 32 um (width plus height) is cut in
+# halves across its longer side until each part spans at most that; every part past the
+# first gets a copy of the leaf's buffer, fed from the same net, so the depth and the
+# balance of the tree stay as built.
+proc share_wide_leaves {span} {
+  set block [ord::get_db_block]
+  set limit [expr {$span * [$block getDbUnitsPerMicron]}]
+  set shared 0
+  set copies 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver NULL
+    set points {}
+    set registers 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [[$inst getMaster] getName]]} {
+        set registers 0
+        break
+      }
+      set box [$inst getBBox]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+    if {!$registers || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set groups [bisect $points [llength $points] $limit]
+    if {[llength $groups] < 2} continue
+    incr shared
+    set input_net [[$driver findITerm A] getNet]
+    set index 0
+    foreach group $groups {
+      set x 0
+      set y 0
+      foreach point $group {
+        incr x [lindex $point 0]
+        incr y [lindex $point 1]
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      if {[incr index] == 1} {
+        $driver setLocation $x $y
+        continue
+      }
+      set name "[$driver getName]_share_$index"
+      set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+      set leaf_net [odb::dbNet_create $block ${name}_net]
+      $leaf_net setSigType CLOCK
+      [$buffer findITerm A] connect $input_net
+      [$buffer findITerm Y] connect $leaf_net
+      foreach point $group {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $leaf_net
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr copies
+    }
+  }
+  puts "Wide register leaves: $shared shared out, $copies buffer copies"
+}
+share_wide_leaves 32
+
 # Drive each SRAM's clock pin from a buffer beside it. The tree builder skips the one-sink
 # nets behind the SRAM clock gates, which sit up to 100 um from their macros, so an ICGx1
 # drove that wire alone and the clock pins saw about 150 ps of slew at the typical corner.

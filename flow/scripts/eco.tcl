@@ -150,13 +150,14 @@ foreach inst $changed_insts {
 puts "Cells changed: [llength $changed_insts], with their neighbours: [dict size $near]"
 
 # Take the wires off every net whose pins changed, or that reaches a changed cell or
-# a neighbour of one
+# a neighbour of one. A clock net keeps its wires unless its own pins changed, so that
+# the tree's arrivals stay as extracted.
 set touched 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
   set changed [expr {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]}]
-  if {!$changed} {
+  if {!$changed && [$net getSigType] ne "CLOCK"} {
     foreach iterm [$net getITerms] {
       if {[dict exists $near [[$iterm getInst] getName]]} {
         set changed 1
@@ -180,8 +181,10 @@ if {$touched == 0} {
   exit
 }
 
-# Route the touched nets. A pin without an access point (DRT-1231) on a net that was not
-# touched stops the router: its wires are taken off too, and it runs again.
+# Route the touched nets. A pin without an access point (DRT-1231) stopped the router
+# in route-2's ECO three times, at scan-enable pins of nets that were rerouted or not
+# touched, each time after 30 to 50 minutes. After such a stop every signal wire is
+# taken off and the whole design is routed again along its guides, once.
 set_thread_count $::env(ROUTE_THREADS)
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
@@ -190,22 +193,22 @@ for {set attempt 1} {1} {incr attempt} {
   } message]
   set route_log [utl::teeStringEnd]
   if {!$failed} break
-  if {$attempt >= 3 || ![regexp {DRT-1231} "$message $route_log"]} {
+  if {$attempt >= 2 || ![regexp {DRT-1231} "$message $route_log"]} {
     error $message
   }
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+    puts "Router stopped on a pin without access: $pin"
+  }
   set freed 0
-  foreach {match inst_name} [regexp -all -inline {Pin (\S+)/[^/\s]+ does not have access point} $route_log] {
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr freed
-      }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr freed
     }
   }
-  puts "Router stopped on a pin without access: $freed more nets freed, attempt [expr {$attempt + 1}]"
+  puts "Every signal wire taken off ($freed nets); routing the whole design again, attempt [expr {$attempt + 1}]"
 }
 check_antennas -report_file $build_dir/reports/eco_antennas.rpt
 if {![design_is_routed]} {

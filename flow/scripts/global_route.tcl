@@ -33,11 +33,14 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/grt_con
 # Fix hold at every corner on the routes' parasitics, in two rounds, rerouting the new
 # cells' nets after each. The margin of 12 ps covers the difference to the extracted
 # routes, which left scan paths 13 ps short of the global routes' figure in run route-1.
+# Scan hops between different leaves of the tree are held to 24 ps: in run route-2 such
+# hops lost up to 18 ps from the global routes to sign-off's extraction, and all 17
+# misses there were among them.
 source $::env(FLOW_DIR)/scripts/hold_fix.tcl
 foreach round {1 2} {
   estimate_parasitics -global_routing
   global_route -start_incremental
-  fix_hold 12 12
+  fix_hold 12 12 24
   global_connect
   detailed_placement -max_displacement 40
   check_placement -verbose

@@ -6,12 +6,42 @@
 # tree. Each round gives every endpoint short of the margin the BUFx2 cells that cover
 # most of its shortfall, at its own pin, where its setup slack at the slow corner allows
 # twice their delay, and then times the design again.
-proc fix_hold {margin buffer_delay} {
+#
+# A scan hop between different leaf nets of the tree can take a larger margin: its data
+# path is one wire, so its hold slack is all clock skew, and the skew between leaves
+# moved by up to 18 ps from the global routes to sign-off's extraction in run route-2
+# (all 17 misses there were such hops). Same-leaf hops and functional paths keep the
+# plain margin.
+proc fix_hold {margin buffer_delay {cross_leaf_margin 0}} {
   # Collect the endpoints first, since a setup query invalidates the path list
   set shortfalls {}
+  set cross_leaf 0
   foreach path [find_timing_paths -path_delay min -group_path_count 100000 \
-      -endpoint_path_count 1 -slack_max $margin] {
-    lappend shortfalls [get_full_name [get_property $path endpoint]] [expr {$margin - [get_property $path slack]}]
+      -endpoint_path_count 1 -slack_max [expr {max($margin, $cross_leaf_margin)}]] {
+    set endpoint [get_property $path endpoint]
+    set pin [get_full_name $endpoint]
+    set slack [get_property $path slack]
+    set wanted $margin
+    if {$cross_leaf_margin > $margin && [string match */SI $pin]} {
+      set startpoint [get_property $path startpoint]
+      set launch NULL
+      if {![$startpoint is_top_level_port]} {
+        set launch [[[sta::sta_to_db_pin $startpoint] getInst] findITerm CLK]
+      }
+      set capture [[[sta::sta_to_db_pin $endpoint] getInst] findITerm CLK]
+      if {$launch ne "NULL" && $capture ne "NULL" && [$launch getNet] ne [$capture getNet]} {
+        set wanted $cross_leaf_margin
+        if {$slack < $wanted} {
+          incr cross_leaf
+        }
+      }
+    }
+    if {$slack < $wanted} {
+      lappend shortfalls $pin [expr {$wanted - $slack}]
+    }
+  }
+  if {$cross_leaf_margin > $margin} {
+    puts "Hold fix: $cross_leaf scan hops between leaves held to $cross_leaf_margin ps"
   }
   set pins {}
   foreach {pin shortfall} $shortfalls {
