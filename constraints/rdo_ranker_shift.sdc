@@ -82,11 +82,11 @@ set_false_path -hold -from [get_ports rst_reg_n]
 
 # Register port crossings, each bounded by one core period
 set request_launch [get_cells u_regs.u_port.core_req_reg]
-set request_capture [get_cells u_regs.u_req_sync.first_stage_reg]
-set held_launch [get_cells {u_regs.u_port.held_write_reg u_regs.u_port.held_addr_reg* u_regs.u_port.held_wdata_reg*}]
+set request_capture [get_cells u_regs.u_req_sync.first_stage]
+set held_launch [get_cells {u_regs.u_port.held_write_reg u_regs.u_port.held_addr* u_regs.u_port.held_wdata*}]
 set ack_launch [get_cells u_regs.u_file.core_ack_reg]
-set ack_capture [get_cells u_regs.u_ack_sync.first_stage_reg]
-set read_launch [get_cells u_regs.u_file.read_data_reg*]
+set ack_capture [get_cells u_regs.u_ack_sync.first_stage]
+set read_launch [get_cells u_regs.u_file.read_data*]
 # The request level enters the core through a two-flop synchronizer, so it gets a bound instead of a clock relation
 set_max_delay -ignore_clock_latency 1176 -from $request_launch -to $request_capture
 # The request level enters the core through a two-flop synchronizer, so it has no hold check

@@ -279,7 +279,9 @@ from a report, a review finding or a failing test, named in its commit and in
 its run record. One such change has been made since: the lane's deferred
 winner read waits for pair 3's last write-back (review finding A1-2, from the
 lane unit bench's sweep of result holds). It adds one flop a lane and keeps
-the outline. The outline that 52% utilization over the L gives from this
+the outline. A second change (commit 1ed5763) selects the DCT's high operands
+by a constant for each slot, so that RTL readers fold the coefficient tables.
+Its logic is unchanged. The outline that 52% utilization over the L gives from this
 RTL's measured cell area (124,408 cells after synthesis) is:
 
 =======================  ==========================================
@@ -292,6 +294,19 @@ Die bounding box area    56,454 um2 (sign-off's ``die_area_um2``)
 Core area of the L       45,270 um2
 Utilization              51.8% from synthesis, after the scan swap
 =======================  ==========================================
+
+Synthesis
+---------
+
+Yosys maps the RTL with ``flow/scripts/synth.tcl``. Each flop takes the exact
+name of its register bit (``u_coef_a.count[0]``) and each array keeps one
+element to a word, because sign-off's RTL comparison pairs registers by name.
+With a ``_reg`` suffix on every flop and widened arrays (three-bit elements
+of ``u_ranking.rank`` stored four to a word), 2,126 registers of the RTL found
+no partner and 2,424 next states could not be proved. Only a flop that drives
+a module port keeps the suffix (``u_regs.u_port.core_req_reg``), and the
+constraints and crossing entries use these names. Keeping the arrays apart
+gives 124,924 cells, 31 fewer than with widening.
 
 Scan chains
 -----------
@@ -345,6 +360,15 @@ longer side until a cluster holds at most eight flops within 30 um, and
 each cluster gets its own ``BUFx6f``. Every register clock pin then sits one
 buffer deeper, so the tree stays balanced.
 
+Some of the core tree's leaves are much wider than the rest. Behind the
+lanes' state-file gates, leaves of 16 flops spread over up to 69 um (width
+plus height), against 19 um for the mean leaf, and in run route-2 their clock
+pins saw up to 76 ps of slew at the typical corner. After the tree is built,
+every register leaf that spans more than 32 um is cut in halves across its
+longer side until each part spans at most 32 um, and each part past the
+first gets a copy of the leaf's buffer, fed from the same net. The depth of
+the tree does not change, so its balance holds.
+
 Each SRAM macro is clocked through its own clock gate, which is a sink of
 the core tree. The tree builder skips the one-sink net behind the gate, and
 the gates sit up to 100 um from their macros, so each macro clock pin gets a
@@ -371,7 +395,23 @@ endpoints that the first tree left short. Each round gives every endpoint
 short of 5 ps the ``BUFx2`` cells that cover most of its shortfall, at its
 own pin, unless its setup slack at the slow corner is less than twice their
 delay. It runs four rounds after the tree and two on the global routes, and
-the ECO stage repairs what sign-off's extraction still shows short. With the
+the ECO stage repairs what sign-off's extraction still shows short.
+
+On the global routes the margin is 12 ps, and 24 ps for a scan hop between
+two different leaf nets. Such a hop's data path is one wire, so its slack is
+all clock skew, and in run route-2 that skew moved by up to 18 ps from the
+global routes to sign-off's extraction. All 17 hold misses of route-2 were
+hops of this kind.
+
+The ECO stage times the routed layout with sign-off's own extraction at SS,
+TT and FF, adds port buffers, repairs slew and capacitance and fixes hold
+with a 4 ps margin. Only the nets of new, moved or resized cells and of their
+neighbours within 2 um are routed again, and clock nets keep their wires
+unless their own pins changed. The router can stop on a pin without an
+access point (DRT-1231). In route-2's ECO it did so three times, on
+scan-enable pins, after 30 to 50 minutes each. After such a stop the stage
+takes off every signal wire and routes the whole design again along its
+global routes, once. With the
 chains stitched along the leaves, run cts-2 needed 3,829 hold buffers up to
 global routing, against 13,061 in run route-1.
 

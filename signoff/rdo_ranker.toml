@@ -93,24 +93,24 @@ reason = "request and acknowledge levels of the four-phase register handshake, e
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.u_port.held_write_reg", "u_regs.u_port.held_addr_reg", "u_regs.u_port.held_wdata_reg"]
+from = ["u_regs.u_port.held_write_reg", "u_regs.u_port.held_addr", "u_regs.u_port.held_wdata"]
 reason = "access fields held from before the request rises until the acknowledge returns; the core samples them only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.u_file.read_data_reg"]
+from = ["u_regs.u_file.read_data"]
 reason = "read data held from before the acknowledge rises until the next read; the register side samples it only on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_core_reset_sync.first_stage_reg"]
+to = ["u_core_reset_sync.first_stage"]
 modes = ["func"]
 reason = "asynchronous core reset pin, asserted and released through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_reg_n"]
-to = ["u_reg_reset_sync.first_stage_reg"]
+to = ["u_reg_reset_sync.first_stage"]
 modes = ["func"]
 reason = "asynchronous register reset pin, asserted and released through a two-flop synchronizer"

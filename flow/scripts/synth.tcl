@@ -36,11 +36,36 @@ delete t:\$print
 # Map to generic gates. Every module stays apart until the end, so that each register
 # and each lane group keeps its instance path: the lane check and the crossing
 # constraints find cells by those names.
-synth -top $top -booth -noabc -extra-map +/choices/kogge-stone.v -run :check
+synth -top $top -booth -noabc -extra-map +/choices/kogge-stone.v -run :coarse
+
+# Run the coarse steps by hand to add -nowiden to memory. A widened array stores several
+# elements in one word, and its flops would be named after the wrong element (rank[0][7]
+# for rank[2][1]), which the RTL comparison cannot pair.
+yosys proc
+check
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce
+peepopt
+opt_clean
+booth
+alumacc
+share
+opt
+memory -nomap -nowiden
+opt_clean
+synth -top $top -booth -noabc -extra-map +/choices/kogge-stone.v -run fine:check
 opt -purge
 
-# Name flops after their registers
-yosys rename -wire -suffix _reg t:\$_*DFF*
+# Name flops exactly after their register bits, and give the _reg suffix to the wires
+# instead. The RTL comparison pairs registers by these names. Yosys keeps the suffix on
+# a flop that drives a port.
+splitnets
+yosys rename -wire -move-to-cell -suffix _reg t:\$_*DFF*
 
 # Map flops. DFFHQx4 has no scan twin, and an asynchronous reset would have none either.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN*}
