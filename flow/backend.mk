@@ -38,7 +38,8 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/detail_route.hash
 	$(call openroad_stage,detail_route,,$(BACKEND_CORNERS) ROUTE_THREADS=$(ROUTE_THREADS))
 
 # Fill the routed database, for sign-off's extraction ahead of the ECO
-$(FLOW_BUILD)/route_fill.hash: $(FLOW_BUILD)/5_2_route.odb $(SESSION_SCRIPTS) $(FLOW_SCRIPTS)/final.tcl FORCE
+$(FLOW_BUILD)/route_fill.hash: $(FLOW_BUILD)/5_2_route.odb $(SESSION_SCRIPTS) $(FLOW_SCRIPTS)/final.tcl \
+    $(FLOW_SCRIPTS)/net_names.tcl FORCE
 	$(hash_inputs)
 $(FLOW_BUILD)/route_fill/rdo_ranker.odb: $(FLOW_BUILD)/route_fill.hash
 	$(call openroad_stage,final,route_fill,$(BACKEND_CORNERS) FINAL_INPUT=5_2_route.odb FINAL_OUTPUT=route_fill)
@@ -55,13 +56,14 @@ $(ECO_SPEF_DIR)/SS.spef: $(FLOW_BUILD)/route_fill/rdo_ranker.odb
 # ECO on the routed database: port buffers, slew, capacitance and hold on sign-off's
 # parasitics at the three corners, then the touched nets routed again
 $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/5_2_route.odb $(ECO_SPEF_DIR)/SS.spef $(SESSION_SCRIPTS) \
-    $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/hold_fix.tcl FORCE
+    $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/hold_fix.tcl $(FLOW_SCRIPTS)/net_names.tcl FORCE
 	$(hash_inputs)
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco.hash
 	$(call openroad_stage,eco,,FLOW_CORNERS="ss tt ff" ECO_SPEF_DIR=$(ECO_SPEF_DIR) ROUTE_THREADS=$(ROUTE_THREADS))
 
 # Fill and the final database, DEF and netlists
-$(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/5_3_eco.odb $(SESSION_SCRIPTS) $(FLOW_SCRIPTS)/final.tcl FORCE
+$(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/5_3_eco.odb $(SESSION_SCRIPTS) $(FLOW_SCRIPTS)/final.tcl \
+    $(FLOW_SCRIPTS)/net_names.tcl FORCE
 	$(hash_inputs)
 $(FINAL_DIR)/rdo_ranker.odb: $(FLOW_BUILD)/final.hash
 	$(call openroad_stage,final,,$(BACKEND_CORNERS) FINAL_INPUT=5_3_eco.odb FINAL_OUTPUT=final)

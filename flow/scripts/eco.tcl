@@ -4,6 +4,8 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/scripts/setup.tcl
 read_db $build_dir/5_2_route.odb
 design_settings
+source $::env(FLOW_DIR)/scripts/net_names.tcl
+separate_net_names
 set block [ord::get_db_block]
 
 # Time with sign-off's own extraction of the routed layout at each corner

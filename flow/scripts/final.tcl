@@ -5,6 +5,8 @@ source $::env(FLOW_DIR)/scripts/setup.tcl
 read_db $build_dir/$::env(FINAL_INPUT)
 set final_dir $build_dir/$::env(FINAL_OUTPUT)
 design_settings
+source $::env(FLOW_DIR)/scripts/net_names.tcl
+separate_net_names
 
 # Fill every free site of the rows, as the deck needs, with fill of each flavour that
 # the rows hold, and tie the fill to the rails
