@@ -10,11 +10,12 @@ and a min Liberty view at SS and at FF, parasitics, netlists with and without
 supply pins, constraints and a pin list), and you place it once for each
 engine.
 
-The block is not signed off yet. Its first routed pass, run route-1, missed
-sign-off on hold, on slew, on clock slew, on one port buffer and on the
-comparison with the RTL, and each miss stands in the project's pending list.
-Every measured figure below is from run route-1 and is collected in the
-figures table at the end, so that it can be replaced after the closure run.
+The block is not signed off yet. Its third routed pass, run route-3, misses
+sign-off on hold at the fast corner (4.4 ps on 10 paths) and on the slew of
+one clock pin, and each miss stands in the project's pending list. Every
+measured figure below is from run route-3, judged before its ECO stage, and
+is collected in the figures table at the end, so that it can be replaced
+after the closure run.
 
 Outline
 -------
@@ -216,22 +217,23 @@ Figures
 -------
 
 The clock arrivals and the largest view difference were measured on the
-route-1 layout by the Liberty comparison (run record *Liberty views against
-sign-off*). The other figures are from sign-off's run of route-1, and the
-bench figures from its simulation of the RTL.
+route-3 layout by ``make compare-liberty``. The other figures are from
+sign-off's run of route-3, and the bench figures from its simulation of the
+RTL.
 
 =================================================  ===============================================  =======
 Figure                                             Value                                            Run
 =================================================  ===============================================  =======
-Placed cells                                       142,027 (148,228 with taps)                      route-1
-Clock arrival at the registers, ``clk_core``, SS   342.8 to 452.8 ps, mean 389.4 ps                 route-1
-Clock arrival at the registers, ``clk_reg``, SS    134.4 to 206.8 ps, mean 155.7 ps                 route-1
-Clock arrival at the registers, ``clk_core``, FF   214.2 to 290.9 ps, mean 244.1 ps                 route-1
-Clock arrival at the registers, ``clk_reg``, FF    87.6 to 158.8 ps, mean 107.8 ps                  route-1
-Static drop, ``VDD``                               1.35% of the supply, 67% of the 2% budget        route-1
-Static drop, ``VSS``                               0.81% of the supply, 41% of the 2% budget        route-1
-Sustained block interval, bench                    1,024 ``clk_core`` cycles (at most 1,024)        route-1
-Latency, beat 540 to the last ranking beat, bench  1,188 ``clk_core`` cycles (at most 1,200)        route-1
-Power on the bench workload at 850 MHz             60.8 mW, SRAMs from estimates                    route-1
-Largest Liberty view difference from sign-off      -4.43 ps at SS and +3.81 ps at FF                route-1
+Placed cells                                       124,918 synthesized, 143,027 placed with taps    route-3
+Clock arrival at the registers, ``clk_core``, SS   371.8 to 466.8 ps, mean 413.2 ps                 route-3
+Clock arrival at the registers, ``clk_reg``, SS    148.6 to 211.5 ps, mean 175.0 ps                 route-3
+Clock arrival at the registers, ``clk_core``, FF   232.5 to 307.5 ps, mean 259.3 ps                 route-3
+Clock arrival at the registers, ``clk_reg``, FF    95.6 to 149.1 ps, mean 116.4 ps                  route-3
+Static drop, ``VDD``                               1.32% of the supply, 66% of the 2% budget        route-3
+Static drop, ``VSS``                               0.79% of the supply, 40% of the 2% budget        route-3
+Sustained block interval, bench                    1,024 ``clk_core`` cycles (at most 1,024)        route-3
+Latency, beat 540 to the last ranking beat, bench  1,188 ``clk_core`` cycles (at most 1,200)        route-3
+Latency from offer, paced run, bench               1,190 ``clk_core`` cycles (at most 1,200)        route-3
+Power on the bench workload at 850 MHz             60.3 mW, SRAMs from estimates                    route-3
+Largest Liberty view difference from sign-off      -4.38 ps at SS and +3.22 ps at FF                route-3
 =================================================  ===============================================  =======

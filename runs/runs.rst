@@ -4,8 +4,8 @@ Runs
 One row for each run that decided something. Timing is at the slow corner
 (SS, 0.63 V, 100 C) in the function mode after detailed placement, with
 placement parasitics, ideal clocks, 5% OCV, 10% on the SRAMs and 35 ps of
-setup uncertainty. Overflow is from a trial global route. Runs route-1 and
-route-2 are the exception: their timing is sign-off's, on the extracted routed layout with
+setup uncertainty. Overflow is from a trial global route. Runs route-1,
+route-2 and route-3 are the exception: their timing is sign-off's, on the extracted routed layout with
 propagated clocks, and its hold is the worst at any corner. Area is the standard-cell area after
 the scan swap, without the 6,213 um2 of macros. Figures that rest on the SRAM
 views (typical only) are estimates.
@@ -20,6 +20,7 @@ place-3        placement   bc1ef1e         -26.5      -408        +29.3     0   
 route-1        sign-off    2ed7b6c (c)     +27.4      0           -8.4      0          0 (d)     142,027     ``route_1.rst``
 cts-2          global rt.  3fc9c63 (e)     +5.8       0           +5.0      0          not run   not run     ``cts_2.rst``
 route-2        sign-off    954d1c1 (f)     +32.1      0           -5.8      0          0 (d)     134,201     ``route_2.rst``
+route-3        sign-off    abccced (g)     +23.3      0           -4.4      0          0 (d)     143,027     ``route_3.rst``
 =============  ==========  ==============  =========  ==========  ========  =========  ========  ==========  ===============================
 
 (a) With the lane and transform files as they stood in the working tree during
@@ -33,3 +34,5 @@ tree and global routing; timing from the flow's global-route estimate.
 (f) RTL of commit e5341bd, flow of commit 954d1c1, judged before the ECO
 stage, whose routing did not finish; the RTL read by sign-off was that of
 commit 1ed5763.
+(g) RTL of commit 1ed5763 with flops named after their register bits, flow of
+commit abccced, judged before the ECO stage, whose routing did not converge.

@@ -8,17 +8,18 @@ interleave four pairs each. It returns the pairs in rank order with cost, rate
 and distortion. The block is one flat ASAP7 macro at 850 MHz with six SRAM
 macros in an L-shaped outline.
 
-![routed layout](runs/route_2.png)
+![routed layout](runs/route_3.png)
 
 Colours: blue lane 0, green lane 1, orange row transform, purple column
 transform, cyan residual and input, yellow ranking, registers and control,
 light grey clock, repair and hold buffers, dark grey SRAMs, red outlines the
 lane regions.
 
-The design is **not signed off**. Its second routed pass, run route-2, was
-judged before its ECO stage, whose routing did not finish in the session
-that wrote this. What it missed stands in `signoff/pending`, each row with
-its figure, and is the next work.
+The design is **not signed off**. Its third routed pass, run route-3, was
+judged before its ECO stage, whose routing did not converge in the session
+that wrote this. It misses hold by 4.4 ps at the fast corner on 10 paths and
+the clock-pin slew limit on one flop. What it missed stands in
+`signoff/pending`, each row with its figure, and is the next work.
 
 The RTL is frozen at commit 277ff10, with one later fix of the lane's
 deferred winner read (review finding A1-2, commit e5341bd) and one rewrite of
@@ -29,46 +30,47 @@ from (142.56, 130.68).
 
 ## Targets and results
 
-All layout figures are from run route-2 (`runs/route_2.rst`): the RTL of
-commit e5341bd through the flow of commit 954d1c1 up to the routed and filled
-layout before the ECO, judged by one whole `signoff run` (not recorded in
-`runs/signoff.csv`, which holds route-1's). The bench figures are sign-off's,
-on the RTL of commit 1ed5763.
+All layout figures are from run route-3 (`runs/route_3.rst`): the RTL of
+commit 1ed5763 through the flow of commit abccced up to the routed and filled
+layout before the ECO, judged by one whole `signoff run --record` (its
+figures are in `runs/signoff.csv`). The verdict was SIGNOFF OPEN: 26 checks
+passed, and `slack` and `clocks` stayed open on their pending rows.
 
-| Target | Specification | Measured (route-2) | Status |
+| Target | Specification | Measured (route-3) | Status |
 |---|---|---|---|
-| Core clock, setup | 850 MHz (1,176 ps), 35 ps uncertainty, 5% OCV | func: +32.1 ps at SS, +288.8 at TT, +346.2 at FF | Met |
-| Shift, setup | 100 MHz | +919.8 ps at SS | Met |
-| Hold | 8 ps uncertainty | func and shift: +13.2 ps at SS, +0.3 ps at TT, -5.8 ps at FF (17 scan paths) | Missed, pending (ECO not finished) |
-| Clock-pin slew at TT | at most 60 ps | up to 76.2 ps on 35 of 17,016 pins (lane state-file gates); 196 ps in route-1 | Missed, pending |
+| Core clock, setup | 850 MHz (1,176 ps), 35 ps uncertainty, 5% OCV | func: +23.3 ps at SS, +300.7 at TT, +357.6 at FF | Met |
+| Shift, setup | 100 MHz | +904.9 ps at SS | Met |
+| Hold | 8 ps uncertainty | func and shift: +17.8 ps at SS, +10.9 ps at TT, -4.4 ps at FF (10 functional paths) | Missed, pending (ECO routing did not converge) |
+| Clock-pin slew at TT | at most 60 ps | 75.7 ps on 1 of 17,016 pins (`u_input.in_ready_reg`); 35 pins up to 76.2 ps in route-2 | Missed, pending |
 | Slew and capacitance, Liberty | at most 320 ps | no pin over | Met |
 | Port buffers | a buffer at every port | every port | Met |
 | Sustained block interval | at most 1,024 cycles | 1,024 | Met |
 | Latency, last prediction row to last ranking beat | at most 1,200 cycles | 1,188 from acceptance (back-to-back), 1,190 from offer (paced) | Met |
 | State recurrence | at most 4 cycles, no multicycle path | 4 | Met |
-| Size | about 50,000 placed cells, ceiling 100,000 | 124,440 synthesized; 134,201 placed | Missed (own pending row) |
-| Hold buffers | about 3% of the cells | 4,856 (3.6%), 13,061 (9%) in route-1 | Missed |
-| Utilization over the L | 52% from synthesis | 51.8% from synthesis | Met |
+| Size | about 50,000 placed cells, ceiling 100,000 | 124,918 synthesized; 143,027 placed with taps | Missed (own pending row) |
+| Hold buffers | about 3% of the cells | 6,774 (4.7%); 4,856 in route-2 | Missed |
+| Utilization over the L | 52% from synthesis | 51.9% from synthesis, 55.7% placed | Met |
 | Outline | L with a north-east notch of about 40% x 45% | 237.60 x 237.60 um, notch 95.04 x 106.92 um | Frozen |
 | Routing | no overflow, no DRC marker | no overflow at global route, 0 router violations | Met |
 | DRC, LVS | the kit's deck, and every pin traced | pass | Met |
-| IR drop | at most 2% | 1.32% | Met |
-| Power | recorded | 59.7 mW on the bench workload at 850 MHz (SRAMs from the specification's estimates) | Recorded |
+| IR drop | at most 2% | 1.32% on VDD, 0.79% on VSS | Met |
+| Power | recorded | 60.3 mW on the bench workload at 850 MHz (SRAMs from the specification's estimates) | Recorded |
 | Equivalence, crossings, structure, gate-level bench | pass | pass | Met |
-| RTL against the final netlist | pass | the read now ends in 17 s; 3,152 of 14,663 registers unmatched | Open, pending |
+| RTL against the final netlist | pass | every register and SRAM input proved; 200 of 52,007 points rest on the random runs | Met |
 | Coverage | 90% of lines and branches | passes | Met |
 | Mutants | 26 of 30 and 14 of 20 caught | passes; 3 survivors proved equivalent, 1 caught by a unit bench | Met |
-| Scan | 16 core chains and one register chain, shifted | 17 chains pass the shift simulation on route-2's routed netlist, with the chains' order after the tree | Met |
-| Lane groups, SLVT, pins, ports | each lane box under 4,800 um2, apart; SLVT at most 25%; a buffer at every port | 3,360 and 3,367 um2; 48 SLVT cells; every floorplan and port item passes | Met |
-| Reset | no control output unknown after reset | `make reset-sim` passes in CI | Met |
-| CI time | about 20 minutes | 685 s | Met |
+| Scan | 16 core chains and one register chain, shifted | 17 chains pass the shift simulation on route-3's routed netlist | Met |
+| Lane groups, SLVT, pins, ports | each lane box under 4,800 um2, apart; SLVT at most 25%; a buffer at every port | 3,364 and 3,367 um2; 37 SLVT cells; every floorplan and port item passes | Met |
+| Hand-off views | timed as sign-off times the block | `check-views` passes; Liberty within -4.38 ps at SS and +3.22 ps at FF | Met |
+| Reset | no control output unknown after reset | `make reset-sim` passes | Met |
+| CI time | about 20 minutes | 575 s | Met |
 
-The floorplan check (`scripts/check_floorplan.py --stitched`, the body of
-`make check-final`) and the scan shift simulation (`scripts/scan_shift_sim.py`
-with `build/flow/reports/scan_chains_cts.txt`) were run by hand on route-2's
-routed database before the ECO. `make own-checks` as such, the views and
-`check-views` were not run on route-2, since its final database waits for
-the ECO.
+The own checks (`check-final`, `scan-sim`, `reset-sim`, `bench-figures`,
+`check-views` and `compare-liberty`) were run on route-3's routed layout
+before the ECO, with `FINAL_DIR` and `VIEWS_DB` pointed at
+`build/flow/route_fill`. A `make signoff` from a clean checkout was not run:
+its final stage would take the ECO's database, whose routing did not
+converge.
 
 ## Timing
 
@@ -102,7 +104,7 @@ their cover). Run records are under `runs/`.
 | `make model`, `make cases` | Reference model tests; regenerates the bench inputs in `tests/cases/` |
 
 The test command that CI runs is `make test`; its steps run side by side and
-took 685 s on a fresh clone of commit 954d1c1. Detailed routing needs about
+took 575 s on a fresh clone of commit cc807c7. Detailed routing needs about
 45 GB of memory at 12 threads (`ROUTE_THREADS`), and the ECO's routing about
 40 GB.
 
@@ -117,21 +119,24 @@ are the project's own and read the platform files where they lie.
 
 ## Known weaknesses
 
-* Route-2 misses hold by 5.8 ps at FF on 17 scan paths and the clock-pin slew
-  limit by up to 16 ps on 35 flops behind the lanes' state-file gates, and
-  the rtl check fails on unmatched registers (`signoff/pending`). The ECO
-  stage, whose 72 hold buffers answer the hold miss, stops in its routing on
-  `DRT-1231` at scan-enable pins, and did not finish in the session that
-  wrote this.
+* Route-3 misses hold by 4.4 ps at FF on 10 functional paths and the
+  clock-pin slew limit by 15.7 ps on one flop (`signoff/pending`). The ECO
+  stage, whose 57 hold buffers answer the hold miss, stopped in its
+  incremental routing on `DRT-1231`, and its full reroute in the same session
+  stalled at 1,709 violations. The next step is to route the ECO's placement
+  from the global routes in a session of its own. The flop with the slow
+  clock pin needs a leaf buffer of its own in the tree stage.
+* The ECO stage's fallback, a full reroute in the same session after
+  `DRT-1231`, is committed but did not converge in route-3, so `make eco` and
+  everything after it (`final`, `gds`, `views`, `make signoff`) currently
+  give a database with routing violations.
+* Holding scan hops between leaves to 24 ps on the global routes removed
+  every scan hold miss but raised the hold buffers from 4,856 to 6,774 (4.7%
+  of the cells, against a budget of about 3%).
 * The design is 2.5 times its planned cell count, and over the
-  specification's ceiling of 100,000 cells (`runs/synth_cells.rst`): 124,440
-  synthesized cells in run route-2, 69% of them in the two lanes. The cell
+  specification's ceiling of 100,000 cells (`runs/synth_cells.rst`): 124,918
+  synthesized cells in run route-3, 69% of them in the two lanes. The cell
   figure stands in `signoff/pending` as an own row.
-* The layout of run route-2 was synthesized from the RTL of commit e5341bd.
-  Commit 1ed5763 rewrote one statement of `rtl/dct16_partial.sv` without
-  changing its logic, and synthesis of it writes a different netlist (124,955
-  cells), so a rebuild from this checkout gives a layout that no run has yet
-  judged.
 * Four mutants survive the sign-off benches (within its bars). Three are
   proved equivalent outside sign-off by `make mutant-proofs` (`formal/`): the
   lane slot mutant in `rtl/rdo_lane.sv`, the residual `pair` mutant in
@@ -146,7 +151,7 @@ are the project's own and read the platform files where they lie.
   direct measurement, and the bench cannot see an aborted block's internal
   work (`doc/design_review.rst`, L2).
 * The Liberty views differ from flat timing by up to 4.4 ps at the ports
-  (`runs/liberty_compare.rst`, on the route-1 layout), since the model is
+  (on the route-3 layout; `runs/liberty_compare.rst` for route-1), since the model is
   measured from an ideal edge at each port.
 * The SRAM views are typical only, so every path through a macro, and the
   macros' power, are estimates. The macros have no layout and are black boxes
