@@ -27,17 +27,19 @@ signoff-function:
 
 # Full sign-off from a clean checkout: the layout to GDS, the hand-off views, the
 # sign-off command and the project's own checks. Every part runs, and the target fails
-# if any of them failed.
+# if any of them failed. SIGNOFF_FLAGS passes flags to the sign-off command, such as
+# --release for the release bars and --record to renew runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: gds views
 	@failed=0; \
-	$(SIGNOFF) run signoff/rdo_ranker.toml || failed=1; \
+	$(SIGNOFF) run signoff/rdo_ranker.toml $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) own-checks || failed=1; \
 	exit $$failed
 
 # Checks that the sign-off command does not make
 own-checks: gds
 	@failed=0; \
-	for target in check-final bench-figures "scan-sim SCAN_SIM_DB=build/flow/final/rdo_ranker.odb SCAN_CHAINS=build/flow/reports/scan_chains_cts.txt" reset-sim check-views; do \
+	for target in check-final bench-figures "scan-sim SCAN_SIM_DB=build/flow/final/rdo_ranker.odb SCAN_CHAINS=build/flow/reports/scan_chains_cts.txt" reset-sim check-views compare-liberty; do \
 	  echo "=== own check $$target"; \
 	  $(MAKE) $$target || { failed=1; echo "=== own check $$target FAILED"; }; \
 	done; \

@@ -404,14 +404,28 @@ global routes to sign-off's extraction. All 17 hold misses of route-2 were
 hops of this kind.
 
 The ECO stage times the routed layout with sign-off's own extraction at SS,
-TT and FF, adds port buffers, repairs slew and capacitance and fixes hold
-with a 4 ps margin. Only the nets of new, moved or resized cells and of their
-neighbours within 2 um are routed again, and clock nets keep their wires
-unless their own pins changed. The router can stop on a pin without an
-access point (DRT-1231). In route-2's ECO it did so three times, on
-scan-enable pins, after 30 to 50 minutes each. After such a stop the stage
-takes off every signal wire and routes the whole design again along its
-global routes, once. With the
+TT and FF, gives a register clock pin that hangs on a net of the tree among
+more clock buffers than registers a ``BUFx8`` leaf buffer of its own beside
+it, adds port buffers, repairs slew and capacitance and fixes hold with a
+6 ps margin. The leaf buffer is for the one flop that the tree builder hung
+on a level-5 net in route-3 (``u_input.in_ready_reg``, 75.7 ps of clock-pin
+slew at TT against 60 ps). Only the nets whose pins changed are routed
+again; clock nets keep their wires unless their own pins changed. Before
+the ECO's routing the stage takes the tree builder's non-default rules
+(double spacing on the tree's root nets) off every net: read back from the
+routed database, the router judged the kept root wires against those rules
+and found 1,709 spacing violations beside the rails at the clock gates'
+outputs in route-3's ECO, which no iteration removed, although the same
+wires had routed clean. Without the rules the kept wires are judged by the
+technology's own rules, as sign-off's deck judges them. The router can
+still stop on a pin without an access point (DRT-1231) of a net that was not
+touched, and a second ``detailed_route`` in the same session stopped
+improving (27 violations for 60 iterations in the ECO trial on route-3's
+layout). So the routing (``flow/scripts/eco_route.tcl``) runs each attempt in
+a session of its own: after a stop on DRT-1231 it takes the wires off every
+net on the cells named, after violations left at the last iteration it takes
+the wires off every signal net that a violation names, and the next attempt
+routes them again. The stage fails after four attempts. With the
 chains stitched along the leaves, run cts-2 needed 3,829 hold buffers up to
 global routing, against 13,061 in run route-1.
 

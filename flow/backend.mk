@@ -53,13 +53,38 @@ $(ECO_SPEF_DIR)/SS.spef: $(FLOW_BUILD)/route_fill/rdo_ranker.odb
 	@for corner in SS TT FF; do test -s $(ECO_SPEF_DIR)/$$corner.spef || \
 	  { echo "sign-off wrote no $$corner parasitics"; exit 1; }; done
 
-# ECO on the routed database: port buffers, slew, capacitance and hold on sign-off's
-# parasitics at the three corners, then the touched nets routed again
+# ECO on the routed database: a leaf buffer for a register clock pin among clock
+# buffers, port buffers, slew, capacitance and hold on sign-off's parasitics at the
+# three corners; the touched nets lose their wires
 $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/5_2_route.odb $(ECO_SPEF_DIR)/SS.spef $(SESSION_SCRIPTS) \
     $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/hold_fix.tcl $(FLOW_SCRIPTS)/net_names.tcl FORCE
 	$(hash_inputs)
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco.hash
-	$(call openroad_stage,eco,,FLOW_CORNERS="ss tt ff" ECO_SPEF_DIR=$(ECO_SPEF_DIR) ROUTE_THREADS=$(ROUTE_THREADS))
+$(FLOW_BUILD)/5_3_eco_placed.odb: $(FLOW_BUILD)/eco.hash
+	$(call openroad_stage,eco,,FLOW_CORNERS="ss tt ff" ECO_SPEF_DIR=$(ECO_SPEF_DIR))
+
+# The touched nets routed again, each attempt in a session of its own (eco_route.tcl
+# exits with 3 and writes 5_3_eco_retry.odb when the next attempt has work to do)
+$(FLOW_BUILD)/eco_route.hash: $(FLOW_BUILD)/5_3_eco_placed.odb $(SESSION_SCRIPTS) \
+    $(FLOW_SCRIPTS)/eco_route.tcl FORCE
+	$(hash_inputs)
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco_route.hash
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	@input=$(FLOW_BUILD)/5_3_eco_placed.odb; start=$$(date +%s); \
+	for attempt in 1 2 3 4; do \
+	  echo "=== flow stage eco_route, attempt $$attempt"; \
+	  log=$(FLOW_LOGS)/eco_route_$$attempt.log; \
+	  $(BACKEND_CORNERS) ECO_ROUTE_INPUT=$$input ROUTE_THREADS=$(ROUTE_THREADS) \
+	    $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/eco_route.tcl > $$log 2>&1; status=$$?; \
+	  grep "^ECO route attempt" $$log; \
+	  if [ $$status -eq 0 ]; then \
+	    echo "$$(( $$(date +%s) - start ))" > $(FLOW_LOGS)/eco_route.seconds; \
+	    echo "=== flow stage eco_route done in $$(( $$(date +%s) - start )) s"; exit 0; \
+	  fi; \
+	  if [ $$status -ne 3 ]; then tail -n 30 $$log; echo "=== flow stage eco_route failed, log in $$log"; exit 1; fi; \
+	  cp $(FLOW_BUILD)/5_3_eco_retry.odb $(FLOW_BUILD)/5_3_eco_attempt.odb; \
+	  input=$(FLOW_BUILD)/5_3_eco_attempt.odb; \
+	done; \
+	echo "=== flow stage eco_route failed: violations left after 4 attempts"; exit 1
 
 # Fill and the final database, DEF and netlists
 $(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/5_3_eco.odb $(SESSION_SCRIPTS) $(FLOW_SCRIPTS)/final.tcl \

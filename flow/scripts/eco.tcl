@@ -50,6 +50,45 @@ foreach net [$block getNets] {
   dict set before_pins [$net getName] [net_pins $net]
 }
 
+# Give a register clock pin that hangs on a net of the tree among more clock buffers
+# than registers a leaf buffer of its own. In run route-3 the tree builder hung the flop
+# u_input.in_ready_reg directly on a level-5 net among eight leaf buffers, about 100 um
+# from its driver, and its clock pin saw 75.7 ps of slew at the typical corner against
+# 60 ps. The buffer stands beside the flop, so the net keeps its shape and the flop gets
+# the depth of its neighbours.
+set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set leaf_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match BUF* $master]} {
+      incr buffers
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+      lappend registers $iterm
+    }
+  }
+  if {![llength $registers] || $buffers <= [llength $registers]} continue
+  foreach iterm $registers {
+    set name "eco_clock_leaf_[incr leaf_buffers]"
+    set buffer [odb::dbInst_create $block $leaf_master $name]
+    set leaf_net [odb::dbNet_create $block ${name}_net]
+    $leaf_net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $leaf_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf_net
+    set box [[$iterm getInst] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "Clock leaf buffer $name for [[$iterm getInst] getName] on [$net getName]"
+  }
+}
+puts "Clock leaf buffers added: $leaf_buffers"
+
 # Buffer every port that meets logic directly
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set port_buffers 0
@@ -94,8 +133,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQ* DFFASRHQN* DFFLQ* SDFL*}
 repair_design -slew_margin 10 -cap_margin 10
 source $::env(FLOW_DIR)/scripts/hold_fix.tcl
 foreach round {1 2 3} {
-  fix_hold 4 12
+  fix_hold 6 12
 }
+report_state "after the repair, before routing"
+report_checks -path_delay min_max -through [get_pins u_input.in_ready_reg/CLK] -format end
 
 # Legalize the new and resized cells alone
 set locked {}
@@ -112,62 +153,13 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Find the new, moved and resized cells, and the cells within 2 um of them, whose pins a
-# new neighbour can leave without an access point (DRT-1231 stopped the router on such a
-# pin of an untouched net)
-set changed_insts {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before_place $name] || [dict get $before_place $name] ne [$inst getLocation]} {
-    lappend changed_insts $inst
-  }
-}
-set bucket_size [expr {5 * [$block getDbUnitsPerMicron]}]
-set buckets [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend buckets "[expr {[$box xMin] / $bucket_size}],[expr {[$box yMin] / $bucket_size}]" $inst
-}
-set margin [expr {2 * [$block getDbUnitsPerMicron]}]
-set near [dict create]
-foreach inst $changed_insts {
-  set box [$inst getBBox]
-  set x_low [expr {[$box xMin] - $margin}]
-  set x_high [expr {[$box xMax] + $margin}]
-  set y_low [expr {[$box yMin] - $margin}]
-  set y_high [expr {[$box yMax] + $margin}]
-  for {set column [expr {$x_low / $bucket_size - 1}]} {$column <= $x_high / $bucket_size} {incr column} {
-    for {set row [expr {$y_low / $bucket_size - 1}]} {$row <= $y_high / $bucket_size} {incr row} {
-      if {![dict exists $buckets "$column,$row"]} continue
-      foreach other [dict get $buckets "$column,$row"] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] >= $x_low && [$other_box xMin] <= $x_high
-            && [$other_box yMax] >= $y_low && [$other_box yMin] <= $y_high} {
-          dict set near [$other getName] $other
-        }
-      }
-    }
-  }
-}
-puts "Cells changed: [llength $changed_insts], with their neighbours: [dict size $near]"
-
-# Take the wires off every net whose pins changed, or that reaches a changed cell or
-# a neighbour of one. A clock net keeps its wires unless its own pins changed, so that
-# the tree's arrivals stay as extracted.
+# Take the wires off every net whose pins changed. A clock net keeps its wires unless
+# its own pins changed, so that the tree's arrivals stay as extracted.
 set touched 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  set changed [expr {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]}]
-  if {!$changed && [$net getSigType] ne "CLOCK"} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $near [[$iterm getInst] getName]]} {
-        set changed 1
-        break
-      }
-    }
-  }
-  if {$changed} {
+  if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -177,47 +169,25 @@ foreach net [$block getNets] {
 }
 puts "Nets rerouted: $touched"
 global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_eco.rpt
-if {$touched == 0} {
-  puts "Nothing to route again"
-  write_db $build_dir/5_3_eco.odb
-  exit
-}
 
-# Route the touched nets. A pin without an access point (DRT-1231) stopped the router
-# in route-2's ECO three times, at scan-enable pins of nets that were rerouted or not
-# touched, each time after 30 to 50 minutes. After such a stop every signal wire is
-# taken off and the whole design is routed again along its guides, once.
-set_thread_count $::env(ROUTE_THREADS)
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-  } message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} break
-  if {$attempt >= 2 || ![regexp {DRT-1231} "$message $route_log"]} {
-    error $message
+# Take the tree builder's non-default rules (double spacing on the tree's root nets) off
+# every net. Read back from the routed database, the router judged the kept root wires
+# against those rules: in route-3's first ECO it found 2,088 violations by a third of its
+# first pass, and 1,709 spacing violations beside the rails at the clock gates' outputs
+# stayed, although the same wires had routed clean. Without the rules the kept wires are
+# judged by the technology's own rules, as sign-off's deck judges them, and the same pass
+# found 84.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
   }
-  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
-    puts "Router stopped on a pin without access: $pin"
-  }
-  set freed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr freed
-    }
-  }
-  puts "Every signal wire taken off ($freed nets); routing the whole design again, attempt [expr {$attempt + 1}]"
 }
-check_antennas -report_file $build_dir/reports/eco_antennas.rpt
-if {![design_is_routed]} {
-  error "some nets are not routed after the ECO"
-}
+puts "Non-default rules taken off $cleared nets"
 
-# Report the area; sign-off extracts the new routes again
+# Report the area. The touched nets are routed by eco_route.tcl, each attempt in a
+# session of its own.
 report_design_area
-puts "ECO cells: $port_buffers port buffers, $::hold_buffers hold buffers numbered in all"
-write_db $build_dir/5_3_eco.odb
+puts "ECO cells: $leaf_buffers clock leaf buffers, $port_buffers port buffers, $::hold_buffers hold buffers numbered in all"
+write_db $build_dir/5_3_eco_placed.odb
