@@ -21,6 +21,7 @@ route-1        sign-off    2ed7b6c (c)     +27.4      0           -8.4      0   
 cts-2          global rt.  3fc9c63 (e)     +5.8       0           +5.0      0          not run   not run     ``cts_2.rst``
 route-2        sign-off    954d1c1 (f)     +32.1      0           -5.8      0          0 (d)     134,201     ``route_2.rst``
 route-3        sign-off    abccced (g)     +23.3      0           -4.4      0          0 (d)     143,027     ``route_3.rst``
+eco-3          sign-off    d8ce4d4 (h)     +23.4      0           +5.9      0          0 (d)     143,157     ``eco_3.rst``
 =============  ==========  ==============  =========  ==========  ========  =========  ========  ==========  ===============================
 
 (a) With the lane and transform files as they stood in the working tree during
@@ -36,3 +37,6 @@ stage, whose routing did not finish; the RTL read by sign-off was that of
 commit 1ed5763.
 (g) RTL of commit 1ed5763 with flops named after their register bits, flow of
 commit abccced, judged before the ECO stage, whose routing did not converge.
+(h) Route-3's routed database through the ECO stages of commit d8ce4d4, fill
+and GDS. Sign-off failed only on four pending rows under which nothing failed
+any more; commit 71509f7 removed them.

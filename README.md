@@ -8,18 +8,21 @@ interleave four pairs each. It returns the pairs in rank order with cost, rate
 and distortion. The block is one flat ASAP7 macro at 850 MHz with six SRAM
 macros in an L-shaped outline.
 
-![routed layout](runs/route_3.png)
+![routed layout](runs/eco_3.png)
 
 Colours: blue lane 0, green lane 1, orange row transform, purple column
 transform, cyan residual and input, yellow ranking, registers and control,
 light grey clock, repair and hold buffers, dark grey SRAMs, red outlines the
 lane regions.
 
-The design is **not signed off**. Its third routed pass, run route-3, was
-judged before its ECO stage, whose routing did not converge in the session
-that wrote this. It misses hold by 4.4 ps at the fast corner on 10 paths and
-the clock-pin slew limit on one flop. What it missed stands in
-`signoff/pending`, each row with its figure, and is the next work.
+The design is **not yet signed off by a whole run**. Run eco-3 took route-3's
+routed layout through the ECO stage of commit d8ce4d4 to GDS, and its whole
+`signoff run` failed only on four rows of `signoff/pending` (hold at the fast
+corner, clock-pin slew at the typical corner) under which nothing failed any
+more; every other check passed. Commit 71509f7 removed those rows. A
+`make signoff` from a clean checkout, which is the release run, had not ended
+when this was written. What the block still misses against the
+specification (its size) stands in `signoff/pending` as an own row.
 
 The RTL is frozen at commit 277ff10, with one later fix of the lane's
 deferred winner read (review finding A1-2, commit e5341bd) and one rewrite of
@@ -30,47 +33,49 @@ from (142.56, 130.68).
 
 ## Targets and results
 
-All layout figures are from run route-3 (`runs/route_3.rst`): the RTL of
-commit 1ed5763 through the flow of commit abccced up to the routed and filled
-layout before the ECO, judged by one whole `signoff run --record` (its
-figures are in `runs/signoff.csv`). The verdict was SIGNOFF OPEN: 26 checks
-passed, and `slack` and `clocks` stayed open on their pending rows.
+All layout figures are from run eco-3 (`runs/eco_3.rst`): the RTL of
+commit 1ed5763 through the flow of commit abccced up to detailed routing (run
+route-3), then the ECO stages of commit d8ce4d4, fill and GDS, judged by one
+whole `signoff run`. Its verdict was SIGNOFF FAIL, 27 checks passed, with
+`slack` and `clocks` failing only on the four stale pending rows that commit
+71509f7 removed. `runs/signoff.csv` still holds route-3's recorded figures,
+within the record check's bars of eco-3's.
 
-| Target | Specification | Measured (route-3) | Status |
+| Target | Specification | Measured (eco-3) | Status |
 |---|---|---|---|
-| Core clock, setup | 850 MHz (1,176 ps), 35 ps uncertainty, 5% OCV | func: +23.3 ps at SS, +300.7 at TT, +357.6 at FF | Met |
+| Core clock, setup | 850 MHz (1,176 ps), 35 ps uncertainty, 5% OCV | func: +23.4 ps at SS, +299.4 at TT, +358.0 at FF | Met |
 | Shift, setup | 100 MHz | +904.9 ps at SS | Met |
-| Hold | 8 ps uncertainty | func and shift: +17.8 ps at SS, +10.9 ps at TT, -4.4 ps at FF (10 functional paths) | Missed, pending (ECO routing did not converge) |
-| Clock-pin slew at TT | at most 60 ps | 75.7 ps on 1 of 17,016 pins (`u_input.in_ready_reg`); 35 pins up to 76.2 ps in route-2 | Missed, pending |
+| Hold | 8 ps uncertainty | func and shift: +17.3 ps at SS, +14.1 ps at TT, +5.9 ps at FF (-4.4 ps at FF before the ECO) | Met |
+| Clock-pin slew at TT | at most 60 ps | 59.2 ps at worst of 17,016 pins (75.7 ps on one pin before the ECO) | Met |
 | Slew and capacitance, Liberty | at most 320 ps | no pin over | Met |
 | Port buffers | a buffer at every port | every port | Met |
 | Sustained block interval | at most 1,024 cycles | 1,024 | Met |
 | Latency, last prediction row to last ranking beat | at most 1,200 cycles | 1,188 from acceptance (back-to-back), 1,190 from offer (paced) | Met |
 | State recurrence | at most 4 cycles, no multicycle path | 4 | Met |
-| Size | about 50,000 placed cells, ceiling 100,000 | 124,918 synthesized; 143,027 placed with taps | Missed (own pending row) |
-| Hold buffers | about 3% of the cells | 6,774 (4.7%); 4,856 in route-2 | Missed |
-| Utilization over the L | 52% from synthesis | 51.9% from synthesis, 55.7% placed | Met |
+| Size | about 50,000 placed cells, ceiling 100,000 | 124,918 synthesized; 136,956 placed (143,157 with taps) | Missed (own pending row) |
+| Hold buffers | about 3% of the cells | 6,903 (5.0%), 129 of them in the ECO; 4,856 in route-2 | Missed |
+| Utilization over the L | 52% from synthesis | 51.9% from synthesis, 55.8% placed | Met |
 | Outline | L with a north-east notch of about 40% x 45% | 237.60 x 237.60 um, notch 95.04 x 106.92 um | Frozen |
-| Routing | no overflow, no DRC marker | no overflow at global route, 0 router violations | Met |
+| Routing | no overflow, no DRC marker | no overflow at global route, 0 router violations after the ECO | Met |
 | DRC, LVS | the kit's deck, and every pin traced | pass | Met |
 | IR drop | at most 2% | 1.32% on VDD, 0.79% on VSS | Met |
 | Power | recorded | 60.3 mW on the bench workload at 850 MHz (SRAMs from the specification's estimates) | Recorded |
 | Equivalence, crossings, structure, gate-level bench | pass | pass | Met |
-| RTL against the final netlist | pass | every register and SRAM input proved; 200 of 52,007 points rest on the random runs | Met |
+| RTL against the final netlist | pass | every register and SRAM input proved; 199 of 52,007 points rest on the random runs | Met |
 | Coverage | 90% of lines and branches | passes | Met |
 | Mutants | 26 of 30 and 14 of 20 caught | passes; 3 survivors proved equivalent, 1 caught by a unit bench | Met |
-| Scan | 16 core chains and one register chain, shifted | 17 chains pass the shift simulation on route-3's routed netlist | Met |
+| Scan | 16 core chains and one register chain, shifted | 17 chains pass the shift simulation on route-3's routed netlist (before the ECO) | Met |
 | Lane groups, SLVT, pins, ports | each lane box under 4,800 um2, apart; SLVT at most 25%; a buffer at every port | 3,364 and 3,367 um2; 37 SLVT cells; every floorplan and port item passes | Met |
-| Hand-off views | timed as sign-off times the block | `check-views` passes; Liberty within -4.38 ps at SS and +3.22 ps at FF | Met |
+| Hand-off views | timed as sign-off times the block | `check-views` passes; Liberty within -4.38 ps at SS and +3.22 ps at FF (route-3 before the ECO) | Met |
 | Reset | no control output unknown after reset | `make reset-sim` passes | Met |
 | CI time | about 20 minutes | 575 s | Met |
 
-The own checks (`check-final`, `scan-sim`, `reset-sim`, `bench-figures`,
-`check-views` and `compare-liberty`) were run on route-3's routed layout
-before the ECO, with `FINAL_DIR` and `VIEWS_DB` pointed at
-`build/flow/route_fill`. A `make signoff` from a clean checkout was not run:
-its final stage would take the ECO's database, whose routing did not
-converge.
+On eco-3's final database `check-final` passed. The other own checks
+(`scan-sim`, `reset-sim`, `bench-figures`, `check-views` and
+`compare-liberty`) were last run on route-3's routed layout before the ECO,
+with `FINAL_DIR` and `VIEWS_DB` pointed at `build/flow/route_fill`; the
+release run (`make signoff` from a clean checkout) runs all of them on its
+final database.
 
 ## Timing
 
@@ -91,13 +96,13 @@ their cover). Run records are under `runs/`.
 | Command | What it does |
 |---|---|
 | `make test` | The CI tests: reference model, sign-off function checks, flow through global placement, early sign-off, floorplan check, four-state reset simulation, and the bad cases of the own checks |
-| `make signoff` | Everything from a clean checkout: the flow to GDS, the hand-off views, `signoff run` in full, and the own checks below; fails if any part fails |
-| `make own-checks` | The own checks on the final layout: `check-final`, `bench-figures`, `scan-sim` (on the final netlist), `reset-sim`, `check-views` |
+| `make signoff` | Everything from a clean checkout: the flow to GDS, the hand-off views, `signoff run` in full (flags in `SIGNOFF_FLAGS`, such as `--release --record`), and the own checks below; fails if any part fails |
+| `make own-checks` | The own checks on the final layout: `check-final`, `bench-figures`, `scan-sim` (on the final netlist), `reset-sim`, `check-views`, `compare-liberty` |
 | `make synth`, `floorplan`, `place`, `scan`, `cts`, `route`, `eco`, `final`, `gds` | Flow stages, each saved as a database under `build/flow/`; a stage reruns when the content of its inputs changes |
 | `make views` | LEF with the L outline, late and min Liberty views at SS and FF (one corner a session), SPEF, netlists, SDC and the pin list, with their check |
 | `make check-floorplan`, `check-final` | Floorplan, lane group, SLVT, utilization, pin and scan check on the placed or the final database |
 | `make scan-sim`, `reset-sim`, `bench-figures` | Scan shift through all 17 chains; control outputs after reset in a four-state simulation; the bench's interval, latency and loop against the goals |
-| `make eco` | The ECO stage on the routed database: sign-off's extraction of it, then port buffers, slew, capacitance and hold repaired on those parasitics, and the touched nets routed again |
+| `make eco` | The ECO on the routed database: sign-off's extraction of it, then a leaf buffer for a register clock pin hung among clock buffers, port buffers, slew, capacitance and hold repaired on those parasitics (`eco.tcl`), and the touched nets routed again, each attempt in a session of its own (`eco_route.tcl`, at most four) |
 | `make compare-liberty` | The Liberty views against flat timing of the final netlist on twelve port arcs at SS and FF |
 | `make lane-bench`, `make mutant-proofs` | The lane unit testbench; the formal proofs and the row pass testbench that answer the surviving mutants |
 | `make check-floorplan-bad`, `scan-sim-bad`, `reset-sim-bad`, `check-views-bad`, `bench-figures-bad`, `compare-liberty-bad`, `mutant-proofs-bad` | Each own check on a bad input, which it must reject |
@@ -105,8 +110,8 @@ their cover). Run records are under `runs/`.
 
 The test command that CI runs is `make test`; its steps run side by side and
 took 575 s on a fresh clone of commit cc807c7. Detailed routing needs about
-45 GB of memory at 12 threads (`ROUTE_THREADS`), and the ECO's routing about
-40 GB.
+45 GB of memory at 12 threads (`ROUTE_THREADS`), and each attempt of the
+ECO's routing about 40 GB and 20 minutes.
 
 ## Tools
 
@@ -119,23 +124,20 @@ are the project's own and read the platform files where they lie.
 
 ## Known weaknesses
 
-* Route-3 misses hold by 4.4 ps at FF on 10 functional paths and the
-  clock-pin slew limit by 15.7 ps on one flop (`signoff/pending`). The ECO
-  stage, whose 57 hold buffers answer the hold miss, stopped in its
-  incremental routing on `DRT-1231`, and its full reroute in the same session
-  stalled at 1,709 violations. The next step is to route the ECO's placement
-  from the global routes in a session of its own. The flop with the slow
-  clock pin needs a leaf buffer of its own in the tree stage.
-* The ECO stage's fallback, a full reroute in the same session after
-  `DRT-1231`, is committed but did not converge in route-3, so `make eco` and
-  everything after it (`final`, `gds`, `views`, `make signoff`) currently
-  give a database with routing violations.
+* The ECO's routing stops on a pin without an access point (`DRT-1231`)
+  on nets that it did not touch; in eco-3 it took two attempts of about 20
+  minutes each. The stage allows four. The cause in the router is not known.
+* The worst clock-pin slew at TT is 59.2 ps against 60 ps, a margin of
+  0.8 ps, on a state-file leaf of lane 1.
+* The hand-off views, `compare-liberty` and `scan-sim` figures in this file
+  are from route-3's layout before the ECO, until the release run ends.
 * Holding scan hops between leaves to 24 ps on the global routes removed
-  every scan hold miss but raised the hold buffers from 4,856 to 6,774 (4.7%
-  of the cells, against a budget of about 3%).
+  every scan hold miss but raised the hold buffers from 4,856 to 6,774 before
+  the ECO and 6,903 after it (5.0% of the cells, against a budget of about
+  3%).
 * The design is 2.5 times its planned cell count, and over the
   specification's ceiling of 100,000 cells (`runs/synth_cells.rst`): 124,918
-  synthesized cells in run route-3, 69% of them in the two lanes. The cell
+  synthesized cells in runs route-3 and eco-3, 69% of them in the two lanes. The cell
   figure stands in `signoff/pending` as an own row.
 * Four mutants survive the sign-off benches (within its bars). Three are
   proved equivalent outside sign-off by `make mutant-proofs` (`formal/`): the
