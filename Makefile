@@ -27,8 +27,9 @@ signoff-function:
 
 # Full sign-off from a clean checkout: the layout to GDS, the hand-off views, the
 # sign-off command and the project's own checks. Every part runs, and the target fails
-# if any of them failed. SIGNOFF_FLAGS passes flags to the sign-off command, such as
-# --release for the release bars and --record to renew runs/signoff.csv.
+# if any of them failed. SIGNOFF_FLAGS passes flags to the sign-off command: --release
+# for the release bars, or --record to renew runs/signoff.csv (the command refuses the
+# two together).
 SIGNOFF_FLAGS ?=
 signoff: gds views
 	@failed=0; \

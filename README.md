@@ -96,7 +96,7 @@ their cover). Run records are under `runs/`.
 | Command | What it does |
 |---|---|
 | `make test` | The CI tests: reference model, sign-off function checks, flow through global placement, early sign-off, floorplan check, four-state reset simulation, and the bad cases of the own checks |
-| `make signoff` | Everything from a clean checkout: the flow to GDS, the hand-off views, `signoff run` in full (flags in `SIGNOFF_FLAGS`, such as `--release --record`), and the own checks below; fails if any part fails |
+| `make signoff` | Everything from a clean checkout: the flow to GDS, the hand-off views, `signoff run` in full (flags in `SIGNOFF_FLAGS`: `--release`, or `--record`, not both), and the own checks below; fails if any part fails |
 | `make own-checks` | The own checks on the final layout: `check-final`, `bench-figures`, `scan-sim` (on the final netlist), `reset-sim`, `check-views`, `compare-liberty` |
 | `make synth`, `floorplan`, `place`, `scan`, `cts`, `route`, `eco`, `final`, `gds` | Flow stages, each saved as a database under `build/flow/`; a stage reruns when the content of its inputs changes |
 | `make views` | LEF with the L outline, late and min Liberty views at SS and FF (one corner a session), SPEF, netlists, SDC and the pin list, with their check |
