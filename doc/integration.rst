@@ -10,12 +10,10 @@ and a min Liberty view at SS and at FF, parasitics, netlists with and without
 supply pins, constraints and a pin list), and you place it once for each
 engine.
 
-The block is not signed off yet. Its third routed pass, run route-3, misses
-sign-off on hold at the fast corner (4.4 ps on 10 paths) and on the slew of
-one clock pin, and each miss stands in the project's pending list. Every
-measured figure below is from run route-3, judged before its ECO stage, and
-is collected in the figures table at the end, so that it can be replaced
-after the closure run.
+The block is signed off: the release run, release-1, built it from a clean
+checkout through the ECO to GDS and the views, and ``signoff run --release``
+passed in both modes at every corner. Every measured figure below is from
+that run and is collected in the figures table at the end.
 
 Outline
 -------
@@ -217,23 +215,23 @@ Figures
 -------
 
 The clock arrivals and the largest view difference were measured on the
-route-3 layout by ``make compare-liberty``. The other figures are from
-sign-off's run of route-3, and the bench figures from its simulation of the
-RTL.
+release-1 layout by ``make compare-liberty``. The other figures are from
+sign-off's release run of the same layout, and the bench figures from its
+simulation of the RTL.
 
-=================================================  ===============================================  =======
+=================================================  ===============================================  =========
 Figure                                             Value                                            Run
-=================================================  ===============================================  =======
-Placed cells                                       124,918 synthesized, 143,027 placed with taps    route-3
-Clock arrival at the registers, ``clk_core``, SS   371.8 to 466.8 ps, mean 413.2 ps                 route-3
-Clock arrival at the registers, ``clk_reg``, SS    148.6 to 211.5 ps, mean 175.0 ps                 route-3
-Clock arrival at the registers, ``clk_core``, FF   232.5 to 307.5 ps, mean 259.3 ps                 route-3
-Clock arrival at the registers, ``clk_reg``, FF    95.6 to 149.1 ps, mean 116.4 ps                  route-3
-Static drop, ``VDD``                               1.32% of the supply, 66% of the 2% budget        route-3
-Static drop, ``VSS``                               0.79% of the supply, 40% of the 2% budget        route-3
-Sustained block interval, bench                    1,024 ``clk_core`` cycles (at most 1,024)        route-3
-Latency, beat 540 to the last ranking beat, bench  1,188 ``clk_core`` cycles (at most 1,200)        route-3
-Latency from offer, paced run, bench               1,190 ``clk_core`` cycles (at most 1,200)        route-3
-Power on the bench workload at 850 MHz             60.3 mW, SRAMs from estimates                    route-3
-Largest Liberty view difference from sign-off      -4.38 ps at SS and +3.22 ps at FF                route-3
-=================================================  ===============================================  =======
+=================================================  ===============================================  =========
+Placed cells                                       124,918 synthesized, 143,157 placed with taps    release-1
+Clock arrival at the registers, ``clk_core``, SS   371.9 to 466.8 ps, mean 413.3 ps                 release-1
+Clock arrival at the registers, ``clk_reg``, SS    148.6 to 211.5 ps, mean 175.0 ps                 release-1
+Clock arrival at the registers, ``clk_core``, FF   232.5 to 307.5 ps, mean 259.3 ps                 release-1
+Clock arrival at the registers, ``clk_reg``, FF    95.6 to 149.1 ps, mean 116.4 ps                  release-1
+Static drop, ``VDD``                               1.32% of the supply, 66% of the 2% budget        release-1
+Static drop, ``VSS``                               0.79% of the supply, 40% of the 2% budget        release-1
+Sustained block interval, bench                    1,024 ``clk_core`` cycles (at most 1,024)        release-1
+Latency, beat 540 to the last ranking beat, bench  1,188 ``clk_core`` cycles (at most 1,200)        release-1
+Latency from offer, paced run, bench               1,190 ``clk_core`` cycles (at most 1,200)        release-1
+Power on the bench workload at 850 MHz             60.3 mW, SRAMs from estimates                    release-1
+Largest Liberty view difference from sign-off      -4.39 ps at SS and +3.21 ps at FF                release-1
+=================================================  ===============================================  =========

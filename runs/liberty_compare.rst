@@ -1,6 +1,10 @@
 Liberty views against sign-off
 ==============================
 
+This record describes the comparison on the route-1 database. The release
+run's comparison (largest difference -4.39 ps at SS and +3.21 ps at FF) is in
+``runs/release_1.rst``.
+
 The Liberty views of the route-1 database were timed against the flat block of
 the same layout, as sign-off times it. ``make compare-liberty`` ran
 ``scripts/compare_liberty.tcl`` in OpenSTA 3.1.0 (``sta``), one corner a

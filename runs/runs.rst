@@ -22,6 +22,7 @@ cts-2          global rt.  3fc9c63 (e)     +5.8       0           +5.0      0   
 route-2        sign-off    954d1c1 (f)     +32.1      0           -5.8      0          0 (d)     134,201     ``route_2.rst``
 route-3        sign-off    abccced (g)     +23.3      0           -4.4      0          0 (d)     143,027     ``route_3.rst``
 eco-3          sign-off    d8ce4d4 (h)     +23.4      0           +5.9      0          0 (d)     143,157     ``eco_3.rst``
+release-1      sign-off    d8ce4d4 (i)     +23.4      0           +5.9      0          0 (d)     143,157     ``release_1.rst``
 =============  ==========  ==============  =========  ==========  ========  =========  ========  ==========  ===============================
 
 (a) With the lane and transform files as they stood in the working tree during
@@ -40,3 +41,6 @@ commit abccced, judged before the ECO stage, whose routing did not converge.
 (h) Route-3's routed database through the ECO stages of commit d8ce4d4, fill
 and GDS. Sign-off failed only on four pending rows under which nothing failed
 any more; commit 71509f7 removed them.
+(i) ``make signoff`` from a fresh clone with an empty build folder; the
+checkout moved to commit 71509f7 (``signoff/pending`` only) before the
+sign-off step, and ``signoff run --release`` gave SIGNOFF PASS.

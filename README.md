@@ -8,21 +8,21 @@ interleave four pairs each. It returns the pairs in rank order with cost, rate
 and distortion. The block is one flat ASAP7 macro at 850 MHz with six SRAM
 macros in an L-shaped outline.
 
-![routed layout](runs/eco_3.png)
+![routed layout](runs/release_1.png)
 
 Colours: blue lane 0, green lane 1, orange row transform, purple column
 transform, cyan residual and input, yellow ranking, registers and control,
 light grey clock, repair and hold buffers, dark grey SRAMs, red outlines the
 lane regions.
 
-The design is **not yet signed off by a whole run**. Run eco-3 took route-3's
-routed layout through the ECO stage of commit d8ce4d4 to GDS, and its whole
-`signoff run` failed only on four rows of `signoff/pending` (hold at the fast
-corner, clock-pin slew at the typical corner) under which nothing failed any
-more; every other check passed. Commit 71509f7 removed those rows. A
-`make signoff` from a clean checkout, which is the release run, had not ended
-when this was written. What the block still misses against the
-specification (its size) stands in `signoff/pending` as an own row.
+The block is **signed off**: run release-1, a `make signoff` from a fresh
+clone of commit d8ce4d4 with an empty `build/` (its checkout moved to commit
+71509f7, which changes only `signoff/pending`, before the sign-off step),
+gave `SIGNOFF PASS` from `signoff run signoff/rdo_ranker.toml --release`: 29
+checks passed in both modes (`func`, `shift`) at every corner, 5 not
+applicable. The own checks passed on the same final database. What the
+block still misses against the specification, its size, is not a sign-off
+check; it stands in `signoff/pending` as an own row.
 
 The RTL is frozen at commit 277ff10, with one later fix of the lane's
 deferred winner read (review finding A1-2, commit e5341bd) and one rewrite of
@@ -33,15 +33,13 @@ from (142.56, 130.68).
 
 ## Targets and results
 
-All layout figures are from run eco-3 (`runs/eco_3.rst`): the RTL of
-commit 1ed5763 through the flow of commit abccced up to detailed routing (run
-route-3), then the ECO stages of commit d8ce4d4, fill and GDS, judged by one
-whole `signoff run`. Its verdict was SIGNOFF FAIL, 27 checks passed, with
-`slack` and `clocks` failing only on the four stale pending rows that commit
-71509f7 removed. `runs/signoff.csv` still holds route-3's recorded figures,
-within the record check's bars of eco-3's.
+All figures are from run release-1 (`runs/release_1.rst`): the RTL of
+commit 1ed5763 through the flow and ECO of commit d8ce4d4, judged by
+`signoff run --release` (SIGNOFF PASS). Its layout is that of run eco-3
+(`runs/eco_3.rst`) cell for cell, and its sign-off figures are the same.
+`runs/signoff.csv` holds the figures that the record check compares with.
 
-| Target | Specification | Measured (eco-3) | Status |
+| Target | Specification | Measured (release-1) | Status |
 |---|---|---|---|
 | Core clock, setup | 850 MHz (1,176 ps), 35 ps uncertainty, 5% OCV | func: +23.4 ps at SS, +299.4 at TT, +358.0 at FF | Met |
 | Shift, setup | 100 MHz | +904.9 ps at SS | Met |
@@ -64,18 +62,18 @@ within the record check's bars of eco-3's.
 | RTL against the final netlist | pass | every register and SRAM input proved; 199 of 52,007 points rest on the random runs | Met |
 | Coverage | 90% of lines and branches | passes | Met |
 | Mutants | 26 of 30 and 14 of 20 caught | passes; 3 survivors proved equivalent, 1 caught by a unit bench | Met |
-| Scan | 16 core chains and one register chain, shifted | 17 chains pass the shift simulation on route-3's routed netlist (before the ECO) | Met |
+| Scan | 16 core chains and one register chain, shifted | 17 chains pass the shift simulation on the final netlist | Met |
 | Lane groups, SLVT, pins, ports | each lane box under 4,800 um2, apart; SLVT at most 25%; a buffer at every port | 3,364 and 3,367 um2; 37 SLVT cells; every floorplan and port item passes | Met |
-| Hand-off views | timed as sign-off times the block | `check-views` passes; Liberty within -4.38 ps at SS and +3.22 ps at FF (route-3 before the ECO) | Met |
+| Hand-off views | timed as sign-off times the block | `check-views` passes on the final database; Liberty within -4.39 ps of flat timing at SS and +3.21 ps at FF | Met |
 | Reset | no control output unknown after reset | `make reset-sim` passes | Met |
-| CI time | about 20 minutes | 575 s | Met |
+| CI time | about 20 minutes | 663 s on a fresh clone of commit faf95f7 | Met |
 
-On eco-3's final database `check-final` passed. The other own checks
-(`scan-sim`, `reset-sim`, `bench-figures`, `check-views` and
-`compare-liberty`) were last run on route-3's routed layout before the ECO,
-with `FINAL_DIR` and `VIEWS_DB` pointed at `build/flow/route_fill`; the
-release run (`make signoff` from a clean checkout) runs all of them on its
-final database.
+The own checks (`check-final`, `bench-figures`, `scan-sim`, `reset-sim` and
+`check-views`) passed in the release run's `make signoff`, on its final
+database. `compare-liberty` failed there, since the target's sign-off step
+had refused the flags `--release --record` together and so wrote no
+extraction; it passed when run after `signoff run --release` in the same
+build.
 
 ## Timing
 
@@ -109,7 +107,7 @@ their cover). Run records are under `runs/`.
 | `make model`, `make cases` | Reference model tests; regenerates the bench inputs in `tests/cases/` |
 
 The test command that CI runs is `make test`; its steps run side by side and
-took 575 s on a fresh clone of commit cc807c7. Detailed routing needs about
+took 663 s on a fresh clone of commit faf95f7. Detailed routing needs about
 45 GB of memory at 12 threads (`ROUTE_THREADS`), and each attempt of the
 ECO's routing about 40 GB and 20 minutes.
 
@@ -125,19 +123,17 @@ are the project's own and read the platform files where they lie.
 ## Known weaknesses
 
 * The ECO's routing stops on a pin without an access point (`DRT-1231`)
-  on nets that it did not touch; in eco-3 it took two attempts of about 20
-  minutes each. The stage allows four. The cause in the router is not known.
+  on nets that it did not touch; in eco-3 and release-1 it took two attempts
+  of about 20 minutes each. The stage allows four. The cause in the router is not known.
 * The worst clock-pin slew at TT is 59.2 ps against 60 ps, a margin of
   0.8 ps, on a state-file leaf of lane 1.
-* The hand-off views, `compare-liberty` and `scan-sim` figures in this file
-  are from route-3's layout before the ECO, until the release run ends.
 * Holding scan hops between leaves to 24 ps on the global routes removed
   every scan hold miss but raised the hold buffers from 4,856 to 6,774 before
   the ECO and 6,903 after it (5.0% of the cells, against a budget of about
   3%).
 * The design is 2.5 times its planned cell count, and over the
   specification's ceiling of 100,000 cells (`runs/synth_cells.rst`): 124,918
-  synthesized cells in runs route-3 and eco-3, 69% of them in the two lanes. The cell
+  synthesized cells in runs route-3, eco-3 and release-1, 69% of them in the two lanes. The cell
   figure stands in `signoff/pending` as an own row.
 * Four mutants survive the sign-off benches (within its bars). Three are
   proved equivalent outside sign-off by `make mutant-proofs` (`formal/`): the
@@ -153,7 +149,7 @@ are the project's own and read the platform files where they lie.
   direct measurement, and the bench cannot see an aborted block's internal
   work (`doc/design_review.rst`, L2).
 * The Liberty views differ from flat timing by up to 4.4 ps at the ports
-  (on the route-3 layout; `runs/liberty_compare.rst` for route-1), since the model is
+  (on the release-1 layout; `runs/liberty_compare.rst` for route-1), since the model is
   measured from an ideal edge at each port.
 * The SRAM views are typical only, so every path through a macro, and the
   macros' power, are estimates. The macros have no layout and are black boxes
