@@ -141,3 +141,12 @@ the slack.
 
 CI (``.ci/run`` with an empty ``HOME``) passed its 13 steps in 663 s on a
 fresh clone of commit faf95f7.
+
+Record
+------
+
+After ``compare-liberty``, ``signoff run signoff/rdo_ranker.toml --record -j 8``
+on the same build wrote the run's 17 main figures to ``runs/signoff.csv``
+(SIGNOFF PASS, 28 checks passed, record not applicable in a recording run).
+The figures are those of the release sign-off.
+

@@ -15,7 +15,7 @@ transform, cyan residual and input, yellow ranking, registers and control,
 light grey clock, repair and hold buffers, dark grey SRAMs, red outlines the
 lane regions.
 
-The block is **signed off**: run release-1, a `make signoff` from a fresh
+The block is **signed off**, as release 1.0: run release-1, a `make signoff` from a fresh
 clone of commit d8ce4d4 with an empty `build/` (its checkout moved to commit
 71509f7, which changes only `signoff/pending`, before the sign-off step),
 gave `SIGNOFF PASS` from `signoff run signoff/rdo_ranker.toml --release`: 29
@@ -37,7 +37,7 @@ All figures are from run release-1 (`runs/release_1.rst`): the RTL of
 commit 1ed5763 through the flow and ECO of commit d8ce4d4, judged by
 `signoff run --release` (SIGNOFF PASS). Its layout is that of run eco-3
 (`runs/eco_3.rst`) cell for cell, and its sign-off figures are the same.
-`runs/signoff.csv` holds the figures that the record check compares with.
+`runs/signoff.csv` holds its figures, written by a further `signoff run --record` on the same build (SIGNOFF PASS, 28 checks passed).
 
 | Target | Specification | Measured (release-1) | Status |
 |---|---|---|---|
