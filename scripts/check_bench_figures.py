@@ -10,12 +10,19 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 
-# Figures that the workload run prints, each held to the goal of the same name with "bench_" in front
-FIGURES = ("block_interval_cycles", "block_latency_cycles", "block_latency_offer_cycles", "state_loop_cycles")
+# Figures that the workload run prints with the recurrence checker bound in, each held to the goal
+# of the same name with "bench_" in front
+FIGURES = ("block_interval_cycles", "block_latency_cycles", "block_latency_offer_cycles", "state_loop_cycles",
+           "state_recurrence_cycles")
 
 # The latency from the offer of beat 540 has the same bound of 1,200 cycles as the latency from its
-# acceptance, so it falls back to that goal while the limits file has none of its own
-FALLBACK_GOALS = {"block_latency_offer_cycles": "block_latency_cycles"}
+# acceptance, so it falls back to that goal while the limits file has none of its own. The recurrence
+# figure measures the same state loop as state_loop_cycles, read to the read that sees its write-back,
+# so it takes the bound of 4 cycles from that goal.
+FALLBACK_GOALS = {
+    "block_latency_offer_cycles": "block_latency_cycles",
+    "state_recurrence_cycles": "state_loop_cycles",
+}
 
 FIGURE_LINE = re.compile(r"^FIGURE\s+(\w+)\s+(\d+(?:\.\d+)?)\s*$")
 

@@ -66,6 +66,8 @@ add_step reset_sim_bad_case "" "make reset-sim-bad"
 add_step views_bad_case "" "make check-views-bad"
 add_step bench_figures_bad_case "" "make bench-figures-bad"
 add_step lane_bench "" "make lane-bench THREADS=2"
+add_step recurrence_runs "" "make recurrence-runs THREADS=2"
+add_step recurrence_bad_case "" "make recurrence-check-bad THREADS=2"
 add_step mutant_proofs "" "make mutant-proofs"
 add_step mutant_proofs_bad_case "mutant_proofs" "make mutant-proofs-bad"
 

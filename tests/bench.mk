@@ -12,16 +12,25 @@ BENCH_SOURCES := $(sort $(wildcard macros/*.v)) \
 BENCH_DATA := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['data']))")
 BENCH_BINARY := $(BENCH_BUILD)/obj/bench
 
-.PHONY: bench-figures bench-figures-bad
+# Checkers bound into the design's modules. They stay out of design.json, because the
+# gate-level runs of sign-off have no such modules to bind to.
+BENCH_CHECKERS := tb/state_recurrence_check.sv
 
-$(BENCH_BINARY): $(BENCH_SOURCES) design.json
-	@mkdir -p $(BENCH_BUILD)
-	@echo "=== bench build, log in $(BENCH_BUILD)/build.log"
+.PHONY: bench-figures bench-figures-bad recurrence-runs recurrence-check-bad
+
+# Build the bench with its checkers in folder $(1)
+define build_bench
+	@mkdir -p $(1)
+	@echo "=== bench build, log in $(1)/build.log"
 	@if ! $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	    --x-assign unique --x-initial unique -j $(THREADS) --Mdir $(BENCH_BUILD)/obj \
-	    --top-module rdo_ranker_tb -o bench $(BENCH_SOURCES) > $(BENCH_BUILD)/build.log 2>&1; then \
-	  tail -n 20 $(BENCH_BUILD)/build.log; echo "=== bench build failed"; exit 1; \
+	    --x-assign unique --x-initial unique -j $(THREADS) --Mdir $(1)/obj \
+	    --top-module rdo_ranker_tb -o bench $(BENCH_SOURCES) $(BENCH_CHECKERS) > $(1)/build.log 2>&1; then \
+	  tail -n 20 $(1)/build.log; echo "=== bench build failed"; exit 1; \
 	fi
+endef
+
+$(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_CHECKERS) design.json
+	$(call build_bench,$(BENCH_BUILD))
 
 # Run the workload and hold its figures to the goals. The run is short, so it always runs again.
 bench-figures: $(BENCH_BINARY) $(BENCH_DATA)
@@ -31,17 +40,100 @@ bench-figures: $(BENCH_BINARY) $(BENCH_DATA)
 	fi
 	$(PYTHON) scripts/check_bench_figures.py $(BENCH_BUILD)/workload.log
 
-# The check must reject the bad log for each of its five faults
+# The check must reject the bad log for each of its six faults
 bench-figures-bad:
 	@mkdir -p $(BENCH_BUILD)
 	@if $(PYTHON) scripts/check_bench_figures.py tests/cases/bench_figures_bad.txt > $(BENCH_BUILD)/bad_case.txt 2>&1; then \
 	  cat $(BENCH_BUILD)/bad_case.txt; echo "the figure check passed a bad log"; exit 1; \
 	fi
 	@cat $(BENCH_BUILD)/bad_case.txt
-	@for item in verdict block_interval_cycles block_latency_cycles block_latency_offer_cycles state_loop_cycles; do \
+	@for item in verdict block_interval_cycles block_latency_cycles block_latency_offer_cycles state_loop_cycles \
+	    state_recurrence_cycles; do \
 	  grep -q "^FAIL $$item:" $(BENCH_BUILD)/bad_case.txt || { echo "the bad log did not fail $$item"; exit 1; }; \
 	done
 	@echo "the figure check rejects the bad log as it should"
+
+# Every bench run of design.json with the recurrence checker bound in. Each run must end
+# in BENCH PASS with no BENCH FAIL and print one recurrence figure.
+RECURRENCE_BUILD ?= build/recurrence
+RECURRENCE_BINARY := $(RECURRENCE_BUILD)/obj/bench
+RECURRENCE_SECONDS ?= 120
+
+$(RECURRENCE_BINARY): $(BENCH_SOURCES) $(BENCH_CHECKERS) design.json
+	$(call build_bench,$(RECURRENCE_BUILD))
+
+recurrence-runs: $(RECURRENCE_BINARY) $(BENCH_DATA)
+	@mkdir -p $(RECURRENCE_BUILD)
+	@entries=$$($(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))") \
+	  && [ -n "$$entries" ] || { echo "=== recurrence runs: no bench plusargs in design.json"; exit 1; }; \
+	total=$$(echo "$$entries" | wc -l); number=0; failed=0; longest=-1; \
+	while IFS= read -r entry; do \
+	  number=$$((number + 1)); \
+	  name=$$(printf '%s' "$$entry" | tr -cs 'A-Za-z0-9' '_' | sed 's/^_//; s/_$$//'); \
+	  log=$(RECURRENCE_BUILD)/$$name.log; \
+	  start=$$SECONDS; \
+	  timeout $(RECURRENCE_SECONDS) $(RECURRENCE_BINARY) $$entry +period_ns=$(BENCH_PERIOD_NS) < /dev/null > $$log 2>&1; \
+	  status=$$?; \
+	  seconds=$$((SECONDS - start)); \
+	  figures=$$(grep -c "^FIGURE state_recurrence_cycles" $$log); \
+	  cycles=$$(sed -n 's/^FIGURE state_recurrence_cycles \([0-9][0-9]*\)$$/\1/p' $$log); \
+	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -n 1); \
+	  problem=""; \
+	  if [ $$status -eq 124 ]; then problem="timed out after $(RECURRENCE_SECONDS) s"; \
+	  elif [ $$status -ne 0 ]; then problem="stopped with status $$status"; \
+	  elif grep -q "BENCH FAIL" $$log; then problem="$$(grep -c 'BENCH FAIL' $$log) BENCH FAIL lines"; \
+	  elif [ "$$verdict" != "BENCH PASS" ]; then problem="no BENCH PASS"; \
+	  elif [ "$$figures" -ne 1 ] || [ -z "$$cycles" ]; then problem="$$figures recurrence figure lines, not one that parses"; \
+	  fi; \
+	  if [ -n "$$problem" ]; then \
+	    failed=$$((failed + 1)); \
+	    echo "=== recurrence run $$number/$$total $$entry: FAIL, $$problem ($$seconds s), log in $$log"; \
+	    grep "BENCH FAIL" $$log | head -n 5; \
+	  else \
+	    if [ $$cycles -gt $$longest ]; then longest=$$cycles; fi; \
+	    echo "=== recurrence run $$number/$$total $$entry: PASS, state_recurrence_cycles $$cycles ($$seconds s)"; \
+	  fi; \
+	done <<< "$$entries"; \
+	if [ $$failed -ne 0 ]; then echo "=== recurrence runs: $$failed of $$total runs failed"; exit 1; fi; \
+	echo "=== recurrence runs: $$total runs passed, largest state_recurrence_cycles $$longest"
+
+# The recurrence checker must report each fault of the bad case, and fail a run that
+# reads no step at all
+RECURRENCE_BAD_BUILD ?= build/recurrence_bad
+RECURRENCE_BAD_BINARY := $(RECURRENCE_BAD_BUILD)/obj/bad_tb
+
+$(RECURRENCE_BAD_BINARY): $(BENCH_CHECKERS) tests/cases/state_recurrence_bad_tb.sv
+	@mkdir -p $(RECURRENCE_BAD_BUILD)
+	@echo "=== recurrence bad case build, log in $(RECURRENCE_BAD_BUILD)/build.log"
+	@if ! $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	    --top-module state_recurrence_bad_tb --Mdir $(RECURRENCE_BAD_BUILD)/obj -o bad_tb $^ \
+	    > $(RECURRENCE_BAD_BUILD)/build.log 2>&1; then \
+	  tail -n 20 $(RECURRENCE_BAD_BUILD)/build.log; echo "=== recurrence bad case build failed"; exit 1; \
+	fi
+
+recurrence-check-bad: $(RECURRENCE_BAD_BINARY)
+	@echo "=== recurrence bad case run, faults"
+	@$(RECURRENCE_BAD_BINARY) +verilator+error+limit+100 > $(RECURRENCE_BAD_BUILD)/faults.log 2>&1; \
+	  grep -E "^state_recurrence|BENCH|^FIGURE" $(RECURRENCE_BAD_BUILD)/faults.log
+	@for expected in "pair 3 read 5 cycles after the previous step, at most 4" \
+	    "pair 2 read without the write-back of the previous step" \
+	    "pair 1 read [0-9a-f]*, the write-back was [0-9a-f]*" \
+	    "pair 0 read a step with no previous step in its pass"; do \
+	  grep -q "BENCH FAIL state_recurrence [^ ]*: $$expected$$" $(RECURRENCE_BAD_BUILD)/faults.log || \
+	    { echo "the checker did not report: $$expected"; exit 1; }; \
+	done
+	@grep -q "^state_recurrence: 1 lanes, 40 steps checked, 4 violations$$" $(RECURRENCE_BAD_BUILD)/faults.log || \
+	  { echo "the checker did not report exactly the four faults of 40 steps"; exit 1; }
+	@grep -q "^FIGURE state_recurrence_cycles 5$$" $(RECURRENCE_BAD_BUILD)/faults.log || \
+	  { echo "the checker did not give the 5-cycle gap as its figure"; exit 1; }
+	@echo "=== recurrence bad case run, no step read"
+	@$(RECURRENCE_BAD_BINARY) +idle > $(RECURRENCE_BAD_BUILD)/idle.log 2>&1; \
+	  grep -E "^state_recurrence|BENCH|^FIGURE" $(RECURRENCE_BAD_BUILD)/idle.log
+	@grep -q "^BENCH FAIL state_recurrence: no trellis step checked$$" $(RECURRENCE_BAD_BUILD)/idle.log || \
+	  { echo "the checker did not fail a run with no step"; exit 1; }
+	@! grep -q "^FIGURE" $(RECURRENCE_BAD_BUILD)/idle.log || \
+	  { echo "the checker gave a figure for a run with no step"; exit 1; }
+	@echo "the recurrence checker rejects the bad case as it should"
 
 # Lane unit bench, with the cases of tests/unit/gen_lane_cases.py
 LANE_BUILD ?= build/lane_bench
