@@ -369,6 +369,30 @@ longer side until each part spans at most 32 um, and each part past the
 first gets a copy of the leaf's buffer, fed from the same net. The depth of
 the tree does not change, so its balance holds.
 
+The tree builder can hang a register directly on a net among leaf buffers.
+In run route-3 it hung ``u_input.in_ready_reg`` on a level-5 net about 90 um
+from its driver, and that clock pin saw 126 ps of slew at the typical corner
+after the tree. Every register clock pin on a net with more clock buffers
+than registers gets a ``BUFx8`` leaf buffer of its own beside the flop
+(``flow/scripts/clock_leaves.tcl``), so that it sits at the depth of its
+neighbours.
+
+Every clock buffer whose loads all lie in one lane group joins that group,
+from the leaves up. The lane regions keep other cells out, so in run
+release-1 the legalizer moved the state files' leaf buffers up to 36 um away
+from their flops, outside the region, and those clock pins saw up to 59.2 ps
+of slew at the typical corner. Inside the group a leaf buffer stays at the
+centre of its cluster.
+
+The clock-pin slew limit of 60 ps at the typical corner is met by
+construction, with 10% in hand. Every register and SRAM clock pin is driven
+by a leaf buffer (``BUFx8`` or ``BUFx6f``) that stands beside its cluster,
+and a cluster holds at most 16 flops within 40 um, and after the sharing at
+most 32 um (eight flops within 30 um on ``clk_reg``). ``make clock-slew``
+reads every clock pin's slew after the tree at SS, TT and FF on the placement
+estimates, and ``make clock-slew-final`` on the final layout with sign-off's
+own extraction. Both fail when a pin is over 54 ps at the typical corner.
+
 Each SRAM macro is clocked through its own clock gate, which is a sink of
 the core tree. The tree builder skips the one-sink net behind the gate, and
 the gates sit up to 100 um from their macros, so each macro clock pin gets a
@@ -392,42 +416,74 @@ left as built.
 Hold is fixed by ``flow/scripts/hold_fix.tcl`` rather than by the resizer,
 whose hold repair did not finish one round in ten minutes on the 6,000
 endpoints that the first tree left short. Each round gives every endpoint
-short of 5 ps the ``BUFx2`` cells that cover most of its shortfall, at its
-own pin, unless its setup slack at the slow corner is less than twice their
-delay. It runs four rounds after the tree and two on the global routes, and
-the ECO stage repairs what sign-off's extraction still shows short.
+short of its margin the cells that cover the shortfall, at its own pin,
+unless its setup slack at the slow corner is less than twice their delay.
+The cells are the kit's hold buffers ``HB2xp67``, ``HB3xp67`` and
+``HB4xp67`` (about 19, 25 and 32 ps at FF) and ``BUFx2`` (12 ps). The
+platform's list of cells not to use leaves the hold buffers out with the other
+thin cells, but one ``HB4xp67`` gives about the delay of three ``BUFx2`` in
+less than half their row length. It runs four rounds after the tree, two on
+the global routes, and three in the ECO stage on sign-off's extraction.
 
-On the global routes the margin is 12 ps, and 24 ps for a scan hop between
-two different leaf nets. Such a hop's data path is one wire, so its slack is
-all clock skew, and in run route-2 that skew moved by up to 18 ps from the
-global routes to sign-off's extraction. All 17 hold misses of route-2 were
-hops of this kind.
+The margins follow from how far each stage's parasitics are from sign-off's
+extraction, measured on run release-1:
+
+=================  ============  ==========================================================
+Stage              Margin (ps)   Reason
+=================  ============  ==========================================================
+After the tree     0             The placement estimates are too rough for a margin. In
+                                 release-1 a 5 ps margin here left the paths from the ACS
+                                 units into the state files with a median of 31 ps of hold
+                                 slack after extraction, on 1,130 buffers.
+Global routes      8, and 6 on   The extraction took at most 5.7 ps from 90% of the
+                   scan inputs   functional endpoints near the margin, and at most 3.9 ps
+                                 from 99% of the scan inputs, whose data path is one wire.
+ECO                6             Sign-off's own extraction; the margin covers the change
+                                 that the ECO's routing makes.
+=================  ============  ==========================================================
+
+Release 1.0 held scan hops between leaves to 24 ps on the global routes,
+because such hops had lost up to 18 ps from the global routes to the
+extraction in run route-2. That margin alone put 1,727 buffers on scan hops
+whose median skew was 0.4 ps. ``make hold-census`` counts the hold buffers
+of the final layout by the kind of path that each serves and by the stage
+that added it, with the skew between launch and capture clock at FF.
 
 The ECO stage times the routed layout with sign-off's own extraction at SS,
-TT and FF, gives a register clock pin that hangs on a net of the tree among
-more clock buffers than registers a ``BUFx8`` leaf buffer of its own beside
-it, adds port buffers, repairs slew and capacitance and fixes hold with a
-6 ps margin. The leaf buffer is for the one flop that the tree builder hung
-on a level-5 net in route-3 (``u_input.in_ready_reg``, 75.7 ps of clock-pin
-slew at TT against 60 ps). Only the nets whose pins changed are routed
-again; clock nets keep their wires unless their own pins changed. Before
-the ECO's routing the stage takes the tree builder's non-default rules
-(double spacing on the tree's root nets) off every net: read back from the
-routed database, the router judged the kept root wires against those rules
-and found 1,709 spacing violations beside the rails at the clock gates'
-outputs in route-3's ECO, which no iteration removed, although the same
-wires had routed clean. Without the rules the kept wires are judged by the
-technology's own rules, as sign-off's deck judges them. The router can
-still stop on a pin without an access point (DRT-1231) of a net that was not
-touched, and a second ``detailed_route`` in the same session stopped
-improving (27 violations for 60 iterations in the ECO trial on route-3's
-layout). So the routing (``flow/scripts/eco_route.tcl``) runs each attempt in
-a session of its own: after a stop on DRT-1231 it takes the wires off every
-net on the cells named, after violations left at the last iteration it takes
-the wires off every signal net that a violation names, and the next attempt
-routes them again. The stage fails after four attempts. With the
-chains stitched along the leaves, run cts-2 needed 3,829 hold buffers up to
-global routing, against 13,061 in run route-1.
+TT and FF, adds port buffers, repairs slew and capacitance and fixes hold
+with a 6 ps margin. It also looks for a register clock pin among clock
+buffers, as the tree stage does, and should find none. Only the nets whose
+pins changed are routed again; clock nets keep their wires unless their own
+pins changed. Before the ECO's routing the stage takes the tree builder's
+non-default rules (double spacing on the tree's root nets) off every net:
+read back from the routed database, the router judged the kept root wires
+against those rules and found 1,709 spacing violations beside the rails at
+the clock gates' outputs in route-3's ECO, which no iteration removed,
+although the same wires had routed clean. Without the rules the kept wires
+are judged by the technology's own rules, as sign-off's deck judges them.
+
+The ECO's routing session computes its own pin access, which can differ from
+the one that the kept wires were routed to. In runs eco-3 and release-1 the
+first attempt stopped on a pin without an access point (DRT-1231) at
+``u_coef_a.head_data[98]/SE``, a net that the ECO had not touched. The kept
+scan-enable wire met the M2 strap of that pin at its east end, two global
+routing cells from the pin's access point at its west end. The router's
+workers are whole cells of the global routing grid (0.57 um), and a worker
+that held the wire's end on the pin but none of its access points stopped.
+So ``flow/scripts/eco_route.tcl`` computes the pin access first and takes the
+wires off every signal net that meets the M2 strap of a pin more than four
+tracks from its preferred access point and only in grid cells without one
+(``flow/scripts/eco_access.tcl``). Those nets are routed again from their
+access points. Clock nets of that kind keep their wires, since their
+arrivals are those that the ECO timed.
+
+The routing still runs each attempt in a session of its own, since a second
+``detailed_route`` in one session stopped improving (27 violations for 60
+iterations in the ECO trial on route-3's layout). After a stop on DRT-1231 an
+attempt takes the wires off every net on the cells named, after violations
+left at the last iteration it takes the wires off every signal net that a
+violation names, and the next attempt routes them again. The stage fails
+after four attempts.
 
 Budgets
 -------

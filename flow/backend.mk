@@ -16,7 +16,7 @@ gds: $(FINAL_DIR)/rdo_ranker.gds
 
 # Clock tree, then timing repair at both corners
 $(FLOW_BUILD)/cts.hash: $(FLOW_BUILD)/3_3_scan.odb $(SESSION_SCRIPTS) $(FLOW_SCRIPTS)/cts.tcl \
-    $(FLOW_SCRIPTS)/scan_procs.tcl $(FLOW_SCRIPTS)/scan_order.tcl FORCE
+    $(FLOW_SCRIPTS)/scan_procs.tcl $(FLOW_SCRIPTS)/scan_order.tcl $(FLOW_SCRIPTS)/clock_leaves.tcl FORCE
 	$(hash_inputs)
 $(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/cts.hash
 	$(call openroad_stage,cts,,$(BACKEND_CORNERS))
@@ -57,7 +57,8 @@ $(ECO_SPEF_DIR)/SS.spef: $(FLOW_BUILD)/route_fill/rdo_ranker.odb
 # buffers, port buffers, slew, capacitance and hold on sign-off's parasitics at the
 # three corners; the touched nets lose their wires
 $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/5_2_route.odb $(ECO_SPEF_DIR)/SS.spef $(SESSION_SCRIPTS) \
-    $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/hold_fix.tcl $(FLOW_SCRIPTS)/net_names.tcl FORCE
+    $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/hold_fix.tcl $(FLOW_SCRIPTS)/net_names.tcl \
+    $(FLOW_SCRIPTS)/clock_leaves.tcl FORCE
 	$(hash_inputs)
 $(FLOW_BUILD)/5_3_eco_placed.odb: $(FLOW_BUILD)/eco.hash
 	$(call openroad_stage,eco,,FLOW_CORNERS="ss tt ff" ECO_SPEF_DIR=$(ECO_SPEF_DIR))
@@ -65,7 +66,7 @@ $(FLOW_BUILD)/5_3_eco_placed.odb: $(FLOW_BUILD)/eco.hash
 # The touched nets routed again, each attempt in a session of its own (eco_route.tcl
 # exits with 3 and writes 5_3_eco_retry.odb when the next attempt has work to do)
 $(FLOW_BUILD)/eco_route.hash: $(FLOW_BUILD)/5_3_eco_placed.odb $(SESSION_SCRIPTS) \
-    $(FLOW_SCRIPTS)/eco_route.tcl FORCE
+    $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/eco_access.tcl FORCE
 	$(hash_inputs)
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco_route.hash
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
@@ -124,3 +125,67 @@ check-final: $(FINAL_DIR)/rdo_ranker.odb scripts/check_floorplan.py $(FLOW_DIR)/
 	@mkdir -p $(FLOW_REPORTS)
 	@set -o pipefail; $(OPENROAD) -python -exit scripts/check_floorplan.py --odb $(FINAL_DIR)/rdo_ranker.odb \
 	  --pin-order $(FLOW_DIR)/pin_order.txt --settings $(FLOW_SCRIPTS)/setup.tcl --stitched 2>&1 | tee $(FLOW_REPORTS)/check_final.txt
+
+# Clock pin slew at each corner, after the tree on the placement estimates and on the
+# final layout with sign-off's own extraction of it. The limit of 54 ps binds at the
+# typical corner, 10% under sign-off's 60 ps; the slow and fast figures are reported.
+CLOCK_SLEW_LIMIT_PS := 54
+define clock_slew
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	@echo "=== clock pin slew on $(1)"
+	@for corner in ss tt ff; do \
+	  parasitics=$(2); [ "$$parasitics" = placement ] || parasitics=$(2)/$${corner^^}.spef; \
+	  FLOW_CORNERS=$$corner SLEW_DB=$(1) SLEW_PARASITICS=$$parasitics SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) \
+	    SLEW_JUDGED=$$([ $$corner = tt ] && echo 1 || echo 0) SLEW_REPORT=$(3)_$$corner.txt \
+	    $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/clock_slew.tcl > $(FLOW_LOGS)/$(notdir $(3))_$$corner.log 2>&1 & \
+	done; \
+	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	for corner in ss tt ff; do cat $(3)_$$corner.txt 2>/dev/null || { echo "no clock slew report at $$corner"; failed=1; }; done; \
+	grep -q "^PASS TT " $(3)_tt.txt 2>/dev/null || failed=1; \
+	exit $$failed
+endef
+
+.PHONY: clock-slew clock-slew-final clock-slew-bad
+clock-slew: $(FLOW_BUILD)/4_2_repair.odb $(FLOW_SCRIPTS)/clock_slew.tcl $(FLOW_SCRIPTS)/parasitics.tcl
+	$(call clock_slew,$<,placement,$(FLOW_REPORTS)/clock_slew_cts)
+
+FINAL_SPEF_DIR := $(FLOW_BUILD)/final_spef/parasitics
+$(FINAL_SPEF_DIR)/TT.spef: $(FINAL_DIR)/rdo_ranker.odb
+	signoff run signoff/rdo_ranker.toml --only parasitics --out $(FLOW_BUILD)/final_spef \
+	  -D final=$(FINAL_DIR) > $(FLOW_LOGS)/final_spef.log 2>&1 || \
+	  { tail -n 30 $(FLOW_LOGS)/final_spef.log; exit 1; }
+	@for corner in SS TT FF; do test -s $(FINAL_SPEF_DIR)/$$corner.spef || \
+	  { echo "sign-off wrote no $$corner parasitics"; exit 1; }; done
+
+clock-slew-final: $(FINAL_DIR)/rdo_ranker.odb $(FINAL_SPEF_DIR)/TT.spef $(FLOW_SCRIPTS)/clock_slew.tcl $(FLOW_SCRIPTS)/parasitics.tcl
+	$(call clock_slew,$<,$(FINAL_SPEF_DIR),$(FLOW_REPORTS)/clock_slew_final)
+
+# The check must fail on the placed database before the tree, where each clock net
+# drives its registers unbuffered
+clock-slew-bad: $(FLOW_BUILD)/3_1_place_global.odb $(FLOW_SCRIPTS)/clock_slew.tcl
+	@mkdir -p $(FLOW_BUILD)/bad_case
+	@if $(MAKE) --no-print-directory clock-slew-on-placed; then \
+	  echo "the clock slew check passed the untreed placement"; exit 1; fi
+	@grep "^FAIL TT " $(FLOW_BUILD)/bad_case/clock_slew_tt.txt || \
+	  { echo "the bad case did not fail at the typical corner"; exit 1; }
+	@echo "the clock slew check rejects the untreed placement as it should"
+
+.PHONY: clock-slew-on-placed
+clock-slew-on-placed:
+	$(call clock_slew,$(FLOW_BUILD)/3_1_place_global.odb,placement,$(FLOW_BUILD)/bad_case/clock_slew)
+
+# Hold buffers of the final layout by the kind of path each serves, with the clock skew
+# at the fast corner on sign-off's extraction, and by the stage that added them
+.PHONY: hold-census
+hold-census: $(FINAL_DIR)/rdo_ranker.odb $(FINAL_SPEF_DIR)/TT.spef $(FLOW_SCRIPTS)/hold_census.tcl $(FLOW_SCRIPTS)/parasitics.tcl
+	@mkdir -p $(FLOW_REPORTS)
+	@stages="cts 0"; \
+	for stage in grt:global_route eco:eco; do \
+	  first=$$(grep -m1 -o "numbered from [0-9]*" $(FLOW_LOGS)/$${stage#*:}.log | grep -o "[0-9]*$$"); \
+	  [ -n "$$first" ] && stages="$$stages $${stage%:*} $$first"; \
+	done; \
+	echo "=== hold census of $<, stages $$stages"; \
+	FLOW_CORNERS=ff CENSUS_DB=$< CENSUS_PARASITICS=$(FINAL_SPEF_DIR)/FF.spef CENSUS_STAGES="$$stages" \
+	  CENSUS_OUT=$(FLOW_REPORTS)/hold_census $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/hold_census.tcl \
+	  > $(FLOW_LOGS)/hold_census.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/hold_census.log; exit 1; }
+	@cat $(FLOW_REPORTS)/hold_census.txt

@@ -74,6 +74,7 @@ add_step mutant_proofs_bad_case "mutant_proofs" "make mutant-proofs-bad"
 # Take the netlist as the flow step left it. Without -o this make would rehash the
 # synthesis inputs at the same time as the floorplan step's make does.
 add_step reset_sim "flow" "make -o build/flow/synth/rdo_ranker.v reset-sim"
+add_step clock_slew_bad_case "flow" "make -o build/flow/3_1_place_global.odb clock-slew-bad"
 
 # Run the steps and report each one as it finishes
 start_ready

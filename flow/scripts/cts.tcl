@@ -189,6 +189,51 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Give each register among clock buffers a leaf buffer of its own
+source $::env(FLOW_DIR)/scripts/clock_leaves.tcl
+buffer_lone_registers clock_leaf
+
+# Put every clock buffer whose loads all lie in one lane group into that group, from
+# the leaves up. The lane regions keep other cells out, so in run release-1 the
+# legalizer moved the state files' leaf buffers up to 36 um from their flops, and those
+# clock pins saw up to 59.2 ps of slew at the typical corner. A buffer in the group
+# stays beside its flops.
+proc join_lane_groups {} {
+  set block [ord::get_db_block]
+  set joined 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+      set driver NULL
+      set group NULL
+      set loads 0
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+          set driver $inst
+          continue
+        }
+        incr loads
+        set load_group [$inst getGroup]
+        if {$load_group eq "NULL" || ($group ne "NULL" && [$load_group getName] ne [$group getName])} {
+          set group NULL
+          break
+        }
+        set group $load_group
+      }
+      if {$group eq "NULL" || $driver eq "NULL" || !$loads} continue
+      if {![string match BUF* [[$driver getMaster] getName]] || [$driver getGroup] ne "NULL"} continue
+      $group addInst $driver
+      incr joined
+      set changed 1
+    }
+  }
+  puts "Clock buffers placed in the lane groups: $joined"
+}
+join_lane_groups
+
 # Stitch the scan chains again along the tree's leaves
 source $::env(FLOW_DIR)/scripts/scan_order.tcl
 

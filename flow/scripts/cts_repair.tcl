@@ -26,18 +26,21 @@ unset_dont_use *_ASAP7_75t_SL
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQ* DFFASRHQN* DFFLQ* SDFL*}
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
 
-# Fix hold at the fast corner, shift paths included
+# Fix hold at the fast corner, shift paths included, with no margin. The placement
+# estimates are too rough for one: in run release-1 the paths from the ACS units into the
+# state files took 1,130 buffers here and kept a median of 31 ps of hold slack at the
+# fast corner after extraction.
 source $::env(FLOW_DIR)/scripts/hold_fix.tcl
 foreach round {1 2 3 4} {
   estimate_parasitics -placement
-  fix_hold 5 12
+  fix_hold 0
 }
 global_connect
 detailed_placement -max_displacement 40
 
 # Repair what is left at the fast corner, shift paths included, keeping setup
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 5 -max_utilization 70
+repair_timing -hold -hold_margin 0 -max_utilization 70
 
 # Legalize the repair cells
 detailed_placement -max_displacement 40

@@ -50,44 +50,10 @@ foreach net [$block getNets] {
   dict set before_pins [$net getName] [net_pins $net]
 }
 
-# Give a register clock pin that hangs on a net of the tree among more clock buffers
-# than registers a leaf buffer of its own. In run route-3 the tree builder hung the flop
-# u_input.in_ready_reg directly on a level-5 net among eight leaf buffers, about 100 um
-# from its driver, and its clock pin saw 75.7 ps of slew at the typical corner against
-# 60 ps. The buffer stands beside the flop, so the net keeps its shape and the flop gets
-# the depth of its neighbours.
-set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set leaf_buffers 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set buffers 0
-  set registers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set master [[[$iterm getInst] getMaster] getName]
-    if {[string match BUF* $master]} {
-      incr buffers
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
-      lappend registers $iterm
-    }
-  }
-  if {![llength $registers] || $buffers <= [llength $registers]} continue
-  foreach iterm $registers {
-    set name "eco_clock_leaf_[incr leaf_buffers]"
-    set buffer [odb::dbInst_create $block $leaf_master $name]
-    set leaf_net [odb::dbNet_create $block ${name}_net]
-    $leaf_net setSigType CLOCK
-    $iterm disconnect
-    $iterm connect $leaf_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $leaf_net
-    set box [[$iterm getInst] getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    puts "Clock leaf buffer $name for [[$iterm getInst] getName] on [$net getName]"
-  }
-}
-puts "Clock leaf buffers added: $leaf_buffers"
+# Check that no register clock pin hangs among clock buffers. The clock tree stage gives
+# each such pin a leaf buffer, so this should find none.
+source $::env(FLOW_DIR)/scripts/clock_leaves.tcl
+set leaf_buffers [buffer_lone_registers eco_clock_leaf]
 
 # Buffer every port that meets logic directly
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
@@ -133,10 +99,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQ* DFFASRHQN* DFFLQ* SDFL*}
 repair_design -slew_margin 10 -cap_margin 10
 source $::env(FLOW_DIR)/scripts/hold_fix.tcl
 foreach round {1 2 3} {
-  fix_hold 6 12
+  fix_hold 6
 }
 report_state "after the repair, before routing"
-report_checks -path_delay min_max -through [get_pins u_input.in_ready_reg/CLK] -format end
 
 # Legalize the new and resized cells alone
 set locked {}

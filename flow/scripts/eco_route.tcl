@@ -43,9 +43,14 @@ proc find_named {kind name} {
   return $object
 }
 
+# Take the wires off nets that meet a pin away from this session's access points
+set_thread_count $::env(ROUTE_THREADS)
+source $::env(FLOW_DIR)/scripts/eco_access.tcl
+pin_access
+free_stranded_wires
+
 set report $build_dir/reports/eco_drc.rpt
 file delete -force $report
-set_thread_count $::env(ROUTE_THREADS)
 utl::teeStringBegin
 set failed [catch {
   detailed_route -output_drc $report -droute_end_iter 32 -verbose 1

@@ -31,16 +31,14 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_repair.rpt
 
 # Fix hold at every corner on the routes' parasitics, in two rounds, rerouting the new
-# cells' nets after each. The margin of 12 ps covers the difference to the extracted
-# routes, which left scan paths 13 ps short of the global routes' figure in run route-1.
-# Scan hops between different leaves of the tree are held to 24 ps: in run route-2 such
-# hops lost up to 18 ps from the global routes to sign-off's extraction, and all 17
-# misses there were among them.
+# cells' nets after each. The margins cover what the extraction takes from the global
+# routes' figure, measured on run release-1: 8 ps for functional endpoints and 6 ps for
+# scan inputs. What remains short on sign-off's own extraction is repaired by the ECO.
 source $::env(FLOW_DIR)/scripts/hold_fix.tcl
 foreach round {1 2} {
   estimate_parasitics -global_routing
   global_route -start_incremental
-  fix_hold 12 12 24
+  fix_hold 8 6
   global_connect
   detailed_placement -max_displacement 40
   check_placement -verbose

@@ -3,64 +3,92 @@
 # Fix hold at every loaded corner in a few rounds of direct insertion. The resizer's own
 # hold repair took over ten minutes without finishing one round on the 6,000 endpoints
 # here, most of them scan paths between neighbouring flops on different branches of the
-# tree. Each round gives every endpoint short of the margin the BUFx2 cells that cover
-# most of its shortfall, at its own pin, where its setup slack at the slow corner allows
-# twice their delay, and then times the design again.
+# tree. Each round gives every endpoint short of the margin the cells that cover its
+# shortfall, at its own pin, where its setup slack at the slow corner allows twice their
+# delay, and then times the design again.
 #
-# A scan hop between different leaf nets of the tree can take a larger margin: its data
-# path is one wire, so its hold slack is all clock skew, and the skew between leaves
-# moved by up to 18 ps from the global routes to sign-off's extraction in run route-2
-# (all 17 misses there were such hops). Same-leaf hops and functional paths keep the
-# plain margin.
-proc fix_hold {margin buffer_delay {cross_leaf_margin 0}} {
+# The cells are the kit's hold buffers, which the platform's list of cells not to use
+# leaves out with the other thin cells. HB4xp67 gives about 32 ps at the fast corner in
+# 0.38 um of row, where three BUFx2 give 35 ps in 0.81 um, so a long shortfall takes one
+# cell in place of a chain. Run release-1 had 2,895 of its 6,903 hold buffers in chains.
+set ::hold_cells {
+  BUFx2_ASAP7_75t_L   11
+  HB2xp67_ASAP7_75t_L 18
+  HB3xp67_ASAP7_75t_L 24
+  HB4xp67_ASAP7_75t_L 31
+}
+
+# Cells for a shortfall in ps: HB4xp67 while more than it covers remains, then the
+# smallest cell that covers the rest
+proc hold_cells_for {shortfall} {
+  set cells {}
+  set longest [lindex $::hold_cells end]
+  while {$shortfall > $longest} {
+    lappend cells [lindex $::hold_cells end-1]
+    set shortfall [expr {$shortfall - $longest}]
+  }
+  foreach {cell delay} $::hold_cells {
+    if {$shortfall <= $delay} {
+      lappend cells $cell
+      break
+    }
+  }
+  return $cells
+}
+
+# Scan inputs (SI) can take a margin of their own. Their data path is one wire, so the
+# global routes predict their hold slack better than that of functional paths: in run
+# release-1, 99% of the scan inputs near the margin lost at most 3.9 ps from the global
+# routes to sign-off's extraction, and 90% of the functional endpoints at most 5.7 ps.
+proc fix_hold {margin {scan_margin ""}} {
+  if {$scan_margin eq ""} {
+    set scan_margin $margin
+  }
+
   # Collect the endpoints first, since a setup query invalidates the path list
   set shortfalls {}
-  set cross_leaf 0
+  set scan 0
+  set functional 0
   foreach path [find_timing_paths -path_delay min -group_path_count 100000 \
-      -endpoint_path_count 1 -slack_max [expr {max($margin, $cross_leaf_margin)}]] {
-    set endpoint [get_property $path endpoint]
-    set pin [get_full_name $endpoint]
+      -endpoint_path_count 1 -slack_max [expr {max($margin, $scan_margin)}]] {
+    set pin [get_full_name [get_property $path endpoint]]
     set slack [get_property $path slack]
-    set wanted $margin
-    if {$cross_leaf_margin > $margin && [string match */SI $pin]} {
-      set startpoint [get_property $path startpoint]
-      set launch NULL
-      if {![$startpoint is_top_level_port]} {
-        set launch [[[sta::sta_to_db_pin $startpoint] getInst] findITerm CLK]
-      }
-      set capture [[[sta::sta_to_db_pin $endpoint] getInst] findITerm CLK]
-      if {$launch ne "NULL" && $capture ne "NULL" && [$launch getNet] ne [$capture getNet]} {
-        set wanted $cross_leaf_margin
-        if {$slack < $wanted} {
-          incr cross_leaf
-        }
-      }
-    }
+    set wanted [expr {[string match */SI $pin] ? $scan_margin : $margin}]
     if {$slack < $wanted} {
       lappend shortfalls $pin [expr {$wanted - $slack}]
+      if {[string match */SI $pin]} {
+        incr scan
+      } else {
+        incr functional
+      }
     }
   }
-  if {$cross_leaf_margin > $margin} {
-    puts "Hold fix: $cross_leaf scan hops between leaves held to $cross_leaf_margin ps"
-  }
+  puts "Hold fix: $scan scan inputs short of $scan_margin ps, $functional other endpoints short of $margin ps"
+
   set pins {}
   foreach {pin shortfall} $shortfalls {
-    set count [expr {max(1, int($shortfall / $buffer_delay))}]
-    if {[get_property [get_pins $pin] slack_max] < 2 * $count * $buffer_delay} continue
-    lappend pins [list $pin $count]
+    set cells [hold_cells_for $shortfall]
+    set delay 0
+    foreach cell $cells {
+      incr delay [dict get $::hold_cells $cell]
+    }
+    if {[get_property [get_pins $pin] slack_max] < 2 * $delay} continue
+    lappend pins [list $pin $cells]
   }
+
   # Insert the cells in the database. The resizer's insert_buffer crashed on these pins.
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
   set inserted 0
+  set first $::hold_buffers
+  set by_cell [dict create]
   foreach item $pins {
-    lassign $item pin count
+    lassign $item pin cells
     set iterm [sta::sta_to_db_pin [get_pins $pin]]
     set location [[$iterm getInst] getLocation]
-    for {set index 0} {$index < $count} {incr index} {
+    foreach cell $cells {
       set name hold_buffer_$::hold_buffers
       incr ::hold_buffers
-      set buffer [odb::dbInst_create $block $master $name]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
       set net [odb::dbNet_create $block ${name}_net]
       [$buffer findITerm A] connect [$iterm getNet]
       $iterm disconnect
@@ -68,10 +96,15 @@ proc fix_hold {margin buffer_delay {cross_leaf_margin 0}} {
       [$buffer findITerm Y] connect $net
       $buffer setLocation {*}$location
       $buffer setPlacementStatus PLACED
+      set group [[$iterm getInst] getGroup]
+      if {$group ne "NULL"} {
+        $group addInst $buffer
+      }
+      dict incr by_cell $cell
       incr inserted
     }
   }
-  puts "Hold fix: $inserted buffers at [llength $pins] endpoints"
+  puts "Hold fix: $inserted cells at [llength $pins] endpoints, numbered from $first ([join [lmap {cell count} $by_cell {format "%s %d" [regsub {_ASAP7_75t_L} $cell {}] $count}] {, }])"
 }
 
 # Number the cells on from those already in the design
