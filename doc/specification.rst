@@ -432,9 +432,10 @@ extraction, measured on run release-1:
 Stage              Margin (ps)   Reason
 =================  ============  ==========================================================
 After the tree     0             The placement estimates are too rough for a margin. In
-                                 release-1 a 5 ps margin here left the paths from the ACS
-                                 units into the state files with a median of 31 ps of hold
-                                 slack after extraction, on 1,130 buffers.
+                                 release-1, with 5 ps here and 12 ps on the global routes,
+                                 the paths from the ACS units into the state files took
+                                 1,130 buffers and kept a median of 33 ps of hold slack
+                                 after extraction.
 Global routes      8, and 6 on   The extraction took at most 5.7 ps from 90% of the
                    scan inputs   functional endpoints near the margin, and at most 3.9 ps
                                  from 99% of the scan inputs, whose data path is one wire.

@@ -27,9 +27,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQ* DFFASRHQN* DFFLQ* SDFL*}
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
 
 # Fix hold at the fast corner, shift paths included, with no margin. The placement
-# estimates are too rough for one: in run release-1 the paths from the ACS units into the
-# state files took 1,130 buffers here and kept a median of 31 ps of hold slack at the
-# fast corner after extraction.
+# estimates are too rough for one: in run release-1, with a margin of 5 ps here, the
+# paths from the ACS units into the state files took 603 buffers at this stage and 526
+# on the global routes, and kept a median of 33 ps of hold slack at the fast corner
+# after extraction.
 source $::env(FLOW_DIR)/scripts/hold_fix.tcl
 foreach round {1 2 3 4} {
   estimate_parasitics -placement
