@@ -73,6 +73,15 @@ before the pair's next read, which keeps the loop at exactly four cycles. The
 entries are stored inverted, because the kit's flop has only an inverted
 output.
 
+The recurrence is measured in every bench run. A checker bound into each lane
+(``tb/state_recurrence_check.sv``) follows every pair from its state read
+through the write-back to the read of its next step, fails a read that comes
+more than four cycles after the one before or does not return the written
+states, and prints the largest distance as ``FIGURE state_recurrence_cycles``.
+``make bench-figures`` holds it to four cycles, and ``make recurrence-runs``
+runs every bench run with the checker. It stays out of ``design.json``,
+because the gate-level runs of sign-off have no lane module to bind to.
+
 The requirements give the state file four write and five read ports. The
 design departs from them. Its state file has four read ports, and the winners
 are taken from the S1 reads that follow a pair's last step, so no 16:1 select
@@ -478,13 +487,25 @@ tracks from its preferred access point and only in grid cells without one
 access points. Clock nets of that kind keep their wires, since their
 arrivals are those that the ECO timed.
 
-The routing still runs each attempt in a session of its own, since a second
+This removes one case, not the router's rule behind it. In release 1.1's ECO
+the first attempt stopped on DRT-1231 at
+``u_lane1.u_stream_buffer.g_word[3].held[23]/D``. The pin's M2 strap starts
+10 nm west of a grid line, its access point lies east of the line, and the
+kept wire of ``u_coef_b.rd_data[103]`` reaches that access point along the
+strap from the west, so the worker west of the line held the wire on the
+pin and no access point. The kit's scan flop has M2 straps on its D, SI and
+SE pins, and the SE strap (1.02 um) is longer than a grid cell, so the flow
+cannot keep the straps off the grid lines.
+
+The routing therefore still runs each attempt in a session of its own, since a second
 ``detailed_route`` in one session stopped improving (27 violations for 60
 iterations in the ECO trial on route-3's layout). After a stop on DRT-1231 an
 attempt takes the wires off every net on the cells named, after violations
 left at the last iteration it takes the wires off every signal net that a
-violation names, and the next attempt routes them again. The stage fails
-after four attempts.
+violation names, and the next attempt routes them again. The router writes
+its routes back only when it finishes, so a stopped attempt leaves nothing of
+its own routing, and the next one routes every freed net again. The stage
+fails after four attempts.
 
 Budgets
 -------

@@ -353,7 +353,12 @@ def main():
     checker.check("slvt_share", share <= SLVT_SHARE_MAX,
                   f"{slvt_count} of {cell_count} cells SLVT ({100 * share:.1f}%, at most {100 * SLVT_SHARE_MAX:.0f}%)")
 
-    # Check scan flops and their enable, which may pass through buffers only
+    # Check scan flops and their enable, which may pass through buffers only. The kit's
+    # hold buffers (HB1xp67 to HB4xp67) count as buffers, since the hold fix puts them
+    # on scan inputs.
+    def is_buffer(master):
+        return master.startswith("BUF") or re.match(r"HB\dxp67_", master) is not None
+
     reaches_enable = {}
 
     def from_scan_enable(net):
@@ -364,7 +369,7 @@ def main():
                 result = True
                 break
             drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
-            if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith("BUF"):
+            if len(drivers) != 1 or not is_buffer(drivers[0].getInst().getMaster().getName()):
                 result = False
                 break
             net = drivers[0].getInst().findITerm("A").getNet()
@@ -387,7 +392,7 @@ def main():
             master = drivers[0].getInst().getMaster().getName()
             if master.startswith("SDF"):
                 return True
-            if not master.startswith("BUF"):
+            if not is_buffer(master):
                 return False
             net = drivers[0].getInst().findITerm("A").getNet()
         return False

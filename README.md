@@ -148,9 +148,8 @@ are the project's own and read the platform files where they lie.
   is caught by the row pass unit testbench (`tests/unit/row_blocks_tb.sv`).
   The top-level bench cannot reach it, since in all its runs the next block
   starts at least 40 cycles after the row pass ends the one before.
-* The bench's state recurrence figure is the interval divided by 256, not a
-  direct measurement, and the bench cannot see an aborted block's internal
-  work (`doc/design_review.rst`, L2).
+* The bench cannot see an aborted block's internal work
+  (`doc/design_review.rst`, L2).
 * The Liberty views differ from flat timing by up to 4.4 ps at the ports
   (on the release-1 layout; `runs/liberty_compare.rst` for route-1), since the model is
   measured from an ideal edge at each port.
