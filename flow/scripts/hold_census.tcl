@@ -48,9 +48,11 @@ foreach inst [$block getInsts] {
       lappend loads $iterm
     }
   }
-  if {[llength $loads] != 1} {
-    error "hold buffer [$inst getName] drives [llength $loads] pins"
+  if {![llength $loads]} {
+    error "hold buffer [$inst getName] drives nothing"
   }
+
+  # A cell of the resizer can drive several pins, and then counts once, with its first
   set load [lindex $loads 0]
   if {[is_hold_buffer [$load getInst]]} continue
   lappend chains [list $inst $load]
