@@ -16,20 +16,22 @@ hold buffers to its endpoint, classes the endpoint, and reads the clock
 arrival of the launch and capture registers at FF. On release-1's final
 layout with sign-off's extraction at FF it gave:
 
-========================  =========  ============  =====  =====  ===  =====
-Class                     Endpoints  Median skew   After  Glob.  ECO  All
-                                     (ps)          tree   rt.
-========================  =========  ============  =====  =====  ===  =====
-Scan hop between leaves   1,367      0.4           919    1,727  4    2,650
-Scan input from a port    22         21.4          62     29     3    94
-Functional                2,676      2.3           2,491  1,546  122  4,159
-All                       4,065                    3,472  3,302  129  6,903
-========================  =========  ============  =====  =====  ===  =====
+========================  =========  ============  =======  =====  =====  ===  =====
+Class                     Endpoints  Median skew   Resizer  After  Glob.  ECO  All
+                                     (ps)                   tree   rt.
+========================  =========  ============  =======  =====  =====  ===  =====
+Scan hop between leaves   1,372      0.4           5        933    1,736  4    2,678
+Scan input from a port    17         25.0                   48     20     3    71
+Functional                2,677      2.3           1        2,491  1,546  122  4,160
+Other pins                17                       19                          19
+All                       4,083                    25       3,472  3,302  129  6,928
+========================  =========  ============  =======  =====  =====  ===  =====
 
 No scan hop within one leaf needed a buffer. Skew is the capture clock's
 arrival minus the launch clock's, so a positive figure costs hold. The
-resizer's own hold repair added 25 more cells after the tree, which release
-1.0 did not count.
+resizer's own hold repair added 25 cells after the tree (named ``holdN``),
+which release 1.0's count of 6,903 left out; some drive several pins, and
+those count once, with their first.
 
 The skew did not make the shortfall. The hops between leaves had a median
 skew of 0.4 ps and kept a median of 29.7 ps of hold slack after extraction.
@@ -156,4 +158,8 @@ Time                        3.6 min pin access, 20.9 min routing (against two
 ==========================  ======================================================
 
 What was not checked: the test's routed database was not extracted or
-timed, since release 1.1's own ECO replaces it.
+timed, since release 1.1's own ECO replaces it. In release 1.1's own ECO the
+rule took 1,076 nets, and the first attempt still stopped on DRT-1231 at
+another pin, whose kept wire reaches the access point along the strap across
+a grid line (``runs/release_2.rst``). The rule removes one way to reach the
+router's stop, not the stop itself.

@@ -5,8 +5,9 @@ One row for each run that decided something. Timing is at the slow corner
 (SS, 0.63 V, 100 C) in the function mode after detailed placement, with
 placement parasitics, ideal clocks, 5% OCV, 10% on the SRAMs and 35 ps of
 setup uncertainty. Overflow is from a trial global route. Runs route-1,
-route-2 and route-3 are the exception: their timing is sign-off's, on the extracted routed layout with
-propagated clocks, and its hold is the worst at any corner. Area is the standard-cell area after
+route-2, route-3, eco-3, release-1 and release-2 are the exception: their timing is sign-off's, on the extracted routed layout with
+propagated clocks, and its hold is the worst at any corner. Runs grt-4 and grt-5
+give the flow's own figures after global routing. Area is the standard-cell area after
 the scan swap, without the 6,213 um2 of macros. Figures that rest on the SRAM
 views (typical only) are estimates.
 
@@ -23,6 +24,9 @@ route-2        sign-off    954d1c1 (f)     +32.1      0           -5.8      0   
 route-3        sign-off    abccced (g)     +23.3      0           -4.4      0          0 (d)     143,027     ``route_3.rst``
 eco-3          sign-off    d8ce4d4 (h)     +23.4      0           +5.9      0          0 (d)     143,157     ``eco_3.rst``
 release-1      sign-off    d8ce4d4 (i)     +23.4      0           +5.9      0          0 (d)     143,157     ``release_1.rst``
+grt-4          global rt.  a826d5d (j)     +5.5       0           +6.0      0          not run   not run     ``hold_clock.rst``
+grt-5          global rt.  a826d5d (k)     +5.1       0           +6.0      0          not run   not run     ``hold_clock.rst``
+release-2      sign-off    a826d5d (l)     +29.0      0           +3.0      0          0 (d)     140,075     ``release_2.rst``
 =============  ==========  ==============  =========  ==========  ========  =========  ========  ==========  ===============================
 
 (a) With the lane and transform files as they stood in the working tree during
@@ -44,3 +48,13 @@ any more; commit 71509f7 removed them.
 (i) ``make signoff`` from a fresh clone with an empty build folder; the
 checkout moved to commit 71509f7 (``signoff/pending`` only) before the
 sign-off step, and ``signoff run --release`` gave SIGNOFF PASS.
+(j) Release-1's scan-stitched placement through the tree and global routing
+with the hold margins and lane-group clock buffers of commit a826d5d, but
+``BUFx2`` hold cells alone and no leaf buffer at the tree stage; timing from
+the flow's global-route estimate.
+(k) As (j) with the whole back end of commit a826d5d; run release-2 repeated
+it up to global routing.
+(l) ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone with an empty
+build folder. Its sign-off step failed only on ``record`` (wire length 4.6%
+under release-1's); after ``signoff run --record`` on the same build the
+release sign-off passed at a later commit that changes no flow input.

@@ -8,21 +8,30 @@ interleave four pairs each. It returns the pairs in rank order with cost, rate
 and distortion. The block is one flat ASAP7 macro at 850 MHz with six SRAM
 macros in an L-shaped outline.
 
-![routed layout](runs/release_1.png)
+![routed layout](runs/release_2.png)
 
 Colours: blue lane 0, green lane 1, orange row transform, purple column
 transform, cyan residual and input, yellow ranking, registers and control,
-light grey clock, repair and hold buffers, dark grey SRAMs, red outlines the
+light grey clock, repair and hold cells, dark grey SRAMs, red outlines the
 lane regions.
 
-The block is **signed off**, as release 1.0: run release-1, a `make signoff` from a fresh
-clone of commit d8ce4d4 with an empty `build/` (its checkout moved to commit
-71509f7, which changes only `signoff/pending`, before the sign-off step),
-gave `SIGNOFF PASS` from `signoff run signoff/rdo_ranker.toml --release`: 29
-checks passed in both modes (`func`, `shift`) at every corner, 5 not
-applicable. The own checks passed on the same final database. What the
-block still misses against the specification, its size, is not a sign-off
-check; it stands in `signoff/pending` as an own row.
+The block is **signed off** as release 1.1: run release-2, a `make signoff`
+from a fresh clone of commit a826d5d with an empty `build/`, built the layout,
+and `signoff run signoff/rdo_ranker.toml --release` on that build gave
+`SIGNOFF PASS` at the commit that put release 1.1's figures into
+`runs/signoff.csv`, whose files differ from a826d5d only in comments,
+documents, run records, two own check scripts and that file
+(`runs/release_2.rst`). Release 1.1 changes only the back
+end of release 1.0: hold repair, the clock tree's leaves and the ECO's
+routing. The RTL, the outline, the pins and the function are those of
+release 1.0, and so are the sign-off limits. What the block still misses
+against the specification, its size, is not a sign-off check; it stands in
+`signoff/pending` as an own row.
+
+Release 1.0 is commit d8ce4d4 (run release-1, `runs/release_1.rst`; its
+checkout moved to commit 71509f7, which changes only `signoff/pending`, before
+its sign-off step). It stays buildable by `make signoff` from its own
+checkout.
 
 The RTL is frozen at commit 277ff10, with one later fix of the lane's
 deferred winner read (review finding A1-2, commit e5341bd) and one rewrite of
@@ -33,47 +42,48 @@ from (142.56, 130.68).
 
 ## Targets and results
 
-All figures are from run release-1 (`runs/release_1.rst`): the RTL of
-commit 1ed5763 through the flow and ECO of commit d8ce4d4, judged by
-`signoff run --release` (SIGNOFF PASS). Its layout is that of run eco-3
-(`runs/eco_3.rst`) cell for cell, and its sign-off figures are the same.
-`runs/signoff.csv` holds its figures, written by a further `signoff run --record` on the same build (SIGNOFF PASS, 28 checks passed).
+Release 1.1's figures are from run release-2 (`runs/release_2.rst`), judged
+by `signoff run --release`, and release 1.0's from run release-1
+(`runs/release_1.rst`, commit d8ce4d4). `runs/signoff.csv` holds release
+1.1's figures, written by `signoff run --record` on the release-2 build.
 
-| Target | Specification | Measured (release-1) | Status |
-|---|---|---|---|
-| Core clock, setup | 850 MHz (1,176 ps), 35 ps uncertainty, 5% OCV | func: +23.4 ps at SS, +299.4 at TT, +358.0 at FF | Met |
-| Shift, setup | 100 MHz | +904.9 ps at SS | Met |
-| Hold | 8 ps uncertainty | func and shift: +17.3 ps at SS, +14.1 ps at TT, +5.9 ps at FF (-4.4 ps at FF before the ECO) | Met |
-| Clock-pin slew at TT | at most 60 ps | 59.2 ps at worst of 17,016 pins (75.7 ps on one pin before the ECO) | Met |
-| Slew and capacitance, Liberty | at most 320 ps | no pin over | Met |
-| Port buffers | a buffer at every port | every port | Met |
-| Sustained block interval | at most 1,024 cycles | 1,024 | Met |
-| Latency, last prediction row to last ranking beat | at most 1,200 cycles | 1,188 from acceptance (back-to-back), 1,190 from offer (paced) | Met |
-| State recurrence | at most 4 cycles, no multicycle path | 4 | Met |
-| Size | about 50,000 placed cells, ceiling 100,000 | 124,918 synthesized; 136,956 placed (143,157 with taps) | Missed (own pending row) |
-| Hold buffers | about 3% of the cells | 6,903 (5.0%), 129 of them in the ECO; 4,856 in route-2 | Missed |
-| Utilization over the L | 52% from synthesis | 51.9% from synthesis, 55.8% placed | Met |
-| Outline | L with a north-east notch of about 40% x 45% | 237.60 x 237.60 um, notch 95.04 x 106.92 um | Frozen |
-| Routing | no overflow, no DRC marker | no overflow at global route, 0 router violations after the ECO | Met |
-| DRC, LVS | the kit's deck, and every pin traced | pass | Met |
-| IR drop | at most 2% | 1.32% on VDD, 0.79% on VSS | Met |
-| Power | recorded | 60.3 mW on the bench workload at 850 MHz (SRAMs from the specification's estimates) | Recorded |
-| Equivalence, crossings, structure, gate-level bench | pass | pass | Met |
-| RTL against the final netlist | pass | every register and SRAM input proved; 199 of 52,007 points rest on the random runs | Met |
-| Coverage | 90% of lines and branches | passes | Met |
-| Mutants | 26 of 30 and 14 of 20 caught | passes; 3 survivors proved equivalent, 1 caught by a unit bench | Met |
-| Scan | 16 core chains and one register chain, shifted | 17 chains pass the shift simulation on the final netlist | Met |
-| Lane groups, SLVT, pins, ports | each lane box under 4,800 um2, apart; SLVT at most 25%; a buffer at every port | 3,364 and 3,367 um2; 37 SLVT cells; every floorplan and port item passes | Met |
-| Hand-off views | timed as sign-off times the block | `check-views` passes on the final database; Liberty within -4.39 ps of flat timing at SS and +3.21 ps at FF | Met |
-| Reset | no control output unknown after reset | `make reset-sim` passes | Met |
-| CI time | about 20 minutes | 663 s on a fresh clone of commit faf95f7 | Met |
+| Target | Specification | Release 1.0 (release-1, d8ce4d4) | Release 1.1 (release-2, a826d5d) | Status |
+|---|---|---|---|---|
+| Core clock, setup | 850 MHz (1,176 ps), 35 ps uncertainty, 5% OCV | func: +23.4 ps at SS, +299.4 at TT, +358.0 at FF | func: +29.0 ps at SS, +299.7 at TT, +361.2 at FF | Met |
+| Shift, setup | 100 MHz | +904.9 ps at SS | +914.7 ps at SS | Met |
+| Hold | 8 ps uncertainty | func and shift: +17.3 ps at SS, +14.1 at TT, +5.9 at FF | func and shift: +12.5 ps at SS, +9.8 at TT, +3.0 at FF (-11.1 ps before the ECO) | Met |
+| Clock-pin slew at TT | at most 60 ps (54 ps, 10% under, as the project's goal) | 59.2 ps at worst of 17,016 pins, after an ECO leaf buffer | 40.6 ps at worst; 48.9 ps at SS and 37.4 ps at FF; 35.7 ps at TT after the tree; no ECO leaf buffer | Met |
+| Hold cells | about 3% of the placed cells | 6,928 (5.1%), 129 of them in the ECO | 3,857 (2.9%), 329 of them in the ECO | Met |
+| ECO routing | one attempt | two attempts (stop on `DRT-1231`) | two attempts (stop on `DRT-1231` at another pin) | Missed (known weaknesses) |
+| Slew and capacitance, Liberty | at most 320 ps | no pin over | no pin over (270 ps at worst) | Met |
+| Port buffers | a buffer at every port | every port | every port | Met |
+| Sustained block interval | at most 1,024 cycles | 1,024 | 1,024 | Met |
+| Latency, last prediction row to last ranking beat | at most 1,200 cycles | 1,188 from acceptance (back-to-back), 1,190 from offer (paced) | the same | Met |
+| State recurrence | at most 4 cycles, no multicycle path | 4 (interval / 256) | 4, measured in every bench run by the lane checker | Met |
+| Size | about 50,000 placed cells, ceiling 100,000 | 124,918 synthesized; 136,956 placed (143,157 with taps) | 124,918 synthesized; 133,874 placed (140,075 with taps) | Missed (own pending row) |
+| Utilization over the L | 52% from synthesis | 51.9% from synthesis, 55.8% placed | 51.9% from synthesis, 55.3% placed | Met |
+| Outline | L with a north-east notch of about 40% x 45% | 237.60 x 237.60 um, notch 95.04 x 106.92 um | the same | Frozen |
+| Routing | no overflow, no DRC marker | no overflow at global route, 0 router violations after the ECO, 0.805 m | the same, 0.768 m | Met |
+| DRC, LVS | the kit's deck, and every pin traced | pass | pass | Met |
+| IR drop | at most 2% | 1.32% on VDD, 0.79% on VSS | the same | Met |
+| Power | recorded | 60.3 mW on the bench workload at 850 MHz, 0.63 mW of it in hold cells (SRAMs from the specification's estimates) | 59.7 mW, 0.30 mW of it in hold cells (estimates likewise) | Recorded |
+| Equivalence, crossings, structure, gate-level bench | pass | pass | pass | Met |
+| RTL against the final netlist | pass | every register and SRAM input proved; 199 of 52,007 points rest on the random runs | the same | Met |
+| Coverage | 90% of lines and branches | passes | 99.8% of lines and branches | Met |
+| Mutants | 26 of 30 and 14 of 20 caught | passes; 3 survivors proved equivalent, 1 caught by a unit bench | 30 of 30 and 16 of 20; the same survivors | Met |
+| Scan | 16 core chains and one register chain, shifted | 17 chains pass the shift simulation on the final netlist | the same | Met |
+| Lane groups, SLVT, pins, ports | each lane box under 4,800 um2, apart; SLVT at most 25%; a buffer at every port | 3,364 and 3,367 um2; 37 SLVT cells; every floorplan and port item passes | the same | Met |
+| Hand-off views | timed as sign-off times the block | `check-views` passes on the final database; Liberty within -4.39 ps of flat timing at SS and +3.21 ps at FF | `check-views` passes; within -4.35 ps at SS and +3.05 ps at FF | Met |
+| Reset | no control output unknown after reset | `make reset-sim` passes | passes | Met |
+| CI time | about 20 minutes | 663 s on a fresh clone of commit faf95f7 | 712 s on a fresh clone of commit a826d5d | Met |
 
-The own checks (`check-final`, `bench-figures`, `scan-sim`, `reset-sim` and
-`check-views`) passed in the release run's `make signoff`, on its final
-database. `compare-liberty` failed there, since the target's sign-off step
-had refused the flags `--release --record` together and so wrote no
-extraction; it passed when run after `signoff run --release` in the same
-build.
+In release-2's `make signoff` the own checks `clock-slew`,
+`clock-slew-final`, `bench-figures`, `recurrence-runs`, `scan-sim` (17
+chains of the final netlist), `reset-sim`, `check-views` and
+`compare-liberty` passed on the final database. `check-final` and
+`hold-census` failed there on faults of their own scripts (the kit's hold
+cells on scan inputs, and a resizer hold cell with two loads); after the
+fixes (commits dbdfe32 and a93cddb) both passed on the same database.
 
 ## Timing
 
@@ -125,18 +135,23 @@ are the project's own and read the platform files where they lie.
 
 ## Known weaknesses
 
-* The ECO's routing stops on a pin without an access point (`DRT-1231`)
-  on nets that it did not touch; in eco-3 and release-1 it took two attempts
-  of about 20 minutes each. The stage allows four. The cause in the router is not known.
-* The worst clock-pin slew at TT is 59.2 ps against 60 ps, a margin of
-  0.8 ps, on a state-file leaf of lane 1.
-* Holding scan hops between leaves to 24 ps on the global routes removed
-  every scan hold miss but raised the hold buffers from 4,856 to 6,774 before
-  the ECO and 6,903 after it (5.0% of the cells, against a budget of about
-  3%).
+* The ECO's routing can stop on a pin without an access point (`DRT-1231`).
+  The router's worker takes a pin whose M2 strap crosses its box edge (a
+  0.57 um global routing grid line) when the net's wire overlaps the strap
+  inside the box, but looks for access points only inside the box. The kit's
+  scan flop has such straps on D, SI and SE. The flow now takes off kept
+  wires that meet a strap away from the session's access points, which
+  removed release-1's case (`u_coef_a.head_data[98]/SE`), but release-2
+  stopped at `u_lane1.u_stream_buffer.g_word[3].held[23]/D`, where the wire
+  reaches the access point along the strap across a grid line, and routed
+  clean in its second attempt (`runs/release_2.rst`). The stage allows four
+  attempts, each about 25 minutes.
+* The hold margin at FF is 3.0 ps (release 1.0: 5.9 ps). The worst hold
+  path runs from a state-file flop on its pair's gated clock into an ungated
+  loop register whose leaf arrives 61.6 ps later.
 * The design is 2.5 times its planned cell count, and over the
   specification's ceiling of 100,000 cells (`runs/synth_cells.rst`): 124,918
-  synthesized cells in runs route-3, eco-3 and release-1, 69% of them in the two lanes. The cell
+  synthesized cells in runs route-3, eco-3, release-1 and release-2, 69% of them in the two lanes. The cell
   figure stands in `signoff/pending` as an own row.
 * Four mutants survive the sign-off benches (within its bars). Three are
   proved equivalent outside sign-off by `make mutant-proofs` (`formal/`): the
