@@ -58,7 +58,11 @@ another way. The pin's M2 strap (168.710 to 168.862 um) starts 10 nm west of
 the grid line at 168.720 um, its access point (168.741, 9.297) lies east of
 the line, and the kept wire of ``u_coef_b.rd_data[103]`` runs along the strap
 from the west to that point. The pin-access rule does not catch it, since
-the wire meets the pin at its access point. The router writes its routes
+the wire meets the pin at its access point. A stricter form of the rule,
+which takes every net whose wire meets an M2 strap in any grid cell without
+one of the pin's access points, would have caught it, but on this ECO's
+database it takes 5,235 nets (49 clock nets aside) against 1,076. It was
+counted with ``pin_access`` on ``5_3_eco_placed.odb``, not routed. The router writes its routes
 back only when it finishes, so the second attempt routed the 1,076 freed nets
 again from the start.
 
@@ -69,9 +73,14 @@ The target's ``signoff run signoff/rdo_ranker.toml --release`` ended with
 ``SIGNOFF FAIL rdo_ranker (not signed off): 28 passed; failed: record``. The
 one failing item was ``record``'s ``wire_length_um``: 0.768 m against the
 0.805 m of release-1 in ``runs/signoff.csv``, 4.6% less, where the record
-allows 2%. Every other check passed. The figures then went into
-``runs/signoff.csv`` by ``signoff run --record`` on the same build, and the
-release sign-off ran again (below).
+allows 2%. Every other check passed. ``signoff run --record -j 8`` on the
+same build (its own ``--out``) then wrote the run's figures to
+``runs/signoff.csv`` (SIGNOFF PASS, 28 passed), commit df25a23 took them in,
+and with the clone's checkout moved to df25a23 (no flow input differs from
+a826d5d) ``signoff run signoff/rdo_ranker.toml --release -j 8`` on the same
+build ended with ``SIGNOFF PASS rdo_ranker: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults``, record included. Its figures
+equal those of the first sign-off step:
 
 ====================  ==========  ==========  ==========
 Slack (ns)            SS          TT          FF
@@ -130,6 +139,23 @@ Other checks, from the same run:
 The layout holds 124,918 synthesized and 133,874 placed cells (140,075 with
 taps), 0.768 m of wire and 3,857 hold cells (2.9% of the placed cells).
 
+Global routing (first pass, before the hold repair on its routes) and the
+final floorplan check::
+
+    Layer   Resource   Demand   Usage    Overflow
+    M2      721626     333818   46.26%   0
+    M3      1249332    545572   43.67%   0
+    M4      1069868    258184   24.13%   0
+    M5      1106952    133012   12.02%   0
+    M6      947858     64882     6.85%   0
+    M7      896840     793       0.09%   0
+    Total   5992476    1336261  22.30%   0
+
+    PASS utilization: 51.9% of the 45270 um2 core L from synthesis (target 52%)
+    PASS placed_utilization: 55.3% with taps and buffers, 140075 cells (at most 70%)
+    PASS lane_boxes: u_lane0 3364 um2, u_lane1 3367 um2 (each under 4800 um2, apart)
+    PASS slvt_share: 37 of 140075 cells SLVT (0.0%, at most 25%)
+
 Hold cells and clock pins
 -------------------------
 
@@ -178,11 +204,17 @@ Own checks
 In the make target, on the final database: ``clock-slew`` and
 ``clock-slew-final`` passed, ``bench-figures`` passed (interval 1,024,
 latency 1,188 from acceptance and 1,190 from offer, state loop 4, state
-recurrence 4). ``check-final`` failed on ``scan_chains``: 223 scan inputs
+recurrence 4), ``recurrence-runs`` passed all 12 bench runs with state
+recurrence 4, ``scan-sim`` shifted all 17 chains of the final netlist,
+``reset-sim`` found every control output known for 64 cycles after reset,
+``check-views`` passed, and ``compare-liberty`` found every figure within
+10 ps (largest -4.35 ps at SS on ``out_data[0]`` max, +3.05 ps at FF on
+``reg_req`` max). ``check-final`` failed on ``scan_chains``: 223 scan inputs
 reach their flop through the kit's hold cells, which the check did not know
 as buffers. ``hold-census`` failed on a resizer hold cell that drives two
-pins. Both scripts were fixed (commits dbdfe32 and the one after it) and
-then passed on the same final database.
+pins. Both scripts were fixed (commits dbdfe32 and a93cddb), and at commit
+df25a23 ``make check-final`` and ``make hold-census`` passed on the same
+final database, with make told not to rebuild it.
 
 .. image:: release_2.png
 

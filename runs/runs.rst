@@ -57,4 +57,4 @@ it up to global routing.
 (l) ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone with an empty
 build folder. Its sign-off step failed only on ``record`` (wire length 4.6%
 under release-1's); after ``signoff run --record`` on the same build the
-release sign-off passed at a later commit that changes no flow input.
+release sign-off passed at commit df25a23, which changes no flow input.

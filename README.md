@@ -18,8 +18,9 @@ lane regions.
 The block is **signed off** as release 1.1: run release-2, a `make signoff`
 from a fresh clone of commit a826d5d with an empty `build/`, built the layout,
 and `signoff run signoff/rdo_ranker.toml --release` on that build gave
-`SIGNOFF PASS` at the commit that put release 1.1's figures into
-`runs/signoff.csv`, whose files differ from a826d5d only in comments,
+`SIGNOFF PASS` (29 checks passed in both modes at every corner, 5 not
+applicable) at commit df25a23, which put release 1.1's figures into
+`runs/signoff.csv` and whose files differ from a826d5d only in comments,
 documents, run records, two own check scripts and that file
 (`runs/release_2.rst`). Release 1.1 changes only the back
 end of release 1.0: hold repair, the clock tree's leaves and the ECO's
