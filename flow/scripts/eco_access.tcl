@@ -1,14 +1,34 @@
-# Kept wires that enter a pin away from its access point
+# Kept wires that end on a pin away from its access points
 
-# Take the wires off every net whose kept routing meets the M2 strap of one of its pins
-# more than four tracks from the pin's preferred access point and only in global
-# routing cells that hold none of its access points. The router's workers are whole
-# cells of that grid, and this session's pin access can differ from the one that the
-# wires were routed to. A worker that holds the wire's end on such a pin but none of its
-# access points stops with DRT-1231, as the ECO's first routing attempt did at
-# u_coef_a.head_data[98]/SE in runs eco-3 and release-1: its kept M2 wire met the pin's
-# strap at its east end, two cells from the access point at its west end. Pins on M1
-# alone are left out, since the router finds an access point wherever a wire meets them.
+# The router's worker for a box of global routing cells takes, for every kept wire in
+# its box, each pin of the wire's net that a wire end or a via centre lies on (on that
+# layer), and then stops with DRT-1231 when none of that pin's access points lies in the
+# box. Its boxes are whole cells of that grid and move from one iteration to the next,
+# so a wire end or via on a pin is safe only where every grid cell that holds it also
+# holds one of the pin's access points from this session's pin access.
+#
+# free_stranded_wires takes the wires off every net with such a contact on the M2 shape
+# of a standard cell's pin. It reads the preferred access point of each pin, the only
+# one that the Tcl interface gives; the router accepts any of the pin's access points, so
+# the rule takes off some nets that would have routed, and none that it should among
+# those it looks at. It does not look at:
+#   - M1 shapes. M1 is below the lowest routing layer, so a kept wire meets an M1 pin only
+#     by a via that the router put on one of the pin's access points. The router derives
+#     those points from the cell, its orientation and its offset to the tracks, the same
+#     in every session, and the ECO moves no cell that it has not resized or added, and
+#     takes the wires off the nets of those. The preferred point can lie in another grid
+#     cell than that via: on release-2's ECO database 32,210 nets had such an M1 contact.
+#   - The SRAMs' pins. Tcl gives no access point for them, and no stop has been on one.
+# Clock nets keep their wires, since they set the arrivals that the ECO timed; they are
+# counted.
+#
+# Two stops that this rule catches: u_coef_a.head_data[98]/SE in runs eco-3 and
+# release-1, whose kept M2 wire met the pin's strap at its east end, two cells from the
+# access point at its west end; and u_lane1.u_stream_buffer.g_word[3].held[23]/D in run
+# release-2, where u_coef_b.rd_data[103] came down on the pin's M2 strap by a via at
+# x = 168.633 um and ran along it to the access point at 168.741 um, across the grid line
+# at 168.720 um. The first rule of this file, which let a contact within 144 nm of the
+# preferred access point stand, missed the second.
 proc pin_shapes {iterm} {
   set inst [$iterm getInst]
   set box [$inst getBBox]
@@ -36,7 +56,47 @@ proc pin_shapes {iterm} {
   return $shapes
 }
 
-proc free_stranded_wires {{reach 144}} {
+# The grid cells whose closed box holds a coordinate: two where it lies on a line
+proc grid_cells {value origin step} {
+  set offset [expr {$value - $origin}]
+  set index [expr {$offset / $step}]
+  if {$offset % $step == 0 && $index > 0} {
+    return [list [expr {$index - 1}] $index]
+  }
+  return [list $index]
+}
+
+# Wire ends and via centres of a net's kept wire: a list of layer name, x and y
+proc wire_points {wire} {
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set points {}
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    set point [$path cget -point]
+    lappend points [[$path cget -layer] getName] [$point getX] [$point getY]
+    while {[$iterator getNextShape $path_shape]} {
+      set point [$path_shape cget -point]
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          error "a via of [[$wire getNet] getName] is not a technology via"
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$shape getTechLayer] getName]]
+      }
+      foreach layer $layers {
+        lappend points $layer [$point getX] [$point getY]
+      }
+    }
+  }
+  return $points
+}
+
+proc free_stranded_wires {} {
   set block [ord::get_db_block]
   set grid [$block getGCellGrid]
   set xs [$grid getGridX]
@@ -47,88 +107,44 @@ proc free_stranded_wires {{reach 144}} {
   set origin_y [lindex $ys 0]
   set freed 0
   set checked 0
-  set iterator [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
   set clock_nets 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
+    set points [wire_points $wire]
 
-    # Collect the wire's rectangles on the pin layers
-    set rects {}
-    $iterator begin $wire
-    while {[$iterator getNextPath $path]} {
-      while {[$iterator getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} continue
-          set layers [list [[$via getBottomLayer] getName]]
-        } else {
-          set layers [list [[$shape getTechLayer] getName]]
-        }
-        foreach layer $layers {
-          if {$layer eq "M2"} {
-            lappend rects $layer [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-          }
-        }
-      }
-    }
-    if {![llength $rects]} continue
-
-    # Find each pin that the wire meets only in cells without its preferred access point
     foreach iterm [$net getITerms] {
-      set access {}
-      set points {}
+      if {[[$iterm getInst] isBlock]} continue
       set location [[$iterm getInst] getLocation]
+      set access {}
       foreach point [$iterm getPrefAccessPoints] {
         lassign [$point getPoint] ax ay
-        set ax [expr {$ax + [lindex $location 0]}]
-        set ay [expr {$ay + [lindex $location 1]}]
-        lappend points [list $ax $ay]
-        lappend access [list [expr {($ax - $origin_x) / $step_x}] [expr {($ay - $origin_y) / $step_y}]]
-      }
-      if {![llength $access]} continue
-      set contacts {}
-      foreach {pin_layer pin_rect} [pin_shapes $iterm] {
-        if {$pin_layer ne "M2"} continue
-        lassign $pin_rect px0 py0 px1 py1
-        foreach {layer rect} $rects {
-          if {$layer ne $pin_layer} continue
-          lassign $rect wx0 wy0 wx1 wy1
-          set cx0 [expr {max($px0, $wx0)}]
-          set cy0 [expr {max($py0, $wy0)}]
-          set cx1 [expr {min($px1, $wx1)}]
-          set cy1 [expr {min($py1, $wy1)}]
-          if {$cx0 > $cx1 || $cy0 > $cy1} continue
-          set near 0
-          foreach point $points {
-            lassign $point ax ay
-            set distance [expr {max(0, $cx0 - $ax, $ax - $cx1) + max(0, $cy0 - $ay, $ay - $cy1)}]
-            if {$distance <= $reach} {
-              set near 1
-            }
-          }
-          if {$near} continue
-          for {set gx [expr {($cx0 - $origin_x) / $step_x}]} {$gx <= ($cx1 - $origin_x) / $step_x} {incr gx} {
-            for {set gy [expr {($cy0 - $origin_y) / $step_y}]} {$gy <= ($cy1 - $origin_y) / $step_y} {incr gy} {
-              lappend contacts [list $gx $gy]
-            }
+        foreach gx [grid_cells [expr {$ax + [lindex $location 0]}] $origin_x $step_x] {
+          foreach gy [grid_cells [expr {$ay + [lindex $location 1]}] $origin_y $step_y] {
+            dict set access "$gx $gy" 1
           }
         }
       }
       incr checked
-      if {![llength $contacts]} continue
-      set shared 0
-      foreach contact $contacts {
-        if {$contact in $access} {
-          set shared 1
+      set stranded {}
+      foreach {pin_layer pin_rect} [pin_shapes $iterm] {
+        if {$pin_layer ne "M2"} continue
+        lassign $pin_rect px0 py0 px1 py1
+        foreach {layer x y} $points {
+          if {$layer ne $pin_layer || $x < $px0 || $x > $px1 || $y < $py0 || $y > $py1} continue
+          foreach gx [grid_cells $x $origin_x $step_x] {
+            foreach gy [grid_cells $y $origin_y $step_y] {
+              if {![dict exists $access "$gx $gy"]} {
+                lappend stranded "$layer ($x $y) in cell ($gx $gy)"
+              }
+            }
+          }
         }
       }
-      if {$shared} continue
-      set where "[$net getName] meets [[$iterm getInst] getName]/[[$iterm getMTerm] getName] in cells $contacts, access in $access"
+      if {![llength $stranded]} continue
+      set where "[$net getName] at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]:\
+        [lindex $stranded 0], access in cells [dict keys $access]"
       if {[$net getSigType] eq "CLOCK"} {
         puts "Clock net kept: $where"
         incr clock_nets
@@ -140,6 +156,7 @@ proc free_stranded_wires {{reach 144}} {
       break
     }
   }
-  puts "Kept wires taken off $freed nets that meet a pin away from its access point ($checked pins checked);\
-    $clock_nets clock nets of that kind keep theirs, since their wires set the arrivals that the ECO timed"
+  puts "Kept wires taken off $freed nets with an end or via on a pin's M2 shape in a grid cell without\
+    its access point ($checked pins checked); $clock_nets clock nets of that kind keep theirs"
+  return $freed
 }
