@@ -138,7 +138,10 @@ Each corner has two Liberty views. ``rdo_ranker_ss.lib`` and
 ``rdo_ranker_ff.lib`` hold the late clock-to-output delays, and
 ``rdo_ranker_ss_min.lib`` and ``rdo_ranker_ff_min.lib`` the early ones. Read
 them with ``read_liberty -max`` and ``read_liberty -min``. Both carry the
-block's derated setup and hold values. The views were timed against the flat
+block's derated setup and hold values. Each corner's views come from an
+OpenROAD session of their own with only that corner's libraries and
+parasitics loaded (``flow/scripts/views_liberty.tcl``, run once for SS and
+once for FF), so the fast views carry no slow delay. The views were timed against the flat
 block as sign-off times it, on twelve ports at SS and at FF (run record
 *Liberty views against sign-off*), and the figures table gives the largest
 difference. The views list ``VDD`` and ``VSS`` as input pins, so leave those

@@ -472,30 +472,39 @@ the clock gates' outputs in route-3's ECO, which no iteration removed,
 although the same wires had routed clean. Without the rules the kept wires
 are judged by the technology's own rules, as sign-off's deck judges them.
 
-The ECO's routing session computes its own pin access, which can differ from
-the one that the kept wires were routed to. In runs eco-3 and release-1 the
-first attempt stopped on a pin without an access point (DRT-1231) at
-``u_coef_a.head_data[98]/SE``, a net that the ECO had not touched. The kept
-scan-enable wire met the M2 strap of that pin at its east end, two global
-routing cells from the pin's access point at its west end. The router's
-workers are whole cells of the global routing grid (0.57 um), and a worker
-that held the wire's end on the pin but none of its access points stopped.
-So ``flow/scripts/eco_route.tcl`` computes the pin access first and takes the
-wires off every signal net that meets the M2 strap of a pin more than four
-tracks from its preferred access point and only in grid cells without one
-(``flow/scripts/eco_access.tcl``). Those nets are routed again from their
-access points. Clock nets of that kind keep their wires, since their
-arrivals are those that the ECO timed.
+The ECO's routing stopped in its first attempt on a pin without an access
+point (DRT-1231) in runs eco-3 and release-1, at ``u_coef_a.head_data[98]/SE``,
+and in run release-2 at ``u_lane1.u_stream_buffer.g_word[3].held[23]/D``; in
+each case a net that the ECO had not touched. The router's rule behind both
+stops: a worker routes a box of whole global routing cells (0.57 um), takes
+for every kept wire in its box each pin of the wire's net on which a wire
+end or a via centre lies, and stops when none of that pin's access points
+lies in its box. Its boxes move from one iteration to the next, and the
+router itself cuts wires at their edges, so a kept wire end on a pin is safe
+only where every grid cell that holds it also holds one of the pin's access
+points. In release-1 the kept scan-enable wire ended on the SE pin's M2 strap
+at its east end, two cells from the access point at its west end; in
+release-2 the wire of ``u_coef_b.rd_data[103]`` ran along the D pin's strap to
+the access point and had a cut on the grid line at 168.720 um, 10 nm inside
+the strap, with the access point on the other side. The kit's scan flop has
+M2 straps on its D, SI and SE pins, and the SE strap (1.02 um) is longer than
+a grid cell, so the flow cannot keep the straps off the grid lines.
 
-This removes one case, not the router's rule behind it. In release 1.1's ECO
-the first attempt stopped on DRT-1231 at
-``u_lane1.u_stream_buffer.g_word[3].held[23]/D``. The pin's M2 strap starts
-10 nm west of a grid line, its access point lies east of the line, and the
-kept wire of ``u_coef_b.rd_data[103]`` reaches that access point along the
-strap from the west, so the worker west of the line held the wire on the
-pin and no access point. The kit's scan flop has M2 straps on its D, SI and
-SE pins, and the SE strap (1.02 um) is longer than a grid cell, so the flow
-cannot keep the straps off the grid lines.
+So ``flow/scripts/eco_route.tcl`` computes the pin access first and takes the
+wires off every signal net with a wire end or via centre on the M2 shape of
+a standard cell's pin in a grid cell (closed, so a point on a grid line lies
+in both) that holds none of the pin's access points
+(``flow/scripts/eco_access.tcl``). Those nets are routed again from their
+access points. The rule reads each pin's preferred access point, the only
+one that the Tcl interface gives, so it takes off more nets than the router
+would stop on, and none that it would stop on among the shapes it reads. It
+leaves out M1 shapes, which a kept wire meets only by a via that the router
+put on an access point (M1 is below the lowest routing layer), the same in
+every session for a cell the ECO did not move, and the SRAMs' pins, which
+have no access point in Tcl and never stopped the router. Clock nets of
+that kind keep their wires, since their arrivals are those that the ECO
+timed, and are counted (29 in release 1.1). On release-2's ECO database the
+rule takes 2,776 nets, and the ECO routed clean in its first attempt.
 
 The routing therefore still runs each attempt in a session of its own, since a second
 ``detailed_route`` in one session stopped improving (27 violations for 60
