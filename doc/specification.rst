@@ -504,7 +504,8 @@ every session for a cell the ECO did not move, and the SRAMs' pins, which
 have no access point in Tcl and never stopped the router. Clock nets of
 that kind keep their wires, since their arrivals are those that the ECO
 timed, and are counted (29 in release 1.1). On release-2's ECO database the
-rule takes 2,776 nets, and the ECO routed clean in its first attempt.
+rule takes 2,776 nets, and the ECO routed clean in its first attempt (trial
+eco-a2), as it did in release 1.1's release run (release-3).
 
 The routing therefore still runs each attempt in a session of its own, since a second
 ``detailed_route`` in one session stopped improving (27 violations for 60

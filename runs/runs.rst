@@ -5,7 +5,7 @@ One row for each run that decided something. Timing is at the slow corner
 (SS, 0.63 V, 100 C) in the function mode after detailed placement, with
 placement parasitics, ideal clocks, 5% OCV, 10% on the SRAMs and 35 ps of
 setup uncertainty. Overflow is from a trial global route. Runs route-1,
-route-2, route-3, eco-3, release-1 and release-2 are the exception: their timing is sign-off's, on the extracted routed layout with
+route-2, route-3, eco-3, release-1, release-2 and release-3 are the exception: their timing is sign-off's, on the extracted routed layout with
 propagated clocks, and its hold is the worst at any corner. Runs grt-4 and grt-5
 give the flow's own figures after global routing. Area is the standard-cell area after
 the scan swap, without the 6,213 um2 of macros. Figures that rest on the SRAM
@@ -27,6 +27,8 @@ release-1      sign-off    d8ce4d4 (i)     +23.4      0           +5.9      0   
 grt-4          global rt.  a826d5d (j)     +5.5       0           +6.0      0          not run   not run     ``hold_clock.rst``
 grt-5          global rt.  a826d5d (k)     +5.1       0           +6.0      0          not run   not run     ``hold_clock.rst``
 release-2      sign-off    a826d5d (l)     +29.0      0           +3.0      0          0 (d)     140,075     ``release_2.rst``
+eco-a2         ECO route   94c73eb (m)     not run    not run     not run   not run    0 (d)     140,075     ``eco_route.rst``
+release-3      sign-off    94c73eb (n)     +28.9      0           +2.9      0          0 (d)     140,075     ``release_3.rst``
 =============  ==========  ==============  =========  ==========  ========  =========  ========  ==========  ===============================
 
 (a) With the lane and transform files as they stood in the working tree during
@@ -58,3 +60,9 @@ it up to global routing.
 build folder. Its sign-off step failed only on ``record`` (wire length 4.6%
 under release-1's); after ``signoff run --record`` on the same build the
 release sign-off passed at commit df25a23, which changes no flow input.
+(m) ``flow/scripts/eco_route.tcl`` of commit 94c73eb alone on release-2's
+ECO database (``5_3_eco_placed.odb``): one attempt, 0 router violations;
+the routed database was neither extracted nor timed.
+(n) ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone with an empty
+build folder; the same as release-2 up to the ECO's placed database, and
+its ECO routed in one attempt. SIGNOFF PASS with ``--release``.

@@ -8,11 +8,11 @@ rdo_ranker,core_area_um2,55432
 rdo_ranker,die_area_um2,56453.8
 rdo_ranker,excepted_endpoints,1378
 rdo_ranker,exceptions,28
-rdo_ranker,hold_slack_ns,0.003017
+rdo_ranker,hold_slack_ns,0.00293
 rdo_ranker,max_delays_ns,15.176
 rdo_ranker,period_ns,1.176
-rdo_ranker,power_mw,59.6946
-rdo_ranker,setup_slack_ns,0.029033
+rdo_ranker,power_mw,59.6942
+rdo_ranker,setup_slack_ns,0.028886
 rdo_ranker,synth_cells,124918
 rdo_ranker,timed_endpoints,70318
-rdo_ranker,wire_length_um,768322
+rdo_ranker,wire_length_um,768300

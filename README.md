@@ -10,24 +10,29 @@ macros in an L-shaped outline.
 
 ![routed layout](runs/release_2.png)
 
+The picture is of release-2's final layout; release-3's gives the same
+picture byte for byte, since it draws cells and macros, not wires.
+
 Colours: blue lane 0, green lane 1, orange row transform, purple column
 transform, cyan residual and input, yellow ranking, registers and control,
 light grey clock, repair and hold cells, dark grey SRAMs, red outlines the
 lane regions.
 
-The block is **signed off** as release 1.1: run release-2, a `make signoff`
-from a fresh clone of commit a826d5d with an empty `build/`, built the layout,
-and `signoff run signoff/rdo_ranker.toml --release` on that build gave
-`SIGNOFF PASS` (29 checks passed in both modes at every corner, 5 not
-applicable) at commit df25a23, which put release 1.1's figures into
-`runs/signoff.csv` and whose files differ from a826d5d only in comments,
-documents, run records, two own check scripts and that file
-(`runs/release_2.rst`). Release 1.1 changes only the back
+The block is **signed off** as release 1.1: run release-3, a `make signoff`
+from a fresh clone of commit 94c73eb with an empty `build/`, built the layout,
+and its `signoff run signoff/rdo_ranker.toml --release` gave `SIGNOFF PASS`
+(29 checks passed in both modes at every corner, 5 not applicable), with every
+own check passing (`runs/release_3.rst`). Release 1.1 changes only the back
 end of release 1.0: hold repair, the clock tree's leaves and the ECO's
 routing. The RTL, the outline, the pins and the function are those of
 release 1.0, and so are the sign-off limits. What the block still misses
 against the specification, its size, is not a sign-off check; it stands in
 `signoff/pending` as an own row.
+
+An earlier build of release 1.1, run release-2 from commit a826d5d, was
+signed off at commit df25a23 (`runs/release_2.rst`); its ECO routing needed
+two attempts, which commit 94c73eb brought to one (`runs/eco_route.rst`).
+The two builds are the same up to the ECO's placed database, byte for byte.
 
 Release 1.0 is commit d8ce4d4 (run release-1, `runs/release_1.rst`; its
 checkout moved to commit 71509f7, which changes only `signoff/pending`, before
@@ -43,19 +48,21 @@ from (142.56, 130.68).
 
 ## Targets and results
 
-Release 1.1's figures are from run release-2 (`runs/release_2.rst`), judged
-by `signoff run --release`, and release 1.0's from run release-1
-(`runs/release_1.rst`, commit d8ce4d4). `runs/signoff.csv` holds release
-1.1's figures, written by `signoff run --record` on the release-2 build.
+Release 1.1's figures are from run release-3 (`runs/release_3.rst`, commit
+94c73eb), judged by `signoff run --release`, and release 1.0's from run
+release-1 (`runs/release_1.rst`, commit d8ce4d4). `runs/signoff.csv`
+holds release 1.1's figures, written by `signoff run --record` on the
+release-3 build after its release sign-off, which had judged its record
+against release-2's figures and passed.
 
-| Target | Specification | Release 1.0 (release-1, d8ce4d4) | Release 1.1 (release-2, a826d5d) | Status |
+| Target | Specification | Release 1.0 (release-1, d8ce4d4) | Release 1.1 (release-3, 94c73eb) | Status |
 |---|---|---|---|---|
-| Core clock, setup | 850 MHz (1,176 ps), 35 ps uncertainty, 5% OCV | func: +23.4 ps at SS, +299.4 at TT, +358.0 at FF | func: +29.0 ps at SS, +299.7 at TT, +361.2 at FF | Met |
+| Core clock, setup | 850 MHz (1,176 ps), 35 ps uncertainty, 5% OCV | func: +23.4 ps at SS, +299.4 at TT, +358.0 at FF | func: +28.9 ps at SS, +301.9 at TT, +361.2 at FF | Met |
 | Shift, setup | 100 MHz | +904.9 ps at SS | +914.7 ps at SS | Met |
-| Hold | 8 ps uncertainty | func and shift: +17.3 ps at SS, +14.1 at TT, +5.9 at FF | func and shift: +12.5 ps at SS, +9.8 at TT, +3.0 at FF (-11.1 ps before the ECO) | Met |
+| Hold | 8 ps uncertainty | func and shift: +17.3 ps at SS, +14.1 at TT, +5.9 at FF | func and shift: +14.4 ps at SS, +11.2 at TT, +2.9 at FF (-11.1 ps before the ECO) | Met |
 | Clock-pin slew at TT | at most 60 ps (54 ps, 10% under, as the project's goal) | 59.2 ps at worst of 17,016 pins, after an ECO leaf buffer | 40.6 ps at worst; 48.9 ps at SS and 37.4 ps at FF; 35.7 ps at TT after the tree; no ECO leaf buffer | Met |
 | Hold cells | about 3% of the placed cells | 6,928 (5.1%), 129 of them in the ECO | 3,857 (2.9%), 329 of them in the ECO | Met |
-| ECO routing | one attempt | two attempts (stop on `DRT-1231`) | two attempts (stop on `DRT-1231` at another pin) | Missed (known weaknesses) |
+| ECO routing | one attempt | two attempts (stop on `DRT-1231`) | one attempt, 1,692 s (release-2: two attempts, stop on `DRT-1231` at another pin) | Met |
 | Slew and capacitance, Liberty | at most 320 ps | no pin over | no pin over (270 ps at worst) | Met |
 | Port buffers | a buffer at every port | every port | every port | Met |
 | Sustained block interval | at most 1,024 cycles | 1,024 | 1,024 | Met |
@@ -74,17 +81,15 @@ by `signoff run --release`, and release 1.0's from run release-1
 | Mutants | 26 of 30 and 14 of 20 caught | passes; 3 survivors proved equivalent, 1 caught by a unit bench | 30 of 30 and 16 of 20; the same survivors | Met |
 | Scan | 16 core chains and one register chain, shifted | 17 chains pass the shift simulation on the final netlist | the same | Met |
 | Lane groups, SLVT, pins, ports | each lane box under 4,800 um2, apart; SLVT at most 25%; a buffer at every port | 3,364 and 3,367 um2; 37 SLVT cells; every floorplan and port item passes | the same | Met |
-| Hand-off views | timed as sign-off times the block | `check-views` passes on the final database; Liberty within -4.39 ps of flat timing at SS and +3.21 ps at FF | `check-views` passes; within -4.35 ps at SS and +3.05 ps at FF | Met |
+| Hand-off views | timed as sign-off times the block | `check-views` passes on the final database; Liberty within -4.39 ps of flat timing at SS and +3.21 ps at FF | `check-views` passes; within -4.36 ps at SS and +3.06 ps at FF | Met |
 | Reset | no control output unknown after reset | `make reset-sim` passes | passes | Met |
-| CI time | about 20 minutes | 663 s on a fresh clone of commit faf95f7 | 712 s on a fresh clone of commit a826d5d | Met |
+| CI time | about 20 minutes | 663 s on a fresh clone of commit faf95f7 | 661 s on a fresh clone of commit 94c73eb | Met |
 
-In release-2's `make signoff` the own checks `clock-slew`,
-`clock-slew-final`, `bench-figures`, `recurrence-runs`, `scan-sim` (17
-chains of the final netlist), `reset-sim`, `check-views` and
-`compare-liberty` passed on the final database. `check-final` and
-`hold-census` failed there on faults of their own scripts (the kit's hold
-cells on scan inputs, and a resizer hold cell with two loads); after the
-fixes (commits dbdfe32 and a93cddb) both passed on the same database.
+In release-3's `make signoff` every own check passed on the final database:
+`check-final`, `clock-slew`,
+`clock-slew-final`, `hold-census`, `bench-figures`, `recurrence-runs`,
+`scan-sim` (17 chains of the final netlist), `reset-sim`, `check-views` and
+`compare-liberty`.
 
 ## Timing
 
@@ -121,9 +126,9 @@ their cover). Run records are under `runs/`.
 | `make model`, `make cases` | Reference model tests; regenerates the bench inputs in `tests/cases/` |
 
 The test command that CI runs is `make test`; its steps run side by side and
-took 663 s on a fresh clone of commit faf95f7. Detailed routing needs about
+took 661 s on a fresh clone of commit 94c73eb. Detailed routing needs about
 45 GB of memory at 12 threads (`ROUTE_THREADS`), and each attempt of the
-ECO's routing about 40 GB and 20 minutes.
+ECO's routing about 42 GB and 28 minutes.
 
 ## Tools
 
@@ -136,23 +141,17 @@ are the project's own and read the platform files where they lie.
 
 ## Known weaknesses
 
-* The ECO's routing can stop on a pin without an access point (`DRT-1231`).
-  The router's worker takes a pin whose M2 strap crosses its box edge (a
-  0.57 um global routing grid line) when the net's wire overlaps the strap
-  inside the box, but looks for access points only inside the box. The kit's
-  scan flop has such straps on D, SI and SE. The flow now takes off kept
-  wires that meet a strap away from the session's access points, which
-  removed release-1's case (`u_coef_a.head_data[98]/SE`), but release-2
-  stopped at `u_lane1.u_stream_buffer.g_word[3].held[23]/D`, where the wire
-  reaches the access point along the strap across a grid line, and routed
-  clean in its second attempt (`runs/release_2.rst`). The stage allows four
-  attempts, each about 25 minutes.
-* The hold margin at FF is 3.0 ps (release 1.0: 5.9 ps). The worst hold
+* The ECO's pin-access rule reads only each pin's preferred access point,
+  so it takes the wires off more nets than the router would stop on (2,776
+  in release 1.1, against the 1,076 of release-2's rule), and it leaves M1
+  pins and the SRAMs' pins out by reasoning, not by a measurement
+  (`runs/eco_route.rst`). The stage still allows four attempts.
+* The hold margin at FF is 2.9 ps (release 1.0: 5.9 ps). The worst hold
   path runs from a state-file flop on its pair's gated clock into an ungated
-  loop register whose leaf arrives 61.6 ps later.
+  loop register whose leaf arrives 61.7 ps later (release-3).
 * The design is 2.5 times its planned cell count, and over the
   specification's ceiling of 100,000 cells (`runs/synth_cells.rst`): 124,918
-  synthesized cells in runs route-3, eco-3, release-1 and release-2, 69% of them in the two lanes. The cell
+  synthesized cells in runs route-3, eco-3, release-1, release-2 and release-3, 69% of them in the two lanes. The cell
   figure stands in `signoff/pending` as an own row.
 * Four mutants survive the sign-off benches (within its bars). Three are
   proved equivalent outside sign-off by `make mutant-proofs` (`formal/`): the
