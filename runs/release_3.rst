@@ -106,7 +106,10 @@ own ``--out``, in the clone at 94c73eb) then gave ``SIGNOFF PASS``, 28
 passed, and wrote release-3's figures to ``runs/signoff.csv``: against
 release-2's, hold slack 3.017 to 2.930 ps, setup slack 29.033 to 28.886 ps,
 power 59.6946 to 59.6942 mW and wire 768,322 to 768,300 um; the other
-figures are equal. On a fresh clone of 94c73eb, ``.ci/run`` with an empty
+figures are equal. With the clone's checkout moved to commit 0863ad7, which
+takes in that file and the records and changes no flow input, ``signoff run
+signoff/rdo_ranker.toml --release -j 8`` on the same build gave ``SIGNOFF
+PASS rdo_ranker: 29 passed`` again. On a fresh clone of 94c73eb, ``.ci/run`` with an empty
 ``HOME`` passed its 16 steps in 661 s.
 
 Other figures from the same run: clock-pin slew at TT 40.6 ps at worst on

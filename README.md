@@ -22,7 +22,9 @@ The block is **signed off** as release 1.1: run release-3, a `make signoff`
 from a fresh clone of commit 94c73eb with an empty `build/`, built the layout,
 and its `signoff run signoff/rdo_ranker.toml --release` gave `SIGNOFF PASS`
 (29 checks passed in both modes at every corner, 5 not applicable), with every
-own check passing (`runs/release_3.rst`). Release 1.1 changes only the back
+own check passing (`runs/release_3.rst`). After `runs/signoff.csv` took in
+release-3's figures (commit 0863ad7, records only), `signoff run --release`
+on the same build passed again. Release 1.1 changes only the back
 end of release 1.0: hold repair, the clock tree's leaves and the ECO's
 routing. The RTL, the outline, the pins and the function are those of
 release 1.0, and so are the sign-off limits. What the block still misses
