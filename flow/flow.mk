@@ -25,7 +25,7 @@ export RTL_FILES
 # Scripts that every OpenROAD stage reads
 SESSION_SCRIPTS := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SDC)
 
-.PHONY: synth floorplan place flow-ci check-floorplan check-floorplan-bad flow-clean FORCE
+.PHONY: synth floorplan place flow-ci check-floorplan check-floorplan-bad flow-clean unit-slack FORCE
 .PHONY: scan scan-sim scan-sim-bad reset-sim reset-sim-bad
 
 synth: $(SYNTH_NETLIST)
@@ -77,7 +77,8 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.hash
 	fi; \
 	echo "$$(( $$(date +%s) - start ))" > $(FLOW_LOGS)/synth.seconds; \
 	echo "=== flow stage synth done in $$(( $$(date +%s) - start )) s"
-	@$(PYTHON) $(FLOW_SCRIPTS)/unit_cells.py $(SYNTH_DIR)/cells_by_module.json
+	@set -o pipefail; $(PYTHON) $(FLOW_SCRIPTS)/unit_cells.py $(SYNTH_DIR)/cells_by_module.json \
+	  --arithmetic $(SYNTH_DIR)/arithmetic_by_module.txt | tee $(SYNTH_DIR)/units.txt
 
 # Floorplan, macros, pins and power grid
 $(FLOW_BUILD)/floorplan.hash: $(SYNTH_NETLIST) $(SESSION_SCRIPTS) $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/scan_swap.tcl FORCE
@@ -184,6 +185,16 @@ $(FLOW_REPORTS)/check_floorplan.txt: $(CHECK_DB) scripts/check_floorplan.py $(FL
 	@set -o pipefail; $(OPENROAD) -python -exit scripts/check_floorplan.py --odb $(CHECK_DB) \
 	  --pin-order $(FLOW_DIR)/pin_order.txt --settings $(FLOW_SCRIPTS)/setup.tcl 2>&1 | tee $@.new
 	@mv $@.new $@
+
+# Cells, area and worst setup slack by unit at SS in the function mode, on the database
+# of one stage (UNIT_STAGE). A global-routed database is timed on its routes' parasitics.
+UNIT_STAGE ?= 4_2_repair
+UNIT_REPORT := $(FLOW_REPORTS)/units_$(UNIT_STAGE).txt
+unit-slack: $(FLOW_BUILD)/$(UNIT_STAGE).odb
+	$(call openroad_stage,unit_slack,unit_slack_$(UNIT_STAGE),FLOW_SDC=constraints/rdo_ranker_func.sdc \
+	  UNIT_DB=$< UNIT_REPORT=$(UNIT_REPORT) UNIT_TREE_BUILT=$(if $(filter 2_% 3_%,$(UNIT_STAGE)),0,1) \
+	  $(if $(filter 5_1_grt,$(UNIT_STAGE)),UNIT_SPEF=$(FLOW_BUILD)/5_1_grt_ss.spef))
+	@cat $(UNIT_REPORT)
 
 # CI: synthesis through global placement, then record the database for the early sign-off run
 flow-ci: $(FLOW_BUILD)/3_1_place_global.odb

@@ -45,8 +45,8 @@ foreach round {1 2} {
   global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_hold.rpt
 }
 
-# Report timing on the final routes
-estimate_parasitics -global_routing
+# Report timing on the final routes, and keep their parasitics for the unit table
+estimate_parasitics -global_routing -spef_file $build_dir/5_1_grt.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -33,14 +33,12 @@ hierarchy -check -top $top
 chformal -remove
 delete t:\$print
 
-# Map to generic gates. Every module stays apart until the end, so that each register
+# Map to generic gates with the coarse steps of Yosys's synth run by hand, to add
+# -nowiden to memory. A widened array stores several elements in one word, and its flops
+# would be named after the wrong element (rank[0][7] for rank[2][1]), which the RTL
+# comparison cannot pair. Every module stays apart until the end, so that each register
 # and each lane group keeps its instance path: the lane check and the crossing
 # constraints find cells by those names.
-synth -top $top -booth -noabc -extra-map +/choices/kogge-stone.v -run :coarse
-
-# Run the coarse steps by hand to add -nowiden to memory. A widened array stores several
-# elements in one word, and its flops would be named after the wrong element (rank[0][7]
-# for rank[2][1]), which the RTL comparison cannot pair.
 yosys proc
 check
 opt_expr
@@ -52,13 +50,54 @@ opt
 wreduce
 peepopt
 opt_clean
+
+# Count cells of one type in each module, with the sum of a width parameter. Module
+# names hold no slash, but cell names can.
+proc count_cells {type width} {
+  set counts [dict create]
+  foreach name [split [string trim [tee -q -s result.string select -list t:$type]] \n] {
+    set split_at [string first / $name]
+    set module [string range $name 0 [expr {$split_at - 1}]]
+    set cell [string range $name [expr {$split_at + 1}] end]
+    dict lappend counts $module [rtlil::get_param -uint $module $cell $width]
+  }
+  return $counts
+}
+set multipliers [count_cells {$mul} Y_WIDTH]
+
 booth
 alumacc
 share
 opt
 memory -nomap -nowiden
 opt_clean
-synth -top $top -booth -noabc -extra-map +/choices/kogge-stone.v -run fine:check
+
+# Count adders and full adders on a copy with the sums of products unpacked, as the
+# mapping below unpacks them
+design -save coarse
+maccmap
+set adders [count_cells {$alu} Y_WIDTH]
+set full_adders [count_cells {$fa} WIDTH]
+design -load coarse
+set arithmetic [open $out_dir/arithmetic_by_module.txt w]
+foreach {kind counts} [list multipliers $multipliers adders $adders full_adders $full_adders] {
+  dict for {module widths} $counts {
+    puts $arithmetic "$kind $module [llength $widths] [tcl::mathop::+ {*}$widths]"
+  }
+}
+close $arithmetic
+
+# Map the rest
+opt -fast -full
+memory_map
+opt -full
+
+# Map the adders as Kogge-Stone prefix trees
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+opt -fast
+hierarchy -check
+stat
+check
 opt -purge
 
 # Name flops exactly after their register bits, and give the _reg suffix to the wires
