@@ -247,13 +247,18 @@ Floorplan
 ---------
 
 The die is an L polygon whose north-east notch holds the interpolator. The
-outline follows from the synthesized cell area (after the scan swap) and the
-macro area at 52% utilization over the L's own core, with the notch at 40%
-of the width and 45% of the height. Every edge lies on a 1.08 um grid, and
-the core stands one grid step inside the die. ``flow/scripts/floorplan.tcl``
-derives the outline, and ``flow/scripts/geometry.tcl`` derives every macro,
-region and pin place from it. The figures of the current outline are in the
-placement records under ``runs/``.
+outline was derived at RTL freeze from the synthesized cell area (after the
+scan swap) and the macro area at 52% utilization over the L's own core, with
+the notch at 40% of the width and 45% of the height. Every edge lies on a
+1.08 um grid, and the core stands one grid step inside the die. The outline
+froze with the RTL: ``flow/scripts/floorplan.tcl`` draws it from the figures
+under "RTL freeze" below, and ``flow/scripts/geometry.tcl`` derives every
+macro, region and pin place from it. A netlist with less area, such as the
+one that release 1.2's arithmetic mapping gives, keeps the outline and runs
+at a lower utilization, because a smaller outline would move every macro,
+region and pin and would need the floorplan work again. The floorplan check
+fails on any other bounding box or notch, and reports the utilization from
+synthesis beside the 52% that the outline was derived from.
 
 Data flows from the notch to the south edge:
 

@@ -214,7 +214,7 @@ check-floorplan-bad:
 	  cat $(FLOW_BUILD)/bad_case/check.txt; echo "the floorplan check passed a bad case"; exit 1; \
 	fi
 	@cat $(FLOW_BUILD)/bad_case/check.txt
-	@for item in notch_cells notch_rows notch_power macro_placement macro_columns pin_sides pin_order \
+	@for item in outline notch_cells notch_rows notch_power macro_placement macro_columns pin_sides pin_order \
 	    routing_layers supply_layers lane_boxes slvt_share scan_flops scan_chains port_buffers; do \
 	  grep -q "FAIL $$item" $(FLOW_BUILD)/bad_case/check.txt || { echo "the bad case did not fail $$item"; exit 1; }; \
 	done

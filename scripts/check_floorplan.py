@@ -12,9 +12,9 @@ import odb
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.02
 PLACED_UTILIZATION_MAX = 0.70
-NOTCH_WIDTH_SHARE = 0.40
-NOTCH_HEIGHT_SHARE = 0.45
-NOTCH_TOLERANCE = 0.03
+FROZEN_DIE_UM = (0.0, 0.0, 237.60, 237.60)
+FROZEN_NOTCH_UM = (142.56, 130.68)
+OUTLINE_TOLERANCE_UM = 0.001
 MACRO_HALO_UM = 2.0
 LANE_BOX_MAX_UM2 = 4800.0
 SLVT_SHARE_MAX = 0.25
@@ -140,11 +140,13 @@ def main():
         notch = (notch_x, notch_y, die[2], die[3])
         width_share = (die[2] - notch_x) / (die[2] - die[0])
         height_share = (die[3] - notch_y) / (die[3] - die[1])
-        checker.check("outline",
-                      abs(width_share - NOTCH_WIDTH_SHARE) <= NOTCH_TOLERANCE
-                      and abs(height_share - NOTCH_HEIGHT_SHARE) <= NOTCH_TOLERANCE,
+        frozen = all(abs(value - target) <= OUTLINE_TOLERANCE_UM
+                     for value, target in zip(die + (notch_x, notch_y), FROZEN_DIE_UM + FROZEN_NOTCH_UM))
+        checker.check("outline", frozen,
                       f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, notch from ({notch_x:.2f}, {notch_y:.2f}),"
-                      f" {100 * width_share:.1f}% of the width and {100 * height_share:.1f}% of the height")
+                      f" {100 * width_share:.1f}% of the width and {100 * height_share:.1f}% of the height"
+                      f" (frozen: {FROZEN_DIE_UM[2]:.2f} x {FROZEN_DIE_UM[3]:.2f} um,"
+                      f" notch from ({FROZEN_NOTCH_UM[0]:.2f}, {FROZEN_NOTCH_UM[1]:.2f}))")
 
     # Check utilization over the core L
     core_points = [(um(point.getX()), um(point.getY())) for point in block.getCoreAreaPolygon().getPoints()]
@@ -173,9 +175,10 @@ def main():
         checker.report("FAIL", "utilization", "the database does not record the synthesized cell area")
     else:
         planned = (synth_property.getValue() + macro_area) / core_area
-        checker.check("utilization", abs(planned - UTILIZATION) <= UTILIZATION_TOLERANCE,
+        checker.check("utilization", planned <= UTILIZATION + UTILIZATION_TOLERANCE,
                       f"{100 * planned:.1f}% of the {core_area:.0f} um2 core L from synthesis"
-                      f" (target {100 * UTILIZATION:.0f}%)")
+                      f" (the outline was derived at {100 * UTILIZATION:.0f}%, at most"
+                      f" {100 * (UTILIZATION + UTILIZATION_TOLERANCE):.0f}%)")
     if core_area:
         placed = (cell_area + macro_area) / core_area
         checker.check("placed_utilization", placed <= PLACED_UTILIZATION_MAX,

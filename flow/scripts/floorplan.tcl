@@ -24,28 +24,21 @@ foreach inst [$block getInsts] {
 }
 puts [format "Cell area %.0f um2, macro area %.0f um2" $cell_area $macro_area]
 
-# Size the L for 52% utilization over its own core. The notch takes 40% of the width
-# and 45% of the height. Every edge lies on a 1.08 um grid of four rows and twenty
+# Draw the frozen L. It was derived at RTL freeze from 52% utilization over its own
+# core, with the notch at 40% of the width and 45% of the height, and it stays when
+# synthesis finds less area. Every edge lies on a 1.08 um grid of four rows and twenty
 # sites, and the core stands one grid step inside the die.
 set utilization 0.52
-set notch_width_share 0.40
-set notch_height_share 0.45
-set grid 1.08
+set side 237.60
+set notch_width 95.04
+set notch_height 106.92
 set margin 1.08
-set target_area [expr {($cell_area + $macro_area) / $utilization}]
-set side [expr {$grid * round(sqrt($target_area / (1.0 - $notch_width_share * $notch_height_share)) / $grid)}]
-while 1 {
-  set notch_width [expr {$grid * round($side * $notch_width_share / $grid)}]
-  set notch_height [expr {$grid * round($side * $notch_height_share / $grid)}]
-  set core_area [expr {($side - 2 * $margin) ** 2 - $notch_width * $notch_height}]
-  if {$core_area >= $target_area} break
-  set side [expr {$side + $grid}]
-}
+set core_area [expr {($side - 2 * $margin) ** 2 - $notch_width * $notch_height}]
 set notch_x [expr {$side - $notch_width}]
 set notch_y [expr {$side - $notch_height}]
-puts [format "Outline %.2f x %.2f um, notch %.2f x %.2f um from (%.2f, %.2f), core %.0f um2, utilization %.1f%%" \
+puts [format "Outline %.2f x %.2f um, notch %.2f x %.2f um from (%.2f, %.2f), core %.0f um2, utilization %.1f%% (derived at %.0f%%)" \
   $side $side $notch_width $notch_height $notch_x $notch_y $core_area \
-  [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] [expr {100 * $utilization}]]
 
 # Draw the die and core L polygons
 set die_points [list 0 0 $side 0 $side $notch_y $notch_x $notch_y $notch_x $side 0 $side]
