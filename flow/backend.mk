@@ -21,7 +21,7 @@ $(FLOW_BUILD)/cts.hash: $(FLOW_BUILD)/3_3_scan.odb $(SESSION_SCRIPTS) $(FLOW_SCR
 $(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/cts.hash
 	$(call openroad_stage,cts,,$(BACKEND_CORNERS))
 
-$(FLOW_BUILD)/cts_repair.hash: $(FLOW_BUILD)/4_1_cts.odb $(SESSION_SCRIPTS) $(FLOW_SCRIPTS)/cts_repair.tcl $(FLOW_SCRIPTS)/hold_fix.tcl FORCE
+$(FLOW_BUILD)/cts_repair.hash: $(FLOW_BUILD)/4_1_cts.odb $(SESSION_SCRIPTS) $(FLOW_SCRIPTS)/cts_repair.tcl FORCE
 	$(hash_inputs)
 $(FLOW_BUILD)/4_2_repair.odb: $(FLOW_BUILD)/cts_repair.hash
 	$(call openroad_stage,cts_repair,,$(BACKEND_CORNERS))

@@ -26,22 +26,10 @@ unset_dont_use *_ASAP7_75t_SL
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQ* DFFASRHQN* DFFLQ* SDFL*}
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
 
-# Fix hold at the fast corner, shift paths included, with no margin. The placement
-# estimates are too rough for one: in run release-1, with a margin of 5 ps here, the
-# paths from the ACS units into the state files took 603 buffers at this stage and 526
-# on the global routes, and kept a median of 33 ps of hold slack at the fast corner
-# after extraction.
-source $::env(FLOW_DIR)/scripts/hold_fix.tcl
-foreach round {1 2 3 4} {
-  estimate_parasitics -placement
-  fix_hold 0
-}
-global_connect
-detailed_placement -max_displacement 40
-
-# Repair what is left at the fast corner, shift paths included, keeping setup
-estimate_parasitics -placement
-repair_timing -hold -hold_margin 0 -max_utilization 70
+# Hold is left to the global routes. Fixed here on placement estimates as well, the
+# same endpoints took a second cell there: trial area-v3s added 1,903 cells here and
+# 1,997 on the global routes, and trial area-v3b, fixing on the global routes alone,
+# 3,161 in all, with 1.0 ps more setup slack there.
 
 # Legalize the repair cells
 detailed_placement -max_displacement 40

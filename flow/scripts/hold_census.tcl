@@ -35,7 +35,7 @@ proc stage_of {number} {
 }
 
 # Find the chains, each from its last buffer to the endpoint pin
-# The resizer's own hold repair, which runs after the tree alone, names its cells holdN
+# The resizer's own hold repair names its cells holdN (release 1.1 ran it after the tree)
 proc is_hold_buffer {inst} {
   regexp {^hold(_buffer_)?\d+$} [$inst getName]
 }
@@ -89,13 +89,23 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# Classify each chain by its endpoint and the register that launches its worst path
+# Classify each chain by its endpoint and the register that launches its worst path.
+# A cell that several chains pass through, ahead of endpoints that share a net, counts
+# once, with the first of them.
 set rows {}
+set counted [dict create]
 foreach chain $chains {
   lassign $chain last load
   lassign [chain_source $last] numbers net driver
-  set by_stage [dict create]
+  set own {}
   foreach number $numbers {
+    if {![dict exists $counted $number]} {
+      dict set counted $number 1
+      lappend own $number
+    }
+  }
+  set by_stage [dict create]
+  foreach number $own {
     dict incr by_stage [stage_of $number]
   }
   set capture [$load getInst]
@@ -136,7 +146,7 @@ foreach chain $chains {
   if {$launch ne "NULL" && [$capture findITerm CLK] ne "NULL" && [$launch findITerm CLK] ne "NULL"} {
     set skew [expr {[clock_arrival $capture] - [clock_arrival $launch]}]
   }
-  lappend rows [list $kind $by_stage [llength $numbers] [pin_name $load] \
+  lappend rows [list $kind $by_stage [llength $own] [pin_name $load] \
     [expr {$launch eq "NULL" ? "-" : [$launch getName]}] $skew $slack]
 }
 

@@ -3,9 +3,11 @@
 # Fix hold at every loaded corner in a few rounds of direct insertion. The resizer's own
 # hold repair took over ten minutes without finishing one round on the 6,000 endpoints
 # here, most of them scan paths between neighbouring flops on different branches of the
-# tree. Each round gives every endpoint short of the margin the cells that cover its
-# shortfall, at its own pin, where its setup slack at the slow corner allows twice their
-# delay, and then times the design again.
+# tree. Each round gives the endpoints short of the margin the cells that cover their
+# shortfall, where their setup slack at the slow corner allows twice the cells' delay,
+# and then times the design again. Endpoints on one net share one chain, cut into the
+# net ahead of them: an ACS output register feeds all four state-file pairs, and in
+# trial area-v3 half of the short endpoints after the tree sat on such nets.
 #
 # The cells are the kit's hold buffers, which the platform's list of cells not to use
 # leaves out with the other thin cells. HB4xp67 gives about 32 ps at the fast corner in
@@ -65,46 +67,66 @@ proc fix_hold {margin {scan_margin ""}} {
   }
   puts "Hold fix: $scan scan inputs short of $scan_margin ps, $functional other endpoints short of $margin ps"
 
-  set pins {}
+  # Group the short endpoints by net. A shared chain covers the largest shortfall where
+  # every endpoint's setup slack allows it, and the smallest otherwise, which leaves the
+  # rest to the next round.
+  set groups [dict create]
   foreach {pin shortfall} $shortfalls {
-    set cells [hold_cells_for $shortfall]
-    set delay 0
-    foreach cell $cells {
-      incr delay [dict get $::hold_cells $cell]
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    dict lappend groups [[$iterm getNet] getName] [list $iterm $shortfall [get_property [get_pins $pin] slack_max]]
+  }
+  set chains {}
+  dict for {net members} $groups {
+    set needs [lsort -real [lmap member $members {lindex $member 1}]]
+    set room [tcl::mathfunc::min {*}[lmap member $members {lindex $member 2}]]
+    foreach shortfall [list [lindex $needs end] [lindex $needs 0]] {
+      set cells [hold_cells_for $shortfall]
+      set delay 0
+      foreach cell $cells {
+        incr delay [dict get $::hold_cells $cell]
+      }
+      if {$room >= 2 * $delay} {
+        lappend chains [list [lmap member $members {lindex $member 0}] $cells]
+        break
+      }
     }
-    if {[get_property [get_pins $pin] slack_max] < 2 * $delay} continue
-    lappend pins [list $pin $cells]
   }
 
-  # Insert the cells in the database. The resizer's insert_buffer crashed on these pins.
+  # Insert the cells in the database, amid their endpoints. The resizer's insert_buffer
+  # crashed on these pins.
   set block [ord::get_db_block]
   set inserted 0
+  set endpoints 0
   set first $::hold_buffers
   set by_cell [dict create]
-  foreach item $pins {
-    lassign $item pin cells
-    set iterm [sta::sta_to_db_pin [get_pins $pin]]
-    set location [[$iterm getInst] getLocation]
+  foreach chain $chains {
+    lassign $chain iterms cells
+    set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+    set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    set regions [lsort -unique [lmap iterm $iterms {[$iterm getInst] getGroup}]]
     foreach cell $cells {
       set name hold_buffer_$::hold_buffers
       incr ::hold_buffers
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
       set net [odb::dbNet_create $block ${name}_net]
-      [$buffer findITerm A] connect [$iterm getNet]
-      $iterm disconnect
-      $iterm connect $net
+      [$buffer findITerm A] connect [[lindex $iterms 0] getNet]
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+      }
       [$buffer findITerm Y] connect $net
       $buffer setLocation {*}$location
       $buffer setPlacementStatus PLACED
-      set group [[$iterm getInst] getGroup]
-      if {$group ne "NULL"} {
-        $group addInst $buffer
+      if {[llength $regions] == 1 && $regions ne "NULL"} {
+        $regions addInst $buffer
       }
       dict incr by_cell $cell
       incr inserted
     }
+    incr endpoints [llength $iterms]
   }
-  puts "Hold fix: $inserted cells at [llength $pins] endpoints, numbered from $first ([join [lmap {cell count} $by_cell {format "%s %d" [regsub {_ASAP7_75t_L} $cell {}] $count}] {, }])"
+  puts "Hold fix: $inserted cells at $endpoints endpoints on [llength $chains] nets, numbered from $first ([join [lmap {cell count} $by_cell {format "%s %d" [regsub {_ASAP7_75t_L} $cell {}] $count}] {, }])"
 }
 
 # Number the cells on from those already in the design
