@@ -322,6 +322,20 @@ a module port keeps the suffix (``u_regs.u_port.core_req_reg``), and the
 constraints and crossing entries use these names. Keeping the arrays apart
 gives 124,924 cells, 31 fewer than with widening.
 
+Booth recoding turns each multiplier into partial products and a carry-save
+tree of full adders, and sums of several operands become such trees too. The
+flow maps every full adder of these trees onto the kit's ``FAx1`` (``HAxp5``
+where an input is constant zero), and every adder and comparator as a
+Brent-Kung prefix tree. Release 1.1 mapped them to gates and Kogge-Stone
+trees, the fastest and largest choice, in every unit. Measured by unit after
+the tree's timing repair, no unit needed them: with the cheaper mapping every
+unit kept the repair's margin, and the design lost 25,700 of its 124,924
+cells (``runs/area_1.rst``). ``make synth`` prints each unit's cells, flops,
+area, multipliers, adders and full-adder bits, with each lane split into its
+front end (quantizer candidates and rate lookup), its placement group and
+the rest, and ``make unit-slack`` gives each unit's placed cells and worst
+slack at SS on the database of any stage.
+
 Scan chains
 -----------
 
@@ -362,8 +376,8 @@ clusters of at most 16 flops within 40 um. Clock wires are timed as M5
 since the tree is routed on M4 to M7. The flow reads its constraints again
 after the tree with ``clock_tree_built`` set, so that the port budgets count
 from the tree's mean arrival, and then repairs slew and capacitance with a
-20% margin, setup at the slow corner and hold at the fast corner, shift
-paths included.
+20% margin and setup at the slow corner. Hold is fixed on the global
+routes.
 
 The tree builder clusters no sinks on a tree as small as the register
 clock's (99 flops and three gates), so its last buffers drove up to 21 flops
@@ -429,15 +443,22 @@ left as built.
 
 Hold is fixed by ``flow/scripts/hold_fix.tcl`` rather than by the resizer,
 whose hold repair did not finish one round in ten minutes on the 6,000
-endpoints that the first tree left short. Each round gives every endpoint
-short of its margin the cells that cover the shortfall, at its own pin,
-unless its setup slack at the slow corner is less than twice their delay.
+endpoints that the first tree left short. Each round gives the endpoints
+short of their margin the cells that cover the shortfall, unless their setup
+slack at the slow corner is less than twice the cells' delay. The short
+endpoints of one net share one chain, cut into the net ahead of them: each
+ACS output register feeds all four state-file pairs, whose gated clocks
+arrive late, so its four inputs tend to fall short together.
 The cells are the kit's hold buffers ``HB2xp67``, ``HB3xp67`` and
 ``HB4xp67`` (about 19, 25 and 32 ps at FF) and ``BUFx2`` (12 ps). The
 platform's list of cells not to use leaves the hold buffers out with the other
 thin cells, but one ``HB4xp67`` gives about the delay of three ``BUFx2`` in
-less than half their row length. It runs four rounds after the tree, two on
-the global routes, and three in the ECO stage on sign-off's extraction.
+less than half their row length. It runs two rounds on the global routes and
+three in the ECO stage on sign-off's extraction. Release 1.1 also ran four
+rounds after the tree at no margin; the global routes then gave many of the
+same endpoints a second cell, and fixing on the global routes alone took
+3,161 cells in trial area-v3b against 3,900 for both stages in trial
+area-v3s (``runs/area_1.rst``).
 
 The margins follow from how far each stage's parasitics are from sign-off's
 extraction, measured on run release-1:
@@ -445,11 +466,6 @@ extraction, measured on run release-1:
 =================  ============  ==========================================================
 Stage              Margin (ps)   Reason
 =================  ============  ==========================================================
-After the tree     0             The placement estimates are too rough for a margin. In
-                                 release-1, with 5 ps here and 12 ps on the global routes,
-                                 the paths from the ACS units into the state files took
-                                 1,130 buffers and kept a median of 33 ps of hold slack
-                                 after extraction.
 Global routes      8, and 6 on   The extraction took at most 5.7 ps from 90% of the
                    scan inputs   functional endpoints near the margin, and at most 3.9 ps
                                  from 99% of the scan inputs, whose data path is one wire.
