@@ -7,7 +7,8 @@ placement parasitics, ideal clocks, 5% OCV, 10% on the SRAMs and 35 ps of
 setup uncertainty. Overflow is from a trial global route. Runs route-1,
 route-2, route-3, eco-3, release-1, release-2 and release-3 are the exception: their timing is sign-off's, on the extracted routed layout with
 propagated clocks, and its hold is the worst at any corner. Runs grt-4 and grt-5
-give the flow's own figures after global routing. Area is the standard-cell area after
+and the area trials give the flow's own figures after global routing (area-v1
+after the tree). Area is the standard-cell area after
 the scan swap, without the 6,213 um2 of macros. Figures that rest on the SRAM
 views (typical only) are estimates.
 
@@ -29,6 +30,12 @@ grt-5          global rt.  a826d5d (k)     +5.1       0           +6.0      0   
 release-2      sign-off    a826d5d (l)     +29.0      0           +3.0      0          0 (d)     140,075     ``release_2.rst``
 eco-a2         ECO route   94c73eb (m)     not run    not run     not run   not run    0 (d)     140,075     ``eco_route.rst``
 release-3      sign-off    94c73eb (n)     +28.9      0           +2.9      0          0 (d)     140,075     ``release_3.rst``
+area-v1       tree        c6c2fc2 (o)     -29.7      -33         0.0       not run    not run   114,915     ``area_1.rst``
+area-ta       global rt.  c6c2fc2 (p)     +3.8       0           +6.0      0          not run   117,459     ``area_1.rst``
+area-tb       global rt.  c6c2fc2 (p)     +2.7       0           +6.1      0          not run   110,229     ``area_1.rst``
+area-v3       global rt.  c6c2fc2 (q)     +4.7       0           +6.0      0          not run   not kept    ``area_1.rst``
+area-v3s      global rt.  c6c2fc2 (r)     +4.5       0           +6.0      0          not run   108,012     ``area_1.rst``
+area-v3b      global rt.  c6c2fc2         +5.5       0           +5.7      0          not run   107,278     ``area_1.rst``
 =============  ==========  ==============  =========  ==========  ========  =========  ========  ==========  ===============================
 
 (a) With the lane and transform files as they stood in the working tree during
@@ -66,3 +73,14 @@ the routed database was neither extracted nor timed.
 (n) ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone with an empty
 build folder; the same as release-2 up to the ECO's placed database, and
 its ECO routed in one attempt. SIGNOFF PASS with ``--release``.
+(o) The arithmetic mapping of commit c6c2fc2 with Brent-Kung adders but
+full adders as gates, through the tree's timing repair with release 1.1's
+hold flow; timing from the flow's own placement estimate after the tree.
+Cells are placed cells by unit.
+(p) Brent-Kung and ``FAx1`` outside the lane groups; inside them Kogge-Stone
+and gate-level full adders (area-ta) or Brent-Kung and gate-level full
+adders (area-tb). Release 1.1's hold flow. Timing from the flow's own
+global-route estimate.
+(q) The netlist of commit c6c2fc2 with release 1.1's hold flow.
+(r) As (q) with hold chains shared on a net, and hold still fixed after the
+tree as well.
