@@ -163,6 +163,34 @@ after the tree's repair with the cheap structures, and keeping them there
 1.1's, two in each lane's front end, from merging that the new mapping
 allowed differently; sign-off's equivalence and RTL checks judge them.
 
+Synthesized by unit, before flattening (``make synth``):
+
+=================  ==============  ==============  ===============
+Unit               Cells           Flops           Area (um2)
+-----------------  --------------  --------------  ---------------
+\                  1.1     1.2     1.1     1.2     1.1     1.2
+=================  ======  ======  ======  ======  ======  =======
+lane 0 front end   22,007  14,669  1,674   1,676   2,584   1,808
+lane 0 group       14,250  9,800   1,824   1,824   1,820   1,415
+lane 0 rest        7,784   7,521   2,290   2,290   1,240   1,230
+lane 1 front end   22,043  14,662  1,674   1,676   2,586   1,810
+lane 1 group       14,250  9,800   1,824   1,824   1,820   1,415
+lane 1 rest        7,784   7,521   2,290   2,290   1,240   1,230
+``u_col_dct``      15,011  14,365  1,812   1,812   1,917   1,846
+``u_row_dct``      14,183  14,031  1,647   1,647   1,766   1,748
+``u_ranking``      2,721   2,646   724     724     409     402
+``u_residual``     2,291   1,618   165     165     257     206
+``u_regs``         1,261   1,252   245     245     161     160
+``u_input``        1,075   1,069   308     308     154     151
+``u_coef_a/b``     745     747     274     274     1,493   1,493
+others             102     102     15      15      3,337   3,337
+All                126,252 100,550 17,040  17,044  22,278  19,744
+Flattened          124,924 99,229                  22,121  19,587
+=================  ======  ======  ======  ======  ======  =======
+
+Areas include the SRAM macros (others: the four macro wrappers, the control
+unit and the reset synchronizers).
+
 By unit on the global routes
 ----------------------------
 
