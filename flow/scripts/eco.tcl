@@ -29,15 +29,18 @@ proc report_state {label} {
 }
 report_state "before the ECO"
 
-# Note each cell's place and each net's pins, to find what the ECO touches
-set before_place [dict create]
+# Note each cell's master and each net's pins with their masters, to find what the ECO
+# touches. A resized cell keeps its pin names but not their shapes, so its nets count
+# as changed.
+set before_master [dict create]
 foreach inst [$block getInsts] {
-  dict set before_place [$inst getName] [$inst getLocation]
+  dict set before_master [$inst getName] [[$inst getMaster] getName]
 }
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName]"
   }
   foreach bterm [$net getBTerms] {
     lappend pins [$bterm getName]
@@ -106,7 +109,9 @@ report_state "after the repair, before routing"
 # Legalize the new and resized cells alone
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before_place [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $before_master $name] && [dict get $before_master $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
