@@ -158,6 +158,131 @@ proc write_view {path library comment checks delays base} {
   puts "Wrote $path"
 }
 
+# Complete an SDF file from write_sdf for the reader. The writer leaves out the arcs
+# between two outputs of one cell, such as a full adder's carry to its sum, so the
+# reader would time them with calculated delays that the derates do not reach. It also
+# writes one delay for each output edge of an arc, so the two arcs of a non-unate
+# default arc (a full adder's sum from either edge of an input) took one value. And the
+# reader gives an arc without a condition to every arc of its pins, conditional ones
+# too, so a default arc written after conditional ones overwrote them (a full adder's
+# fastest sum arc, 7.6 ps, took the default's 18.2 ps). The absolute delays of every
+# instance of a cell with such arcs are written again from the timing graph, arc for
+# arc, with an edge on the input where an arc is not unate, and every instance's
+# default arcs are put ahead of its conditional ones.
+proc complete_sdf {path} {
+  set conditions [dict create]
+  set masters {}
+  foreach lib_cell [get_lib_cells */*] {
+    set rewrite 0
+    set arc_sets {}
+    foreach arc_set [$lib_cell timing_arc_sets] {
+      set from [$arc_set from]
+      if {$from eq "NULL" || [$arc_set role] ne "combinational"} continue
+      lappend arc_sets $arc_set
+      set output_edges [lmap arc [$arc_set timing_arcs] {$arc to_edge_name}]
+      if {[$from function] ne "" || [llength $output_edges] != [llength [lsort -unique $output_edges]]} {
+        set rewrite 1
+      }
+    }
+    if {!$rewrite} continue
+    lappend masters [get_name $lib_cell]
+    foreach arc_set $arc_sets {
+      foreach arc [$arc_set timing_arcs] {
+        dict set conditions $arc [$arc_set sdf_cond]
+      }
+    }
+  }
+  set entries [dict create]
+  foreach master [lsort -unique $masters] {
+    foreach inst [get_cells -quiet -hierarchical * -filter "ref_name == $master"] {
+      set lines {}
+      foreach pin [get_pins -of_objects $inst] {
+        set vertex [lindex [$pin vertices] 0]
+        if {$vertex eq "" || $vertex eq "NULL"} continue
+        set from_port [lindex [split [get_full_name $pin] /] end]
+        set edges [$vertex out_edge_iterator]
+        while {[$edges has_next]} {
+          set edge [$edges next]
+          set arcs [$edge timing_arcs]
+          if {![dict exists $conditions [lindex $arcs 0]]} continue
+          set to_port [lindex [split [get_full_name [$edge to_pin]] /] end]
+          set output_edges [lmap arc $arcs {$arc to_edge_name}]
+          set unate [expr {[llength $output_edges] == [llength [lsort -unique $output_edges]]}]
+          set by_input [dict create]
+          foreach arc $arcs {
+            set input [expr {$unate ? $from_port : "([dict get {rise posedge fall negedge} [$arc from_edge_name]] $from_port)"}]
+            if {![dict exists $by_input $input]} {
+              dict set by_input $input {rise "()" fall "()"}
+            }
+            lassign [$edge arc_delays $arc] early late
+            dict set by_input $input [$arc to_edge_name] [format "(%.6f::%.6f)" [expr {$early * 1e12}] [expr {$late * 1e12}]]
+          }
+          set condition [dict get $conditions [lindex $arcs 0]]
+          dict for {input values} $by_input {
+            set iopath "(IOPATH $input $to_port [dict get $values rise] [dict get $values fall])"
+            if {$condition eq ""} {
+              lappend lines defaults "    $iopath"
+            } else {
+              lappend lines conditional "    (COND $condition\n     $iopath)"
+            }
+          }
+        }
+        $edges finish
+      }
+      dict set entries [get_full_name $inst] $lines
+    }
+  }
+
+  # Write each instance's absolute delays again, with its default arcs first
+  set input [open $path]
+  set output [open $path.new w]
+  set instance ""
+  set added 0
+  set in_section 0
+  while {[gets $input line] >= 0} {
+    if {!$in_section} {
+      if {[regexp {^\s*\(INSTANCE (.*)\)$} $line -> escaped]} {
+        set instance [string map {\\ {}} $escaped]
+      }
+      puts $output $line
+      if {$line eq "   (ABSOLUTE"} {
+        set in_section 1
+        set defaults {}
+        set conditional {}
+      }
+      continue
+    }
+    if {$line eq "   )"} {
+      if {[dict exists $entries $instance]} {
+        set defaults {}
+        set conditional {}
+        foreach {kind entry} [dict get $entries $instance] {
+          lappend $kind $entry
+        }
+        dict unset entries $instance
+        incr added
+      }
+      foreach entry [concat $defaults $conditional] {
+        puts $output $entry
+      }
+      puts $output $line
+      set in_section 0
+    } elseif {[regexp {^\s*\(COND } $line]} {
+      gets $input next
+      lappend conditional "$line\n$next"
+    } else {
+      lappend defaults $line
+    }
+  }
+  close $input
+  close $output
+  file rename -force $path.new $path
+  if {[dict size $entries]} {
+    error "[dict size $entries] instances whose delays are written again are not in $path"
+  }
+  puts "Wrote the delays of $added instances again from the timing graph in $path, and put every instance's default arcs first"
+}
+
 report_clock_properties
 
 # Time the block with the constraints' derates
@@ -173,6 +298,7 @@ puts "Wrote the late model"
 # Write the delays and make a derated and an early copy
 set sdf $work_dir/delays.sdf
 write_sdf -digits 6 -no_timestamp -no_version $sdf
+complete_sdf $sdf
 scale_sdf $sdf $work_dir/derated.sdf $factors
 scale_sdf $sdf $work_dir/early.sdf {net {early early} cell {early early}}
 puts "Wrote the derated and the early delays"
