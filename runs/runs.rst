@@ -36,6 +36,7 @@ area-tb       global rt.  c6c2fc2 (p)     +2.7       0           +6.1      0    
 area-v3       global rt.  c6c2fc2 (q)     +4.7       0           +6.0      0          not run   not kept    ``area_1.rst``
 area-v3s      global rt.  c6c2fc2 (r)     +4.5       0           +6.0      0          not run   108,012     ``area_1.rst``
 area-v3b      global rt.  c6c2fc2         +5.5       0           +5.7      0          not run   107,278     ``area_1.rst``
+area-v3b      sign-off    999bf18 (s)     +35.8      0           +1.8      0          0 (d)     108,631     ``area_2.rst``
 =============  ==========  ==============  =========  ==========  ========  =========  ========  ==========  ===============================
 
 (a) With the lane and transform files as they stood in the working tree during
@@ -84,3 +85,7 @@ global-route estimate.
 (q) The netlist of commit c6c2fc2 with release 1.1's hold flow.
 (r) As (q) with hold chains shared on a net, and hold still fixed after the
 tree as well.
+(s) Area-v3b taken on from its global routes through the ECO, the GDS and
+the views, with the ECO and view fixes of commits af0f90e and 999bf18; the
+sign-off command without lock, the bench checks and record (``goals``
+failed only for want of the bench's figures). Not a release run.

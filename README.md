@@ -31,6 +31,17 @@ release 1.0, and so are the sign-off limits. What the block still misses
 against the specification, its size, is not a sign-off check; it stands in
 `signoff/pending` as an own row.
 
+Main has moved on towards release 1.2, which has not been run. Its synthesis
+maps the carry-save trees' full adders onto the kit's `FAx1` and `HAxp5` and
+every adder as a Brent-Kung tree (commit c6c2fc2, `runs/area_1.rst`), which
+takes the design from 124,918 to 99,223 synthesized cells on the frozen
+outline, and hold is fixed on the global routes alone, with one chain for the
+short endpoints of a net. Trial area-v3b took that flow to the GDS and the
+views: setup +35.8 ps at SS, hold +1.8 ps at FF, 108,631 placed cells, 56.8 mW,
+and every sign-off check it ran passed but `goals`, which lacked the bench's figures because the bench checks were left out (`runs/area_2.rst`). Its 3,293 hold
+cells are 3.03% of the placed cells, over the target of 3%, and stand in
+`signoff/pending` as an own row.
+
 An earlier build of release 1.1, run release-2 from commit a826d5d, was
 signed off at commit df25a23 (`runs/release_2.rst`); its ECO routing needed
 two attempts, which commit 94c73eb brought to one (`runs/eco_route.rst`).
@@ -121,6 +132,7 @@ their cover). Run records are under `runs/`.
 | `make recurrence-runs` | Every bench run with the state recurrence checker (`tb/state_recurrence_check.sv`) bound into both lanes |
 | `make clock-slew`, `clock-slew-final` | Every clock pin's slew at SS, TT and FF after the tree (placement estimates) and on the final layout (sign-off's extraction); fails over 54 ps at TT |
 | `make hold-census` | The final layout's hold cells by the kind of path each serves and by the stage that added it, with the launch-to-capture skew at FF |
+| `make unit-slack UNIT_STAGE=...` | Placed cells, area and worst setup slack at SS in the function mode by unit on one stage's database (`3_2_place_detail`, `4_1_cts`, `4_2_repair`, `5_1_grt`); `make synth` prints the synthesized cells, area and arithmetic by unit |
 | `make eco` | The ECO on the routed database: sign-off's extraction of it, then port buffers, slew, capacitance and hold repaired on those parasitics (`eco.tcl`), and the touched nets routed again, with the nets whose kept wires meet a pin away from the session's access points (`eco_access.tcl`), each attempt in a session of its own (`eco_route.tcl`, at most four) |
 | `make compare-liberty` | The Liberty views against flat timing of the final netlist on twelve port arcs at SS and FF |
 | `make lane-bench`, `make mutant-proofs` | The lane unit testbench; the formal proofs and the row pass testbench that answer the surviving mutants |
