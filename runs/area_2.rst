@@ -118,8 +118,10 @@ script of before commit a7acaff and gave 3,295, two cells counted twice.
 
 The scan hops between leaves hold a fifth of the cells at a median skew of
 3.7 ps. The chains are ordered along the tree's leaves but not by the
-leaves' clock arrival, so an order that lets each hop between leaves run
-from the later leaf to the earlier one is the next place to look.
+leaves' clock arrival. Of the 601 short hops, 423 run westward and 178
+eastward, so no fixed direction of the serpentine would clear them; an order
+that lets each hop between leaves run from the later leaf to the earlier
+one, by the arrivals that the tree gives, is the next place to look.
 
 .. image:: area_2.png
 
