@@ -351,13 +351,28 @@ clocks, so none needs a lockup latch.
 Once the clock tree is built, ``flow/scripts/scan_order.tcl`` stitches the
 chains again along the tree's leaves. The flops of each leaf net form a
 group, ordered by nearest neighbour, and the groups are cut into 16 chains of
-equal count from south to north and walked as a serpentine. A group is split
-only where a chain fills. A hop between two flops of one leaf sees no skew,
-so it needs no hold buffer, while a hop between leaves can see their whole
-difference. In run cts-2, 15,438 of the 16,997 hops stay within one leaf,
-against 6,121 with the first set of chains, and every hold miss of a scan
-input before repair was on a hop between leaves. The chains' order after the
-tree is written to ``build/flow/reports/scan_chains_cts.txt``, and every
+equal count from south to north. A group is split only where a chain fills.
+A hop between two flops of one leaf sees no skew, so it needs no hold
+buffer, while a hop between leaves can see their whole difference. In run
+cts-2, 15,438 of the 16,997 hops stay within one leaf, against 6,121 with the
+first set of chains, and every hold miss of a scan input before repair was on
+a hop between leaves.
+
+Within a chain the groups follow one another by their clock arrival at the
+fast corner, measured on the new tree: from the chain's south-west group,
+each next group is the one nearest to the last flop, where each ps by which
+its first flop's clock comes later than the last flop's (less 0.5 ps) counts
+as 30 um of wire, and each um past 40 um as 1,000 um. Up to release 1.1 the
+groups were walked as a serpentine, and in trial area-v3b 601 of the 1,616
+hops between leaves took 703 hold cells. Ordered by arrival (trial area-v3r,
+``runs/area_3.rst``) the hops' skew onto a later clock fell from 4,327 ps to
+1,350 ps in all, the scan inputs short of hold on the global routes from 570
+to 324, and the hold cells there from 3,161 to 2,842. A hop or chain end
+longer than 40 um takes a ``BUFx2`` beside its launch flop (46 in area-v3r),
+so that the flop's functional net does not carry the hop's wire: without the
+bound, one hop of 68 um took the setup slack that the ranking's compare
+registers need for their hold cells (trial area-v3g). The chains' order after
+the tree is written to ``build/flow/reports/scan_chains_cts.txt``, and every
 scan input port is buffered after this stitching.
 
 The kit's scan flop has only an inverted output, so a chain inverts at each

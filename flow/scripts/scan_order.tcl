@@ -1,8 +1,9 @@
 # rdo_ranker scan chain order after the clock tree
 
 # The chains are stitched again once the tree is built, so that consecutive flops share
-# a leaf net wherever the chain balance allows. A hop between flops of one leaf needs no
-# hold buffer, while a hop between leaves can see their whole skew.
+# a leaf net wherever the chain balance allows, and the leaves follow one another with
+# as few hops onto a later clock as the wire allows. A hop between flops of one leaf
+# needs no hold buffer, while a hop between leaves can see their whole skew.
 source $::env(FLOW_DIR)/scripts/scan_procs.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -87,6 +88,17 @@ dict for {name port} $domain {
   dict lappend groups [list $port $leaf] [list {*}[center [$inst getBBox]] $flops]
 }
 
+# Measure each scan flop's clock arrival on the new tree, the fastest of the loaded
+# corners, from placement parasitics before the clock buffers are legalized. The clocks
+# are ideal again afterwards, as the rest of the tree stage expects.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set arrival [dict create]
+dict for {name port} $domain {
+  dict set arrival $name [get_property [get_pins "[[find_inst $name] getName]/CLK"] arrival_min_rise]
+}
+unset_propagated_clock [all_clocks]
+
 # Order each group's units from its west end by nearest neighbour, synchronizer runs
 # first so that a group can be split between single flops
 proc order_group {units} {
@@ -123,6 +135,73 @@ proc order_group {units} {
   }
   return $order
 }
+
+# Order a chain's leaf groups by nearest neighbour, with each hop onto a later clock
+# counted as wire. A hop from one leaf's flop to another's loses the capture leaf's
+# arrival less the launch leaf's from its hold slack, and in trial area-v3b, whose chains
+# ran through the groups in serpentine order, 601 of the 1,616 hops between leaves took
+# 703 hold cells at a median skew of 3.7 ps, while no hop within a leaf took one. From
+# the chain's first group in serpentine order, the next group is the one with the least
+# 0.1 ps for each um from the last flop to its first flop, plus three times what its
+# first flop's clock arrival exceeds the last flop's by, less 0.5 ps, where that is
+# positive, plus 100 ps for each um past 40 um. On area-v3b's placement and tree, in
+# the tree stage's log of trial area-v3g (the same order without the 40 um bound), this
+# took the positive skew of the hops between leaves from 4,327 ps in serpentine order
+# to 933 ps and the scan inputs short of hold on the global routes from 570 to 263;
+# trial area-v3w, which ordered by the same cost within runs of five groups of the
+# serpentine, left 3,533 ps and 499, since most of the skew lay between the runs. With
+# the bound (trial area-v3r) 1,350 ps and 324 remained, and the global routes took
+# 2,842 hold cells in place of area-v3b's 3,161.
+set ::scan_wire_weight 0.1
+set ::scan_skew_weight 3.0
+set ::scan_skew_allowance 0.5
+set ::scan_hop_reach 40.0
+proc order_by_arrival {units} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pending {}
+  set before 0.0
+  set previous ""
+  foreach unit $units {
+    set flops [lindex $unit 2]
+    set first [lindex $flops 0]
+    set last [lindex $flops end]
+    set entry [list {*}[center [[find_inst $first] getBBox]] {*}[center [[find_inst $last] getBBox]] \
+      [dict get $::arrival $first] [dict get $::arrival $last] $flops]
+    if {$previous ne ""} {
+      set before [expr {$before + max(0.0, [lindex $entry 4] - [lindex $previous 5])}]
+    }
+    set previous $entry
+    lappend pending $entry
+  }
+  set ::serpentine_skew [expr {$::serpentine_skew + $before}]
+
+  set here [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set order [lindex $here 6]
+  while {[llength $pending]} {
+    lassign $here - - x y - launch
+    set best 0
+    set best_cost inf
+    set index 0
+    foreach entry $pending {
+      lassign $entry x1 y1 - - capture
+      set distance [expr {(abs($x1 - $x) + abs($y1 - $y)) / double($dbu)}]
+      set cost [expr {$::scan_wire_weight * $distance \
+        + $::scan_skew_weight * max(0.0, $capture - $launch + $::scan_skew_allowance) \
+        + 100.0 * max(0.0, $distance - $::scan_hop_reach)}]
+      if {$cost < $best_cost} {
+        set best $index
+        set best_cost $cost
+      }
+      incr index
+    }
+    set here [lindex $pending $best]
+    set pending [lreplace $pending $best $best]
+    lappend order {*}[lindex $here 6]
+  }
+  return $order
+}
+set ::serpentine_skew 0.0
 
 # Make one placement unit of each group at its centre
 set group_units {clk_core {} clk_reg {}}
@@ -186,42 +265,87 @@ for {set chain 0} {$chain < 16} {incr chain} {
     lappend members [list [lindex $group 0] [lindex $group 1] [concat {*}[lmap unit [lindex $group 2] {lindex $unit 2}]]]
     incr filled $size
   }
-  lappend chains [serpentine $members]
+  lappend chains [order_by_arrival [serpentine $members 0]]
 }
 set reg_members {}
 foreach group [dict get $group_units clk_reg] {
   lappend reg_members [list [lindex $group 0] [lindex $group 1] [concat {*}[lmap unit [lindex $group 2] {lindex $unit 2}]]]
 }
-lappend chains [serpentine $reg_members]
+lappend chains [order_by_arrival [serpentine $reg_members 0]]
 
 # Stitch each chain again from its head net through SI and QN to its scan_out buffer
 foreach name [dict keys $domain] {
   [[find_inst $name] findITerm SI] disconnect
 }
+
+# A hop longer than 40 um takes a BUFx2 beside its launch flop, so that the flop's own
+# net does not carry the hop's wire. In trial area-v3g, whose order had no bound on the
+# hop, a hop of 68 um from u_ranking.select[5] into lane 0 took the setup slack of the
+# ranking's compare paths (less_held) to +12.9 ps on the global routes, where trial
+# area-v3b had over +24 ps, too little room for the hold cells that their 64 ps of
+# clock skew needs, and five of them were left short of hold by up to 19.2 ps.
+set hop_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set hop_buffers 0
+proc hop_net {net launch capture} {
+  if {$launch eq "NULL"} {
+    return $net
+  }
+  lassign [center [$launch getBBox]] x0 y0
+  lassign [center [$capture getBBox]] x1 y1
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {abs($x1 - $x0) + abs($y1 - $y0) <= $::scan_hop_reach * $dbu} {
+    return $net
+  }
+  set block [ord::get_db_block]
+  set name "scan_hop_buffer_[incr ::hop_buffers]"
+  set buffer [odb::dbInst_create $block $::hop_buffer_master $name]
+  set hop [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $hop
+  $buffer setLocation $x0 $y0
+  $buffer setPlacementStatus PLACED
+  set group [$launch getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $buffer
+  }
+  return $hop
+}
+
 set chain_file [open $build_dir/reports/scan_chains_cts.txt w]
 puts $chain_file "# Scan chains in shift order after the clock tree, written by flow/scripts/scan_order.tcl"
 set new_nets 0
 set leaf_hops 0
 set hops 0
+set late_hops 0
+set late_skew 0.0
 for {set chain 0} {$chain < 17} {incr chain} {
   set flops [lindex $chains $chain]
   set port [dict get $domain [lindex $flops 0]]
   set source [lindex $heads $chain]
   set previous_leaf ""
+  set previous_flop NULL
   foreach name $flops {
     set flop [find_inst $name]
     if {[dict get $domain $name] ne $port} {
       error "chain $chain would cross from $port into [dict get $domain $name] at $name"
     }
-    [$flop findITerm SI] connect $source
+    [$flop findITerm SI] connect [hop_net $source $previous_flop $flop]
     set leaf [[$flop findITerm CLK] getNet]
     if {$previous_leaf ne ""} {
       incr hops
       if {$leaf eq $previous_leaf} {
         incr leaf_hops
+      } else {
+        set skew [expr {[dict get $arrival $name] - [dict get $arrival $previous_name]}]
+        if {$skew > 0} {
+          incr late_hops
+          set late_skew [expr {$late_skew + $skew}]
+        }
       }
     }
     set previous_leaf $leaf
+    set previous_name $name
+    set previous_flop $flop
     set source [[$flop findITerm QN] getNet]
     if {$source eq "NULL"} {
       set source [odb::dbNet_create $block "scan_order_net_[incr new_nets]"]
@@ -230,7 +354,7 @@ for {set chain 0} {$chain < 17} {incr chain} {
   }
   set tail [lindex $tails $chain]
   $tail disconnect
-  $tail connect $source
+  $tail connect [hop_net $source $previous_flop [$tail getInst]]
   puts $chain_file "chain $chain $port [llength $flops]"
   foreach name $flops {
     puts $chain_file "  [string map {\\ {}} $name]"
@@ -239,6 +363,8 @@ for {set chain 0} {$chain < 17} {incr chain} {
 }
 close $chain_file
 puts "Scan hops within one leaf net: $leaf_hops of $hops"
+puts "Scan hops and chain ends over 40 um, buffered: $hop_buffers"
+puts [format "Scan hops between leaves onto a later clock: %d, %.1f ps of skew in all (%.1f ps in serpentine order)" $late_hops $late_skew $::serpentine_skew]
 
 # Buffer each scan input that meets a flop directly
 set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]

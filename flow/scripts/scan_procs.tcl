@@ -67,7 +67,9 @@ proc center {box} {
 # Order a chain's units in an even number of bands that alternate in x, so that the
 # chain starts and ends on the west side, where the scan pins are. The band height
 # sqrt(3 area / flops) balances the run along a band against the steps across it.
-proc serpentine {units} {
+# Each unit is {x y flops ...}; the flops come back in chain order, or with flatten 0
+# the units themselves.
+proc serpentine {units {flatten 1}} {
   set count 0
   set xs {}
   set ys {}
@@ -93,7 +95,11 @@ proc serpentine {units} {
       set row [lreverse $row]
     }
     foreach unit $row {
-      lappend order {*}[lindex $unit 2]
+      if {$flatten} {
+        lappend order {*}[lindex $unit 2]
+      } else {
+        lappend order $unit
+      }
     }
   }
   return $order
