@@ -37,6 +37,9 @@ area-v3       global rt.  c6c2fc2 (q)     +4.7       0           +6.0      0    
 area-v3s      global rt.  c6c2fc2 (r)     +4.5       0           +6.0      0          not run   108,012     ``area_1.rst``
 area-v3b      global rt.  c6c2fc2         +5.5       0           +5.7      0          not run   107,278     ``area_1.rst``
 area-v3b      sign-off    999bf18 (s)     +35.8      0           +1.8      0          0 (d)     108,631     ``area_2.rst``
+area-v3w      global rt.  5c233a3 (t)     +4.7       0           +5.6      0          not run   not kept    ``area_3.rst``
+area-v3g      global rt.  5c233a3 (t)     -5.1       -5          -18.6     0          not run   not kept    ``area_3.rst``
+area-v3r      global rt.  5c233a3 (t)     +3.4       0           +5.5      0          not run   106,986     ``area_3.rst``
 =============  ==========  ==============  =========  ==========  ========  =========  ========  ==========  ===============================
 
 (a) With the lane and transform files as they stood in the working tree during
@@ -89,3 +92,10 @@ tree as well.
 the views, with the ECO and view fixes of commits af0f90e and 999bf18; the
 sign-off command without lock, the bench checks and record (``goals``
 failed only for want of the bench's figures). Not a release run.
+(t) Area-v3b's netlist, placement and tree with the chains ordered by the
+leaves' clock arrival after the tree: within runs of five groups
+(area-v3w), by nearest neighbour with skew counted as wire (area-v3g), and
+the same with hops bound at 40 um and long hops buffered (area-v3r, the
+script of commit 5c233a3; the other two are earlier forms of it, not
+committed). Timing from the flow's own global-route estimate; cells are
+placed cells by unit on the global routes.
