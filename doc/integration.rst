@@ -10,13 +10,14 @@ and a min Liberty view at SS and at FF, parasitics, netlists with and without
 supply pins, constraints and a pin list), and you place it once for each
 engine.
 
-The block is signed off as release 1.1: the release run, release-3, built it
-from a clean checkout of commit 94c73eb through the ECO to GDS and the views,
-and ``signoff run --release`` passed in both modes at every corner. Release 1.1 changes only
-the back end of release 1.0 (hold repair, the clock tree's leaves and the
-ECO's routing). Its ports, pins, outline and function are those of release
-1.0. Every measured figure below is from run release-3 and is collected in
-the figures table at the end.
+The block is signed off as release 1.2: the release run, release-4, built it
+from a clean checkout of commit 5c233a3 through the ECO to GDS and the views,
+and ``signoff run --release`` passed in both modes at every corner. Release
+1.2 changes synthesis and the back end of release 1.1 (the arithmetic's
+mapping, hold repair and the scan chains' order). Its ports, pins, outline,
+timing budgets and function are those of releases 1.0 and 1.1. Every
+measured figure below is from run release-4 and is collected in the figures
+table at the end.
 
 Outline
 -------
@@ -221,23 +222,23 @@ Figures
 -------
 
 The clock arrivals and the largest view difference were measured on the
-release-3 layout by ``make compare-liberty``. The other figures are from
+release-4 layout by ``make compare-liberty``. The other figures are from
 sign-off's release run of the same layout, and the bench figures from its
 simulation of the RTL.
 
 =================================================  ===============================================  =========
 Figure                                             Value                                            Run
 =================================================  ===============================================  =========
-Placed cells                                       124,918 synthesized, 140,075 placed with taps    release-3
-Clock arrival at the registers, ``clk_core``, SS   371.6 to 471.5 ps, mean 410.3 ps                 release-3
-Clock arrival at the registers, ``clk_reg``, SS    143.9 to 198.7 ps, mean 165.9 ps                 release-3
-Clock arrival at the registers, ``clk_core``, FF   232.1 to 300.0 ps, mean 257.5 ps                 release-3
-Clock arrival at the registers, ``clk_reg``, FF    92.5 to 138.3 ps, mean 109.1 ps                  release-3
-Static drop, ``VDD``                               1.32% of the supply, 66% of the 2% budget        release-3
-Static drop, ``VSS``                               0.79% of the supply, 40% of the 2% budget        release-3
-Sustained block interval, bench                    1,024 ``clk_core`` cycles (at most 1,024)        release-3
-Latency, beat 540 to the last ranking beat, bench  1,188 ``clk_core`` cycles (at most 1,200)        release-3
-Latency from offer, paced run, bench               1,190 ``clk_core`` cycles (at most 1,200)        release-3
-Power on the bench workload at 850 MHz             59.7 mW, SRAMs from estimates                    release-3
-Largest Liberty view difference from sign-off      -4.36 ps at SS and +3.06 ps at FF                release-3
+Placed cells                                       99,223 synthesized, 114,491 placed with taps     release-4
+Clock arrival at the registers, ``clk_core``, SS   341.0 to 452.9 ps, mean 392.0 ps                 release-4
+Clock arrival at the registers, ``clk_reg``, SS    140.3 to 172.0 ps, mean 146.2 ps                 release-4
+Clock arrival at the registers, ``clk_core``, FF   215.5 to 291.9 ps, mean 247.4 ps                 release-4
+Clock arrival at the registers, ``clk_reg``, FF    88.8 to 116.1 ps, mean 93.6 ps                   release-4
+Static drop, ``VDD``                               1.32% of the supply, 66% of the 2% budget        release-4
+Static drop, ``VSS``                               0.79% of the supply, 40% of the 2% budget        release-4
+Sustained block interval, bench                    1,024 ``clk_core`` cycles (at most 1,024)        release-4
+Latency, beat 540 to the last ranking beat, bench  1,188 ``clk_core`` cycles (at most 1,200)        release-4
+Latency from offer, paced run, bench               1,190 ``clk_core`` cycles (at most 1,200)        release-4
+Power on the bench workload at 850 MHz             56.8 mW, SRAMs from estimates                    release-4
+Largest Liberty view difference from sign-off      +4.80 ps at SS and +5.11 ps at FF                release-4
 =================================================  ===============================================  =========

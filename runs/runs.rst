@@ -5,7 +5,7 @@ One row for each run that decided something. Timing is at the slow corner
 (SS, 0.63 V, 100 C) in the function mode after detailed placement, with
 placement parasitics, ideal clocks, 5% OCV, 10% on the SRAMs and 35 ps of
 setup uncertainty. Overflow is from a trial global route. Runs route-1,
-route-2, route-3, eco-3, release-1, release-2 and release-3 are the exception: their timing is sign-off's, on the extracted routed layout with
+route-2, route-3, eco-3, release-1, release-2, release-3 and release-4 are the exception: their timing is sign-off's, on the extracted routed layout with
 propagated clocks, and its hold is the worst at any corner. Runs grt-4 and grt-5
 and the area trials give the flow's own figures after global routing (area-v1
 after the tree). Area is the standard-cell area after
@@ -40,6 +40,7 @@ area-v3b      sign-off    999bf18 (s)     +35.8      0           +1.8      0    
 area-v3w      global rt.  5c233a3 (t)     +4.7       0           +5.6      0          not run   not kept    ``area_3.rst``
 area-v3g      global rt.  5c233a3 (t)     -5.1       -5          -18.6     0          not run   not kept    ``area_3.rst``
 area-v3r      global rt.  5c233a3 (t)     +3.4       0           +5.5      0          not run   106,986     ``area_3.rst``
+release-4     sign-off    5c233a3 (u)     +25.0      0           +3.5      0          0 (d)     114,491     ``release_4.rst``
 =============  ==========  ==============  =========  ==========  ========  =========  ========  ==========  ===============================
 
 (a) With the lane and transform files as they stood in the working tree during
@@ -99,3 +100,7 @@ the same with hops bound at 40 um and long hops buffered (area-v3r, the
 script of commit 5c233a3; the other two are earlier forms of it, not
 committed). Timing from the flow's own global-route estimate; cells are
 placed cells by unit on the global routes.
+(u) Release 1.2: ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone
+with an empty build folder; its record is commit 29f8ed6, and ``signoff run
+--release`` at that commit on the same build gave SIGNOFF PASS. The same as
+area-v3r up to the global routes.

@@ -8,49 +8,44 @@ interleave four pairs each. It returns the pairs in rank order with cost, rate
 and distortion. The block is one flat ASAP7 macro at 850 MHz with six SRAM
 macros in an L-shaped outline.
 
-![routed layout](runs/release_2.png)
+![routed layout](runs/release_4.png)
 
-The picture is of release-2's final layout; release-3's gives the same
-picture byte for byte, since it draws cells and macros, not wires.
+The picture is of release-4's final layout.
 
 Colours: blue lane 0, green lane 1, orange row transform, purple column
 transform, cyan residual and input, yellow ranking, registers and control,
-light grey clock, repair and hold cells, dark grey SRAMs, red outlines the
-lane regions.
+mid grey clock, repair and hold cells (taps left out), dark grey SRAMs, red
+outlines the lane regions, black the pins, light grey free rows.
 
-The block is **signed off** as release 1.1: run release-3, a `make signoff`
-from a fresh clone of commit 94c73eb with an empty `build/`, built the layout,
-and its `signoff run signoff/rdo_ranker.toml --release` gave `SIGNOFF PASS`
-(29 checks passed in both modes at every corner, 5 not applicable), with every
-own check passing (`runs/release_3.rst`). After `runs/signoff.csv` took in
-release-3's figures (commit 0863ad7, records only), `signoff run --release`
-on the same build passed again. Release 1.1 changes only the back
-end of release 1.0: hold repair, the clock tree's leaves and the ECO's
-routing. The RTL, the outline, the pins and the function are those of
-release 1.0, and so are the sign-off limits. What the block still misses
-against the specification, its size, is not a sign-off check; it stands in
-`signoff/pending` as an own row.
+The block is **signed off** as release 1.2: run release-4, a `make signoff`
+from a fresh clone of commit 5c233a3 with an empty `build/`, built the
+layout, its sign-off step renewed `runs/signoff.csv` (`--record`), and with
+that file committed (commit 29f8ed6), `signoff run
+signoff/rdo_ranker.toml --release` on the same build gave `SIGNOFF PASS`
+(29 checks passed in both modes at every corner, 5 not applicable), with
+every own check passing (`runs/release_4.rst`).
 
-Main has moved on towards release 1.2, which has not been run. Its synthesis
-maps the carry-save trees' full adders onto the kit's `FAx1` and `HAxp5` and
-every adder as a Brent-Kung tree (commit c6c2fc2, `runs/area_1.rst`), which
-takes the design from 124,918 to 99,223 synthesized cells on the frozen
-outline, and hold is fixed on the global routes alone, with one chain for the
-short endpoints of a net. Trial area-v3b took that flow to the GDS and the
-views: setup +35.8 ps at SS, hold +1.8 ps at FF, 108,631 placed cells, 56.8 mW,
-and every sign-off check it ran passed but `goals`, which lacked the bench's figures because the bench checks were left out (`runs/area_2.rst`). Its 3,293 hold
-cells are 3.03% of the placed cells, over the target of 3%, and stand in
-`signoff/pending` as an own row.
+Release 1.2 changes synthesis and the stages its netlist feeds. Every adder
+is a Brent-Kung tree and the carry-save trees' full and half adders are the
+kit's `FAx1` and `HAxp5` (commit c6c2fc2, `runs/area_1.rst`), hold is fixed
+on the global routes alone with one chain for the short endpoints of a net
+(commit a7acaff), and the scan chains follow the clock leaves by their
+arrival (commit 5c233a3, `runs/area_3.rst`). That took the design from
+124,918 to 99,223 synthesized cells, under the specification's ceiling of
+100,000, and the hold cells from 3,857 to 2,925. The RTL, the testbench and
+its data, the outline, the pins, the macro placement, the power grid and the
+sign-off limits are release 1.1's. What the block still misses against the
+specification, its size against the planned 50,000 cells, is not a sign-off
+check; it stands in `signoff/pending` as an own row.
 
-An earlier build of release 1.1, run release-2 from commit a826d5d, was
-signed off at commit df25a23 (`runs/release_2.rst`); its ECO routing needed
-two attempts, which commit 94c73eb brought to one (`runs/eco_route.rst`).
-The two builds are the same up to the ECO's placed database, byte for byte.
-
-Release 1.0 is commit d8ce4d4 (run release-1, `runs/release_1.rst`; its
-checkout moved to commit 71509f7, which changes only `signoff/pending`, before
-its sign-off step). It stays buildable by `make signoff` from its own
-checkout.
+Release 1.1 is commit 94c73eb (run release-3, `runs/release_3.rst`; records
+in commits 0863ad7 and 6c4e731), and release 1.0 is commit d8ce4d4 (run
+release-1, `runs/release_1.rst`; its checkout moved to commit 71509f7, which
+changes only `signoff/pending`, before its sign-off step). Each commit
+builds by `make signoff` from its own checkout with the tools named below;
+neither was rebuilt for release 1.2. An earlier build of
+release 1.1, run release-2 from commit a826d5d, was signed off at commit
+df25a23 (`runs/release_2.rst`).
 
 The RTL is frozen at commit 277ff10, with one later fix of the lane's
 deferred winner read (review finding A1-2, commit e5341bd) and one rewrite of
@@ -61,48 +56,57 @@ from (142.56, 130.68).
 
 ## Targets and results
 
-Release 1.1's figures are from run release-3 (`runs/release_3.rst`, commit
-94c73eb), judged by `signoff run --release`, and release 1.0's from run
-release-1 (`runs/release_1.rst`, commit d8ce4d4). `runs/signoff.csv`
-holds release 1.1's figures, written by `signoff run --record` on the
-release-3 build after its release sign-off, which had judged its record
-against release-2's figures and passed.
+Release 1.2's figures are from run release-4 (`runs/release_4.rst`, commit
+5c233a3), judged by `signoff run --release`, and release 1.1's from run
+release-3 (`runs/release_3.rst`, commit 94c73eb). `runs/signoff.csv` holds
+release 1.2's figures, written by `signoff run --record` in release-4's
+`make signoff`.
 
-| Target | Specification | Release 1.0 (release-1, d8ce4d4) | Release 1.1 (release-3, 94c73eb) | Status |
+| Target | Specification | Release 1.1 (release-3, 94c73eb) | Release 1.2 (release-4, 5c233a3) | Status |
 |---|---|---|---|---|
-| Core clock, setup | 850 MHz (1,176 ps), 35 ps uncertainty, 5% OCV | func: +23.4 ps at SS, +299.4 at TT, +358.0 at FF | func: +28.9 ps at SS, +301.9 at TT, +361.2 at FF | Met |
-| Shift, setup | 100 MHz | +904.9 ps at SS | +914.7 ps at SS | Met |
-| Hold | 8 ps uncertainty | func and shift: +17.3 ps at SS, +14.1 at TT, +5.9 at FF | func and shift: +14.4 ps at SS, +11.2 at TT, +2.9 at FF (-11.1 ps before the ECO) | Met |
-| Clock-pin slew at TT | at most 60 ps (54 ps, 10% under, as the project's goal) | 59.2 ps at worst of 17,016 pins, after an ECO leaf buffer | 40.6 ps at worst; 48.9 ps at SS and 37.4 ps at FF; 35.7 ps at TT after the tree; no ECO leaf buffer | Met |
-| Hold cells | about 3% of the placed cells | 6,928 (5.1%), 129 of them in the ECO | 3,857 (2.9%), 329 of them in the ECO | Met |
-| ECO routing | one attempt | two attempts (stop on `DRT-1231`) | one attempt, 1,692 s (release-2: two attempts, stop on `DRT-1231` at another pin) | Met |
-| Slew and capacitance, Liberty | at most 320 ps | no pin over | no pin over (270 ps at worst) | Met |
+| Core clock, setup | 850 MHz (1,176 ps), 35 ps uncertainty, 5% OCV | func: +28.9 ps at SS, +301.9 at TT, +361.2 at FF | func: +25.0 ps at SS, +301.0 at TT, +359.5 at FF | Met |
+| Shift, setup | 100 MHz | +914.7 ps at SS | +941.3 ps at SS | Met |
+| Hold | 8 ps uncertainty | func and shift: +14.4 ps at SS, +11.2 at TT, +2.9 at FF (-11.1 ps before the ECO) | func and shift: +18.6 ps at SS, +11.1 at TT, +3.5 at FF (-0.9 ps before the ECO) | Met |
+| Clock-pin slew at TT | at most 60 ps (54 ps, 10% under, as the project's goal) | 40.6 ps at worst; 48.9 ps at SS and 37.4 ps at FF; 35.7 ps at TT after the tree; no ECO leaf buffer | 31.6 ps at worst; 45.5 ps at SS (an SRAM clock pin) and 31.7 ps at FF; 31.4 ps at TT after the tree; no ECO leaf buffer | Met |
+| Hold cells | at most 3% of the placed cells | 3,857 (2.9%), 329 of them in the ECO | 2,925 (2.7% of 108,290), 83 of them in the ECO | Met |
+| ECO routing | one attempt | one attempt, 1,692 s (release-2: two attempts, stop on `DRT-1231` at another pin) | one attempt, 1,844 s | Met |
+| Slew and capacitance, Liberty | at most 320 ps | no pin over (270 ps at worst) | no pin over (285 ps at worst) | Met |
 | Port buffers | a buffer at every port | every port | every port | Met |
 | Sustained block interval | at most 1,024 cycles | 1,024 | 1,024 | Met |
 | Latency, last prediction row to last ranking beat | at most 1,200 cycles | 1,188 from acceptance (back-to-back), 1,190 from offer (paced) | the same | Met |
-| State recurrence | at most 4 cycles, no multicycle path | 4 (interval / 256) | 4, measured in every bench run by the lane checker | Met |
-| Size | about 50,000 placed cells, ceiling 100,000 | 124,918 synthesized; 136,956 placed (143,157 with taps) | 124,918 synthesized; 133,874 placed (140,075 with taps) | Missed (own pending row) |
-| Utilization over the L | 52% from synthesis | 51.9% from synthesis, 55.8% placed | 51.9% from synthesis, 55.3% placed | Met |
+| State recurrence | at most 4 cycles, no multicycle path | 4, measured in every bench run by the lane checker | the same | Met |
+| Size | about 50,000 placed cells, ceiling 100,000 | 124,918 synthesized; 133,874 placed (140,075 with taps) | 99,223 synthesized; 108,290 placed (114,491 with taps) | Ceiling met; plan missed (own pending row) |
+| Cell area | recorded | 18,632 um2 placed standard cells | 16,043 um2 | Recorded |
+| Utilization over the L | 52% from synthesis, when the outline was derived | 51.9% from synthesis, 55.3% placed | 46.3% from synthesis, 49.6% placed | Outline frozen (below) |
 | Outline | L with a north-east notch of about 40% x 45% | 237.60 x 237.60 um, notch 95.04 x 106.92 um | the same | Frozen |
-| Routing | no overflow, no DRC marker | no overflow at global route, 0 router violations after the ECO, 0.805 m | the same, 0.768 m | Met |
+| Routing | no overflow, no DRC marker | no overflow at global route, 0 router violations after the ECO, 0.768 m | no overflow at global route, 0 router violations after the ECO, 0.657 m | Met |
 | DRC, LVS | the kit's deck, and every pin traced | pass | pass | Met |
-| IR drop | at most 2% | 1.32% on VDD, 0.79% on VSS | the same | Met |
-| Power | recorded | 60.3 mW on the bench workload at 850 MHz, 0.63 mW of it in hold cells (SRAMs from the specification's estimates) | 59.7 mW, 0.30 mW of it in hold cells (estimates likewise) | Recorded |
+| IR drop | at most 2% | 1.32% on VDD, 0.79% on VSS | 1.32% on VDD, 0.79% on VSS | Met |
+| Power | recorded | 59.7 mW on the bench workload at 850 MHz (0.95 mW leakage), 0.30 mW of it in hold cells (SRAMs from the specification's estimates) | 56.8 mW (0.93 mW leakage), 0.27 mW of it in hold cells (estimates likewise) | Recorded |
 | Equivalence, crossings, structure, gate-level bench | pass | pass | pass | Met |
-| RTL against the final netlist | pass | every register and SRAM input proved; 199 of 52,007 points rest on the random runs | the same | Met |
-| Coverage | 90% of lines and branches | passes | 99.8% of lines and branches | Met |
-| Mutants | 26 of 30 and 14 of 20 caught | passes; 3 survivors proved equivalent, 1 caught by a unit bench | 30 of 30 and 16 of 20; the same survivors | Met |
-| Scan | 16 core chains and one register chain, shifted | 17 chains pass the shift simulation on the final netlist | the same | Met |
-| Lane groups, SLVT, pins, ports | each lane box under 4,800 um2, apart; SLVT at most 25%; a buffer at every port | 3,364 and 3,367 um2; 37 SLVT cells; every floorplan and port item passes | the same | Met |
-| Hand-off views | timed as sign-off times the block | `check-views` passes on the final database; Liberty within -4.39 ps of flat timing at SS and +3.21 ps at FF | `check-views` passes; within -4.36 ps at SS and +3.06 ps at FF | Met |
-| Reset | no control output unknown after reset | `make reset-sim` passes | passes | Met |
-| CI time | about 20 minutes | 663 s on a fresh clone of commit faf95f7 | 661 s on a fresh clone of commit 94c73eb | Met |
+| RTL against the final netlist | pass | every register and SRAM input proved; 199 of 52,007 points rest on the random runs | every register and SRAM input proved; 194 of 52,013 points rest on the random runs | Met |
+| Coverage | 90% of lines and branches | 99.8% of lines and branches | the same | Met |
+| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 16 of 20; 3 survivors proved equivalent, 1 caught by a unit bench | the same | Met |
+| Scan | 16 core chains and one register chain, shifted | 17 chains pass the shift simulation on the final netlist | the same, with the chains ordered by clock arrival | Met |
+| Lane groups, SLVT, pins, ports | each lane box under 4,800 um2, apart; SLVT at most 25%; a buffer at every port | 3,364 and 3,367 um2; 37 SLVT cells; every floorplan and port item passes | 2,503 um2 each; 365 SLVT cells (0.3%); every floorplan and port item passes | Met |
+| Hand-off views | timed as sign-off times the block | `check-views` passes; within -4.36 ps at SS and +3.06 ps at FF | `check-views` passes (57 checks); within +4.80 ps at SS and +5.11 ps at FF | Met |
+| Reset | no control output unknown after reset | passes | passes | Met |
+| CI time | about 20 minutes | 661 s on a fresh clone of commit 94c73eb | 859 s on a fresh clone of commit 29f8ed6 (16 of 16 steps, empty `HOME`) | Met |
 
-In release-3's `make signoff` every own check passed on the final database:
-`check-final`, `clock-slew`,
-`clock-slew-final`, `hold-census`, `bench-figures`, `recurrence-runs`,
-`scan-sim` (17 chains of the final netlist), `reset-sim`, `check-views` and
-`compare-liberty`.
+Release 1.0 (commit d8ce4d4) had +23.4 ps of setup at SS, +5.9 ps of hold
+at FF, 6,928 hold cells (5.1%), a clock pin at 59.2 ps at TT after an ECO
+leaf buffer, an ECO routed in two attempts and 60.3 mW (`runs/release_1.rst`).
+
+The outline froze with the RTL at 52% utilization from release 1.0's
+synthesis. Release 1.2 keeps it, so its utilization from synthesis is
+46.3%; `make check-floorplan` fails on any other box or notch and reports
+the figure beside the 52% (specification, "Floorplan"). A smaller outline
+would be a derivative of its own.
+
+In release-4's `make signoff` every own check passed on the final database:
+`check-final`, `clock-slew`, `clock-slew-final`, `hold-census`,
+`bench-figures`, `recurrence-runs`, `scan-sim` (17 chains of the final
+netlist), `reset-sim`, `check-views` and `compare-liberty`.
 
 ## Timing
 
@@ -140,7 +144,7 @@ their cover). Run records are under `runs/`.
 | `make model`, `make cases` | Reference model tests; regenerates the bench inputs in `tests/cases/` |
 
 The test command that CI runs is `make test`; its steps run side by side and
-took 661 s on a fresh clone of commit 94c73eb. Detailed routing needs about
+took 859 s on a fresh clone of commit 29f8ed6. Detailed routing needs about
 45 GB of memory at 12 threads (`ROUTE_THREADS`), and each attempt of the
 ECO's routing about 42 GB and 28 minutes.
 
@@ -156,16 +160,22 @@ are the project's own and read the platform files where they lie.
 ## Known weaknesses
 
 * The ECO's pin-access rule reads only each pin's preferred access point,
-  so it takes the wires off more nets than the router would stop on (2,776
-  in release 1.1, against the 1,076 of release-2's rule), and it leaves M1
+  so it takes the wires off more nets than the router would stop on (5,169
+  in release 1.2 and 2,776 in release 1.1, against the 1,076 of release-2's
+  rule), and it leaves M1
   pins and the SRAMs' pins out by reasoning, not by a measurement
   (`runs/eco_route.rst`). The stage still allows four attempts.
-* The hold margin at FF is 2.9 ps (release 1.0: 5.9 ps). The worst hold
-  path runs from a state-file flop on its pair's gated clock into an ungated
-  loop register whose leaf arrives 61.7 ps later (release-3).
-* The design is 2.5 times its planned cell count, and over the
-  specification's ceiling of 100,000 cells (`runs/synth_cells.rst`): 124,918
-  synthesized cells in runs route-3, eco-3, release-1, release-2 and release-3, 69% of them in the two lanes. The cell
+* The hold margin at FF is 3.5 ps (release 1.1: 2.9 ps, release 1.0:
+  5.9 ps). The worst hold path runs from the column transform's output
+  register into a column-storage register behind its own clock gate, through
+  one hold cell (release-4).
+* The setup margin at SS is 25.0 ps (release 1.1: 28.9 ps), on lane 1's ACS
+  loop from the loop class register through the rate lookup and a `FAx1`
+  into `u_acs3` (release-4); trial area-v3b, with the chains in serpentine
+  order, had 35.8 ps on the same netlist.
+* The design is 2.0 times its planned cell count: 99,223 synthesized cells
+  in release 1.2 (124,918 in release 1.1), under the specification's ceiling
+  of 100,000 by 777 (`runs/area_1.rst`). The lanes hold 64% of them. The cell
   figure stands in `signoff/pending` as an own row.
 * Four mutants survive the sign-off benches (within its bars). Three are
   proved equivalent outside sign-off by `make mutant-proofs` (`formal/`): the
@@ -179,9 +189,9 @@ are the project's own and read the platform files where they lie.
   starts at least 40 cycles after the row pass ends the one before.
 * The bench cannot see an aborted block's internal work
   (`doc/design_review.rst`, L2).
-* The Liberty views differ from flat timing by up to 4.4 ps at the ports
-  (on the release-1 layout; `runs/liberty_compare.rst` for route-1), since the model is
-  measured from an ideal edge at each port.
+* The Liberty views differ from flat timing by up to 5.1 ps at the ports
+  (on the release-4 layout; `runs/liberty_compare.rst` for route-1), since
+  the model is measured from an ideal edge at each port.
 * The SRAM views are typical only, so every path through a macro, and the
   macros' power, are estimates. The macros have no layout and are black boxes
   in DRC and LVS.
