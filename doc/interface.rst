@@ -153,6 +153,7 @@ Address       Name              Access  Reset  Function
 0x003         ``RECIP``         RW, P   --     Bits 16:0, reciprocal of the step
 0x004         ``ESCAPE``        RW, P   --     Bits 15:0, λ-weighted rate of one escape bin
 0x005         ``BLOCKS``        RO      0      Number of rankings sent, wraps at 2**32
+0x006         ``DISCARDS``      RO      0      Bits 15:0, number of blocks discarded for their framing, holds at 65,535
 0x100-0x13B   ``TABLE[i]``      RW, P   --     Bits 15:0, rate table entry ``i = 30 q + 6 c + b``
 ============  ================  ======  =====  ============================================
 
@@ -165,6 +166,24 @@ Bit    Name                Function
 1      ``WRITE_REFUSED``   Sticky. A write to a protected register was refused. Write 1 to clear
 2      ``FRAME_ERROR``     Sticky. A block was discarded for its framing. Write 1 to clear
 =====  ==================  ====================================================
+
+``DISCARDS`` counts every block that sets ``FRAME_ERROR``: a block that ends
+early, and a block whose 544th beat has ``in_last`` low. Each such block counts
+once, whether or not ``FRAME_ERROR`` was already set, and writing 1 to clear
+``FRAME_ERROR`` leaves the count as it is. The count stops at 65,535 and stays
+there until the next core reset. Bits 31:16 read 0. A write to ``DISCARDS`` is
+acknowledged and ignored, like a write to ``BLOCKS``, and does not set
+``WRITE_REFUSED``. Release 2.0 reads 0 at this address.
+
+The core takes a read's value at one ``clk_core`` rising edge, the fifth after
+it first samples the request: that is, counting the first ``clk_core`` rising
+edge after the second ``clk_reg`` rising edge after ``reg_req`` rises as the
+first, at the fifth. A discarded block is counted at the second ``clk_core``
+rising edge after its last beat is transferred, when no earlier beat is still
+waiting in the input registers (beats wait there only while the transform
+reads the input memories). If a block is counted at the same edge at which a
+read takes its value, the read returns the count before that block, and the
+next read returns it.
 
 Registers marked P are protected. A write to them takes effect only while
 ``HOLD`` is set and ``IDLE`` is high. Otherwise the write is acknowledged as
@@ -188,7 +207,7 @@ must run while either reset is low.
 ============  ============================  ==============================================
 Reset         Minimum length                What it clears
 ============  ============================  ==============================================
-``rst_core_n``  32 ``clk_core`` cycles      All core state: blocks in flight and rankings not yet sent are dropped, ``HOLD`` is set, ``STATUS`` is cleared, ``BLOCKS`` is 0. Protected registers keep their values.
+``rst_core_n``  32 ``clk_core`` cycles      All core state: blocks in flight and rankings not yet sent are dropped, ``HOLD`` is set, ``STATUS`` is cleared, ``BLOCKS`` and ``DISCARDS`` are 0. Protected registers keep their values.
 ``rst_reg_n``   8 ``clk_reg`` cycles        The register port: ``reg_ack`` falls, and a request that has not been acknowledged is abandoned
 ============  ============================  ==============================================
 
@@ -207,7 +226,8 @@ A reset of one domain alone has these effects on the other:
   after the pin falls. While the register domain is in reset, no request
   reaches the core. An access that had not been acknowledged when the reset
   began may or may not have taken effect, and the host must repeat it. The
-  core keeps working and blocks are not affected. A request that is high when
+  core keeps working and blocks are not affected, and ``BLOCKS`` and
+  ``DISCARDS`` keep counting. A request that is high when
   the reset ends is taken as a new request.
 
 The 32-cycle minimum of ``rst_core_n`` covers the reset synchronizer and the

@@ -621,6 +621,79 @@ its routes back only when it finishes, so a stopped attempt leaves nothing of
 its own routing, and the next one routes every freed net again. The stage
 fails after four attempts.
 
+Release 2.1 ECO
+---------------
+
+Release 2.1 adds the ``DISCARDS`` register (see :doc:`interface`) to release
+2.0's routed layout as an ECO, on the same footprint and pins. It is a
+16-bit saturating count in ``u_regs.u_file``, stepped by the one-cycle
+``frame_error`` pulse of the input unit, that sets ``FRAME_ERROR``, so each
+discarded block counts once. The read multiplexer gains one input at address
+0x006. The count and the read data flops are on ``clk_core``, so no new
+crossing arises, and ``rst_core_n`` clears the count through the core's reset
+synchronizer like every other core register. A read takes the count of the
+cycle in which the access is carried out, so a block counted at that cycle's
+closing edge is seen by the next read.
+
+Release 2.0 stays as it is. Its RTL, testbench, bench data, synthesis script
+and flow are not edited, and ``make`` builds its database as release-5 did.
+The change lives in ``eco/``:
+
+==========================  ==============================================================
+File                        Content
+==========================  ==============================================================
+``eco/rtl.patch``           The RTL change, to ``rtl/register_file_core.sv`` alone
+``eco/tb.patch``            The testbench's added checks of the count
+``eco/eco.mk``              The ECO's stages
+``eco/scripts/``            Patch extraction, logic, placement, clock, scan and routing
+==========================  ==============================================================
+
+``make`` copies ``rtl/``, ``tb/`` and ``design.json`` to ``build/eco/src``,
+applies the patches there, and writes ``build/eco/design.json`` with the
+copy's paths. The copy is synthesized with the released
+``flow/scripts/synth.tcl``, and only ``register_file_core`` maps differently.
+
+The ECO's stages work on release 2.0's final database, which they read and
+never write. Each saves its database under ``build/eco``:
+
+1. ``eco/scripts/eco_cones.py`` compares the released and the patched
+   netlists. Each net gets a structural key from its driver's cell type and
+   the keys of its inputs, down to flop outputs, ports, macro pins and
+   constants. A register changes when it is new or when no released net has
+   its D input's key. A patched net whose key matches a released net whose
+   driver is still in the layout is taken from the layout; every other gate
+   in a changed register's fan-in is copied.
+2. ``eco/scripts/eco_logic.tcl`` takes the fill out, adds the copied gates
+   and the new flops (as the scan flops that the floorplan stage swaps in),
+   connects each changed register's D input to its new cone, and removes the
+   cells that are left without a load. Each new cell starts at the mean of
+   the pins it connects to, and is legalized into free sites with every
+   start cell locked, so no start cell moves. Each new flop joins the nearest
+   leaf net of the ``clk_core`` tree that clocks ungated registers, and the new
+   flops enter the nearest core scan chain between two neighbouring flops of
+   it. The chain report of the ECO is ``build/eco/reports/scan_chains_eco.txt``.
+3. ``eco/scripts/eco_logic_route.tcl`` routes the nets whose pins changed,
+   incrementally, with the rest of the wiring kept. Like the released ECO's
+   routing, an attempt that stops on a pin without an access point takes the
+   wires off the nets of the cells named, and the next attempt runs in a new
+   session.
+4. The released timing ECO follows on this database in ``build/eco``: the
+   fill, sign-off's extraction, ``flow/scripts/eco.tcl`` (port buffers, slew
+   and capacitance, setup sizing, hold with a 6 ps margin) and
+   ``flow/scripts/eco_route.tcl``. ``flow/scripts/final.tcl`` fills the result
+   and writes ``build/eco/final``, from which the GDS and the hand-off views
+   (``build/eco/views``) are made as for release 2.0.
+
+The ECO's sign-off configuration is ``signoff/rdo_ranker_eco.toml``. It
+includes the same limits, takes the patched copy's RTL, testbench and
+netlist, and its ``[frozen]`` table compares the ECO's final layout with
+release 2.0's final database. Ports, pins, pin order, outline, placement and
+clock tree must be unchanged, and so must the power grid's layers (M8, M9,
+V7, V8). The only exceptions are the cells that the patch removes and the new
+flops on the clock tree. The ECO's own goals bound the cells moved at 0, and
+the cells added and removed and the nets routed again by figures derived from
+the patch in ``runs/eco_1.rst``.
+
 Budgets
 -------
 
