@@ -175,15 +175,17 @@ there until the next core reset. Bits 31:16 read 0. A write to ``DISCARDS`` is
 acknowledged and ignored, like a write to ``BLOCKS``, and does not set
 ``WRITE_REFUSED``. Release 2.0 reads 0 at this address.
 
-The core takes a read's value at one ``clk_core`` rising edge, the fifth after
-it first samples the request: that is, counting the first ``clk_core`` rising
-edge after the second ``clk_reg`` rising edge after ``reg_req`` rises as the
-first, at the fifth. A discarded block is counted at the second ``clk_core``
-rising edge after its last beat is transferred, when no earlier beat is still
-waiting in the input registers (beats wait there only while the transform
-reads the input memories). If a block is counted at the same edge at which a
-read takes its value, the read returns the count before that block, and the
-next read returns it.
+A read takes the value of ``DISCARDS`` at one ``clk_core`` rising edge. Number
+the edges from the first ``clk_core`` rising edge after the second ``clk_reg``
+rising edge after ``reg_req`` rises, at which the core first samples the
+request, as edge 1: the value is taken at edge 5. A block is counted at the
+second ``clk_core`` rising edge after the edge at which its last beat is
+transferred, provided no earlier beat still waits in the input registers
+(beats wait there only while the transform reads the input memories). If a
+block is counted at the edge at which a read takes its value, the read
+returns the count before that block, and the next read returns it. A block
+counted at the edge at which a write of 1 clears ``FRAME_ERROR`` leaves
+``FRAME_ERROR`` set.
 
 Registers marked P are protected. A write to them takes effect only while
 ``HOLD`` is set and ``IDLE`` is high. Otherwise the write is acknowledged as
