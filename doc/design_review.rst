@@ -397,3 +397,104 @@ right. Its findings:
      - Both corrected.
      - None needed.
      - Passed (text)
+
+Release 2.1 review
+------------------
+
+The plan of release 2.1 (the ``DISCARDS`` register, its interface text and
+the ECO on release 2.0's routed layout) was given to an independent reader
+with the requirements and the specification. The reader worked the RTL with
+the patch cycle by cycle, matched the released and patched netlists with a
+structural key of its own, and queried release-5's final database with
+sign-off's extraction (clock leaves of ``u_regs.u_file``, 16 flops added to one
+leaf, the endpoints under 6 ps of hold at FF, fill and non-default rules). It
+ran no flow stage, no bench and no sign-off check. These held without a
+finding: ``DISCARDS`` reads 0 after ``rst_core_n``, also for a read waiting in
+the port, and ``rst_reg_n`` alone leaves it counting; the count holds at
+65,535, and one-beat blocks, beat 543 with ``in_last`` low, discards through
+the skid register and back-to-back discards each count once; a write to 0x006
+does not set ``WRITE_REFUSED``; ports, pins, pin order, outline and the power
+layers cannot change; synthesized cells stay under 100,000. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - E1
+     - The read's edge was given two ways, one edge apart ("the fifth after it first samples the request" is C6, the count from C1 is C5), and the count's edge was framed from a transfer cycle, so a bench written from the text could aim one edge off.
+     - Moderate
+     - The interface numbers the edges from the core's first sample of the request (edge 1) and gives edge 5 for the read, and the count at the second edge after the edge at which the last beat is transferred.
+     - The framing run's reads at the edge of an increment, offsets -3 to +3.
+     - Passed (14 reads on the patched RTL; offset 0 returns the count before the block)
+   * - E2
+     - ``design.json`` already has twelve bench runs, sign-off's most, so a run of its own for the count fails the design check; saturation needs at least 131,072 cycles.
+     - Serious
+     - The count's checks run at the end of the framing run, with no new entry. The twelve runs take about 11 s on the RTL against 7 s released.
+     - Sign-off's design, bench, coverage and mutants on the ECO's configuration; gate-level runs in its sign-off.
+     - Passed (design, bench, coverage in CI's function step)
+   * - E3
+     - Release 2.0's ECO fixes hold to 6 ps at every endpoint, and release 2.0's layout holds 52 endpoints between 0 and 6 ps at FF, none on the patch's paths, so reusing it adds hold cells in both lanes and the column transform.
+     - Serious
+     - The ECO's own timing stage fixes hold to 6 ps only at the patch's endpoints and to 0 ps elsewhere.
+     - ``make eco-hold-census``: the ECO's hold cells by class.
+     - Open (release run)
+   * - E4
+     - Release 2.0's access rule frees nets over the whole layout whatever the patch (5,287 in release-5), so a bound on the nets routed again taken from the patch fails by an order of magnitude.
+     - Serious
+     - Both routing stages of the ECO apply the rule near their own cells alone, as trial eco-n1 did.
+     - Sign-off's frozen figures against the goals.
+     - Open (release run)
+   * - E5
+     - Routing the patch without the access rule, and reacting to DRT-1231 only after a stop, is what stopped eco-3, release-1 and release-2; "routed in one attempt" was undefined across two routing stages.
+     - Moderate
+     - Both stages take the wires off the nets stranded near their cells before routing, and the one-attempt target applies to each.
+     - The attempts of ``logic_route`` and ``timing_route``.
+     - Open (release run)
+   * - E6
+     - "Only ``register_file_core`` maps differently" was false (``u_lane0.u_quant_candidates`` has one cell more), and a structural rule alone flags 74 endpoints, including 16 lane-0 quantizer registers and three clock-gate enables.
+     - Moderate
+     - ``eco_cones.py`` treats clock-gate enables as endpoints, and proves an unmatched register's input equal to a released net by simulation and a SAT check before it reuses it. The specification describes it.
+     - Sign-off's equivalence of the ECO's final netlist with the patched copy's.
+     - Passed on the logic stage's database (equiv and structure); open on the release run
+   * - E7
+     - Every ungated leaf of ``u_regs.u_file`` already holds 16 sinks, the tree's cluster size. Sixteen new flops on one leaf would take its slew at TT from 24.5 to about 37 ps and its arrival at FF about 4.6 ps later.
+     - Minor
+     - A leaf takes at most four new flops, the nearest leaves first.
+     - ``make eco-clock-slew-final``; hold at FF.
+     - Open (release run)
+   * - E8
+     - The plan did not say where the new flops' ``SE`` joins, whether their scan neighbours share a leaf, or whether the 40 um hop rule holds.
+     - Minor
+     - ``SE`` joins the scan-enable leaf net of the nearest start flop, at most four new flops a net, and the chain is entered at the hop nearest to the new flops. The record gives the hop lengths.
+     - ``make eco-scan-sim`` on the final netlist; the ECO record.
+     - Open (release run)
+   * - E9
+     - Release 2.0's ECO locks only cells whose master is unchanged, so a start cell that it resizes can move up to 40 um.
+     - Minor
+     - The ECO's timing stage locks every cell of the patched layout and fails if one moved; the goal bounds moved cells at 0.
+     - Sign-off's ``cells_moved``.
+     - Open (release run)
+   * - E10
+     - The fill (140,331 cells) is taken out and put in again, and the plan did not say whether the frozen placement check counts it.
+     - Minor
+     - Checked on the trial's final layout.
+     - Sign-off's frozen check.
+     - Open (release run)
+   * - E11
+     - A block counted at the edge at which a write of 1 clears ``FRAME_ERROR`` leaves the flag set, which the interface did not say.
+     - Minor
+     - The interface says so.
+     - RTL read (the flag's set term wins over the clear).
+     - Passed (text)
+   * - E12
+     - The patch adds 139 synthesized cells by sign-off's count, not 145 (Yosys's count includes the macros), and the plan did not name the files and the extraction step of each stage.
+     - Minor
+     - The specification names each stage's files, and the record gives sign-off's count.
+     - Sign-off's ``synth_cells`` on the ECO's configuration.
+     - Open (release run)

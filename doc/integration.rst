@@ -18,6 +18,26 @@ registers on a smaller outline, derived again at 52% utilization from the
 netlist's area, with new pin places. Every measured figure below is from
 run release-5 and is collected in the figures table at the end.
 
+Changes from release 2.0
+------------------------
+
+Release 2.1 adds the read-only register ``DISCARDS`` at 0x006, the number of
+blocks discarded for their framing (*Interface*, section *Registers*). It is
+an ECO on release 2.0's routed layout, so a chip that placed release 2.0
+keeps its placement and its routing to the block:
+
+* The abstract is the same. ``make eco-lef`` compares the ECO's LEF with
+  release 2.0's and fails if they differ.
+* Ports, pin places, pin order, outline and the M8 and M9 supply straps are
+  unchanged, as sign-off's frozen check holds them.
+* Take the new netlist, GDS, SPEF, constraints and the Liberty views at SS
+  and FF from ``build/eco/views/``. The port timing moves by at most the
+  figures in the table at the end.
+* Firmware that reads 0x006 as an unmapped address now reads the count.
+  A write to 0x006 is ignored, as before.
+* Scan chain 4 is 16 flops longer, 1,074 flops against 1,058 in release 2.0,
+  so the longest chain shifts in 1,074 cycles.
+
 Changes from release 1.x
 ------------------------
 

@@ -659,30 +659,52 @@ never write. Each saves its database under ``build/eco``:
 1. ``eco/scripts/eco_cones.py`` compares the released and the patched
    netlists. Each net gets a structural key from its driver's cell type and
    the keys of its inputs, down to flop outputs, ports, macro pins and
-   constants. A register changes when it is new or when no released net has
-   its D input's key. A patched net whose key matches a released net whose
-   driver is still in the layout is taken from the layout; every other gate
-   in a changed register's fan-in is copied.
+   constants. ABC maps the whole module again, so many nets of the patched
+   ``register_file_core`` have no equal key although their function is
+   unchanged. A register or clock-gate enable whose key has no match is
+   therefore compared by simulation with the released nets, and a candidate
+   of equal simulation is proved equal by a SAT check of the two cones before
+   it is reused. A register whose input is neither matched nor proved equal
+   changes, and the gates of its fan-in are copied down to nets that are
+   matched or proved and whose driver is still in the layout.
 2. ``eco/scripts/eco_logic.tcl`` takes the fill out, adds the copied gates
-   and the new flops (as the scan flops that the floorplan stage swaps in),
+   (named ``u_regs.u_file.eco_cell_N``) and the new flops (as the scan flops
+   that the floorplan stage swaps in, ``SE`` on the buffered ``scan_en`` net),
    connects each changed register's D input to its new cone, and removes the
    cells that are left without a load. Each new cell starts at the mean of
    the pins it connects to, and is legalized into free sites with every
    start cell locked, so no start cell moves. Each new flop joins the nearest
-   leaf net of the ``clk_core`` tree that clocks ungated registers, and the new
-   flops enter the nearest core scan chain between two neighbouring flops of
-   it. The chain report of the ECO is ``build/eco/reports/scan_chains_eco.txt``.
-3. ``eco/scripts/eco_logic_route.tcl`` routes the nets whose pins changed,
-   incrementally, with the rest of the wiring kept. Like the released ECO's
-   routing, an attempt that stops on a pin without an access point takes the
-   wires off the nets of the cells named, and the next attempt runs in a new
-   session.
-4. The released timing ECO follows on this database in ``build/eco``: the
-   fill, sign-off's extraction, ``flow/scripts/eco.tcl`` (port buffers, slew
-   and capacitance, setup sizing, hold with a 6 ps margin) and
-   ``flow/scripts/eco_route.tcl``. ``flow/scripts/final.tcl`` fills the result
-   and writes ``build/eco/final``, from which the GDS and the hand-off views
-   (``build/eco/views``) are made as for release 2.0.
+   leaf net of the ``clk_core`` tree that clocks ungated registers, at most
+   four new flops a leaf, with no new clock buffer. The leaves there hold 16
+   flops each, the tree's cluster size, and sixteen more on one leaf would
+   make it about 5 ps later at FF. Each new flop's ``SE`` joins the
+   scan-enable net of its nearest start flop, four a net. The new flops enter
+   the core scan chain whose hop passes nearest to them, between the hop's
+   two flops, in a short order. The ECO's chain report is
+   ``build/eco/reports/scan_chains_eco.txt``.
+3. ``eco/scripts/eco_logic_route.tcl`` routes the changed nets globally and
+   in detail, with the rest of the wiring kept. Release 2.0's access rule
+   takes the wires off every net stranded on a pin away from its access
+   points anywhere in the layout, about 5,100 nets on this database, which
+   would reroute 20 times the patch's nets. The ECO applies the rule only
+   near its own cells (``eco/scripts/eco_access_near.tcl``), as trial eco-n1
+   did on release-4's database, where it freed 578 nets in place of 5,169 and
+   the routing finished clean in one attempt. A stop on a pin farther away
+   takes the wires off the nets of the cells named, and the next attempt runs
+   in a session of its own, as in release 2.0's ECO.
+4. The fill goes in again for sign-off's extraction, and
+   ``eco/scripts/eco_timing.tcl`` times the patched layout on it. Slew,
+   capacitance and the setup sizing within 30 ps follow release 2.0's ECO.
+   Hold is fixed to its 6 ps margin only at the patch's endpoints (the D and
+   SI pins of the patch's registers, of the flop that the new scan flops feed
+   and of every flop on the clock leaves that took new flops) and to 0 ps
+   elsewhere. Release 2.0's layout holds 52 endpoints between 0 and 6 ps at
+   FF, none on the patch's paths, and the released ECO's margin would give
+   them cells that the patch does not need. The stage fails if a cell of the
+   patched layout moves. ``eco/scripts/eco_route_near.tcl`` routes its nets
+   with the same rule near its cells, and ``flow/scripts/final.tcl`` fills the
+   result and writes ``build/eco/final``, from which the GDS and the hand-off
+   views (``build/eco/views``) are made as for release 2.0.
 
 The ECO's sign-off configuration is ``signoff/rdo_ranker_eco.toml``. It
 includes the same limits, takes the patched copy's RTL, testbench and
@@ -692,7 +714,16 @@ clock tree must be unchanged, and so must the power grid's layers (M8, M9,
 V7, V8). The only exceptions are the cells that the patch removes and the new
 flops on the clock tree. The ECO's own goals bound the cells moved at 0, and
 the cells added and removed and the nets routed again by figures derived from
-the patch in ``runs/eco_1.rst``.
+the patch in ``runs/eco_1.rst``: at most 320 cells added (the patch's 254 and
+one for each D and SI pin of its 33 registers), at most 106 removed (the
+cells it leaves dead) and at most 1,000 nets routed again (its 440 changed
+nets, two for each of its cells under the access rule, and 50 for the timing
+ECO). The exceptions are written by ``eco/scripts/frozen_except.py`` from the
+logic stage's report.
+
+``make signoff`` builds release 2.0 to its views first. Release 2.0's
+sign-off and own checks then run beside the ECO's stages, and the ECO's
+sign-off and own checks follow on its final layout.
 
 Budgets
 -------

@@ -56,14 +56,14 @@ ECO_SCRIPTS := eco/scripts
 ECO_FINAL := $(ECO_BUILD)/final
 ECO_PATCH_JSON := $(ECO_BUILD)/patch.json
 ECO_CHAINS := $(ECO_REPORTS)/scan_chains_eco.txt
-ECO_ENV := BUILD_DIR=$(ECO_BUILD) FLOW_CORNERS="ss ff"
+ECO_ENV := BUILD_DIR=$(ECO_BUILD) ECO_SCRIPTS=$(ECO_SCRIPTS) FLOW_CORNERS="ss ff"
 
 .PHONY: eco-patch eco-logic eco-route eco-timing eco-final eco-gds
 
 eco-patch: $(ECO_PATCH_JSON)
 eco-logic: $(ECO_BUILD)/6_1_logic.odb
-eco-route: $(ECO_BUILD)/5_2_route.odb
-eco-timing: $(ECO_BUILD)/5_3_eco.odb
+eco-route: $(ECO_BUILD)/6_2_logic_route.odb
+eco-timing: $(ECO_BUILD)/6_4_timing.odb
 eco-final: $(ECO_FINAL)/rdo_ranker.odb
 eco-gds: $(ECO_FINAL)/rdo_ranker.gds
 
@@ -83,14 +83,15 @@ endef
 
 # Route in sessions of their own, at most four: the script exits with 3 and writes
 # $(3) when the next attempt has work to do. The first argument is the script, the
-# second the log's name, the third the retry database, the fourth the first input.
+# second the log's name, the third the retry database, the fourth the first input, the
+# fifth sets variables for every attempt.
 define eco_attempts
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
-	@input=$(4); start=$$(date +%s); \
+	@input=$(strip $(4)); start=$$(date +%s); \
 	for attempt in 1 2 3 4; do \
 	  echo "=== eco stage $(2), attempt $$attempt"; \
 	  log=$(ECO_LOGS)/$(2)_$$attempt.log; \
-	  $(ECO_ENV) ECO_ROUTE_INPUT=$$input ECO_ATTEMPT=$$attempt ROUTE_THREADS=$(ROUTE_THREADS) \
+	  $(ECO_ENV) $(5) ECO_ROUTE_INPUT=$$input ECO_ATTEMPT=$$attempt ROUTE_THREADS=$(ROUTE_THREADS) \
 	    $(OPENROAD) -no_init -exit $(1) > $$log 2>&1; status=$$?; \
 	  grep -E "^ECO (logic )?route attempt" $$log; \
 	  if [ $$status -eq 0 ]; then \
@@ -111,7 +112,7 @@ $(ECO_PATCH_JSON): $(ECO_BUILD)/patch.hash
 	@mkdir -p $(ECO_LOGS)
 	@echo "=== eco stage cones"
 	@set -o pipefail; $(PYTHON) $(ECO_SCRIPTS)/eco_cones.py --released $(ECO_RELEASED_NETLIST) \
-	  --patched $(ECO_NETLIST) --layout $(dir $(ECO_START_DB))rdo_ranker.v --out $@.new 2>&1 | tee $(ECO_LOGS)/cones.log
+	  --patched $(ECO_NETLIST) --layout $(ECO_START_DB) --work $(ECO_BUILD)/cones --out $@.new 2>&1 | tee $(ECO_LOGS)/cones.log
 	@mv $@.new $@
 
 # The patch in the layout: new cells placed, clocked and scanned, dead cells removed
@@ -124,19 +125,19 @@ $(ECO_BUILD)/6_1_logic.odb: $(ECO_BUILD)/logic.hash
 
 # The changed nets routed on the kept wiring
 $(ECO_BUILD)/logic_route.hash: $(ECO_BUILD)/6_1_logic.odb $(SESSION_SCRIPTS) $(ECO_SCRIPTS)/eco_logic_route.tcl \
-    $(FLOW_SCRIPTS)/eco_nets.tcl FORCE
+    $(FLOW_SCRIPTS)/eco_nets.tcl $(FLOW_SCRIPTS)/eco_access.tcl FORCE
 	$(hash_inputs)
-$(ECO_BUILD)/5_2_route.odb: $(ECO_BUILD)/logic_route.hash
-	$(call eco_attempts,$(ECO_SCRIPTS)/eco_logic_route.tcl,logic_route,$(ECO_BUILD)/6_2_logic_retry.odb,$(ECO_BUILD)/6_1_logic.odb)
+$(ECO_BUILD)/6_2_logic_route.odb: $(ECO_BUILD)/logic_route.hash
+	$(call eco_attempts,$(ECO_SCRIPTS)/eco_logic_route.tcl,logic_route,$(ECO_BUILD)/6_2_logic_retry.odb,\
+	  $(ECO_BUILD)/6_1_logic.odb,ECO_ROUTE_OUTPUT=$@ ECO_ROUTE_RETRY=$(ECO_BUILD)/6_2_logic_retry.odb)
 
-# From here on release 2.0's own timing ECO, in the ECO's folder: fill for sign-off's
-# extraction, then port buffers, slew, setup sizing and hold on that extraction, and
-# the touched nets routed again
-$(ECO_BUILD)/route_fill.hash: $(ECO_BUILD)/5_2_route.odb $(SESSION_SCRIPTS) $(FLOW_SCRIPTS)/final.tcl \
+# Fill for sign-off's extraction of the patched layout, as release 2.0's flow does before
+# its ECO
+$(ECO_BUILD)/route_fill.hash: $(ECO_BUILD)/6_2_logic_route.odb $(SESSION_SCRIPTS) $(FLOW_SCRIPTS)/final.tcl \
     $(FLOW_SCRIPTS)/net_names.tcl FORCE
 	$(hash_inputs)
 $(ECO_BUILD)/route_fill/rdo_ranker.odb: $(ECO_BUILD)/route_fill.hash
-	$(call eco_stage,$(FLOW_SCRIPTS)/final.tcl,route_fill,FINAL_INPUT=5_2_route.odb FINAL_OUTPUT=route_fill)
+	$(call eco_stage,$(FLOW_SCRIPTS)/final.tcl,route_fill,FINAL_INPUT=6_2_logic_route.odb FINAL_OUTPUT=route_fill)
 
 ECO_SPEF_OUT := $(ECO_BUILD)/eco_spef/parasitics
 $(ECO_SPEF_OUT)/SS.spef: $(ECO_BUILD)/route_fill/rdo_ranker.odb
@@ -146,24 +147,34 @@ $(ECO_SPEF_OUT)/SS.spef: $(ECO_BUILD)/route_fill/rdo_ranker.odb
 	@for corner in SS TT FF; do test -s $(ECO_SPEF_OUT)/$$corner.spef || \
 	  { echo "sign-off wrote no $$corner parasitics"; exit 1; }; done
 
-$(ECO_BUILD)/eco.hash: $(ECO_BUILD)/5_2_route.odb $(ECO_SPEF_OUT)/SS.spef $(SESSION_SCRIPTS) \
-    $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_nets.tcl $(FLOW_SCRIPTS)/hold_fix.tcl \
+# The registers whose inputs the patch changed, for the timing ECO's hold fix
+ECO_ENDPOINTS := $(ECO_BUILD)/patch_endpoints.txt
+$(ECO_ENDPOINTS): $(ECO_PATCH_JSON) $(ECO_CHAINS) $(ECO_SCRIPTS)/patch_endpoints.py
+	$(PYTHON) $(ECO_SCRIPTS)/patch_endpoints.py --patch $(ECO_PATCH_JSON) --chains $(ECO_CHAINS) --out $@
+
+# The timing ECO on sign-off's extraction: slew, capacitance and setup sizing as release
+# 2.0's ECO, hold at the patch's endpoints, and its nets routed again
+$(ECO_BUILD)/timing.hash: $(ECO_BUILD)/6_2_logic_route.odb $(ECO_SPEF_OUT)/SS.spef $(ECO_ENDPOINTS) $(SESSION_SCRIPTS) \
+    $(ECO_SCRIPTS)/eco_timing.tcl $(FLOW_SCRIPTS)/eco_nets.tcl $(FLOW_SCRIPTS)/hold_fix.tcl \
     $(FLOW_SCRIPTS)/net_names.tcl $(FLOW_SCRIPTS)/clock_leaves.tcl FORCE
 	$(hash_inputs)
-$(ECO_BUILD)/5_3_eco_placed.odb: $(ECO_BUILD)/eco.hash
-	$(call eco_stage,$(FLOW_SCRIPTS)/eco.tcl,eco,FLOW_CORNERS="ss tt ff" ECO_SPEF_DIR=$(ECO_SPEF_OUT))
+$(ECO_BUILD)/6_3_timing_placed.odb: $(ECO_BUILD)/timing.hash
+	$(call eco_stage,$(ECO_SCRIPTS)/eco_timing.tcl,timing,FLOW_CORNERS="ss tt ff" ECO_SPEF_DIR=$(ECO_SPEF_OUT) \
+	  ECO_TIMING_INPUT=$(ECO_BUILD)/6_2_logic_route.odb ECO_TIMING_OUTPUT=$@ ECO_ENDPOINTS=$(ECO_ENDPOINTS))
 
-$(ECO_BUILD)/eco_route.hash: $(ECO_BUILD)/5_3_eco_placed.odb $(SESSION_SCRIPTS) \
-    $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/eco_access.tcl $(FLOW_SCRIPTS)/eco_nets.tcl FORCE
+$(ECO_BUILD)/timing_route.hash: $(ECO_BUILD)/6_3_timing_placed.odb $(SESSION_SCRIPTS) $(ECO_SCRIPTS)/eco_route_near.tcl \
+    $(ECO_SCRIPTS)/eco_access_near.tcl $(FLOW_SCRIPTS)/eco_access.tcl $(FLOW_SCRIPTS)/eco_nets.tcl FORCE
 	$(hash_inputs)
-$(ECO_BUILD)/5_3_eco.odb: $(ECO_BUILD)/eco_route.hash
-	$(call eco_attempts,$(FLOW_SCRIPTS)/eco_route.tcl,eco_route,$(ECO_BUILD)/5_3_eco_retry.odb,$(ECO_BUILD)/5_3_eco_placed.odb)
+$(ECO_BUILD)/6_4_timing.odb: $(ECO_BUILD)/timing_route.hash
+	$(call eco_attempts,$(ECO_SCRIPTS)/eco_route_near.tcl,timing_route,$(ECO_BUILD)/6_4_timing_retry.odb,\
+	  $(ECO_BUILD)/6_3_timing_placed.odb,ECO_STAGE=timing ECO_ROUTE_OUTPUT=$@ ECO_ROUTE_RETRY=$(ECO_BUILD)/6_4_timing_retry.odb)
 
-$(ECO_BUILD)/final.hash: $(ECO_BUILD)/5_3_eco.odb $(SESSION_SCRIPTS) $(FLOW_SCRIPTS)/final.tcl \
+# Fill and the final database, DEF and netlists
+$(ECO_BUILD)/final.hash: $(ECO_BUILD)/6_4_timing.odb $(SESSION_SCRIPTS) $(FLOW_SCRIPTS)/final.tcl \
     $(FLOW_SCRIPTS)/net_names.tcl FORCE
 	$(hash_inputs)
 $(ECO_FINAL)/rdo_ranker.odb: $(ECO_BUILD)/final.hash
-	$(call eco_stage,$(FLOW_SCRIPTS)/final.tcl,final,FINAL_INPUT=5_3_eco.odb FINAL_OUTPUT=final)
+	$(call eco_stage,$(FLOW_SCRIPTS)/final.tcl,final,FINAL_INPUT=6_4_timing.odb FINAL_OUTPUT=final)
 
 # Stream the GDS as for release 2.0, from the ECO's final DEF, with the technology file
 # beside it
@@ -248,7 +259,7 @@ eco-clock-slew-final: $(ECO_FINAL)/rdo_ranker.odb $(ECO_FINAL_SPEF_DIR)/TT.spef
 # Hold buffers by stage: release 2.0's global routes and ECO, then the ECO of release 2.1
 eco-hold-census: $(ECO_FINAL)/rdo_ranker.odb $(ECO_FINAL_SPEF_DIR)/TT.spef
 	@stages="cts 0"; \
-	for stage in grt:$(FLOW_LOGS)/global_route.log eco:$(FLOW_LOGS)/eco.log eco_2_1:$(ECO_LOGS)/eco.log; do \
+	for stage in grt:$(FLOW_LOGS)/global_route.log eco:$(FLOW_LOGS)/eco.log eco_2_1:$(ECO_LOGS)/timing.log; do \
 	  first=$$(grep -m1 -o "numbered from [0-9]*" $${stage#*:} | grep -o "[0-9]*$$"); \
 	  [ -n "$$first" ] || { echo "no hold buffer numbers in $${stage#*:}"; exit 1; }; \
 	  stages="$$stages $${stage%%:*} $$first"; \
@@ -281,3 +292,13 @@ eco-check-views: $(ECO_FINAL)/rdo_ranker.gds
 eco-compare-liberty:
 	$(MAKE) --no-print-directory compare-liberty $(ECO_VIEWS) COMPARE_NETLIST=$(ECO_FINAL)/rdo_ranker.v \
 	  COMPARE_SPEF_DIR=build/signoff/rdo_ranker_eco/parasitics
+
+# Picture of the ECO's final layout with the patch's cells marked
+.PHONY: eco-picture
+eco-picture: $(ECO_FINAL)/rdo_ranker.odb $(ECO_PATCH_JSON)
+	@$(PYTHON) -c "import json; print('\n'.join(r['name'] for r in json.load(open('$(ECO_PATCH_JSON)'))['new_registers']))" \
+	  > $(ECO_REPORTS)/new_flops.txt
+	@first=$$(grep -m1 -o "numbered from [0-9]*" $(ECO_LOGS)/timing.log | grep -o "[0-9]*$$"); \
+	[ -n "$$first" ] || { echo "no hold buffer numbers in $(ECO_LOGS)/timing.log"; exit 1; }; \
+	$(OPENROAD) -python -exit $(ECO_SCRIPTS)/eco_picture.py $< $(ECO_REPORTS)/eco_layout.png \
+	  --flops $(ECO_REPORTS)/new_flops.txt --first-hold $$first

@@ -5,7 +5,7 @@ One row for each run that decided something. Timing is at the slow corner
 (SS, 0.63 V, 100 C) in the function mode after detailed placement, with
 placement parasitics, ideal clocks, 5% OCV, 10% on the SRAMs and 35 ps of
 setup uncertainty. Overflow is from a trial global route. Runs route-1,
-route-2, route-3, eco-3, release-1, release-2, release-3, release-4 and release-5 are the exception: their timing is sign-off's, on the extracted routed layout with
+route-2, route-3, eco-3, release-1, release-2, release-3, release-4, release-5 and eco21-1 are the exception: their timing is sign-off's, on the extracted routed layout with
 propagated clocks, and its hold is the worst at any corner. Runs grt-4 and grt-5
 and the area and outline trials give the flow's own figures after global
 routing (area-v1 after the tree). Area is the standard-cell area after
@@ -46,6 +46,7 @@ fp-1        global rt.  775f63f (w)  -61.0     -486      +6.0     0         not 
 fp-2        global rt.  f3ccfcf (x)  +3.3      0         +6.0     0         not run  108,734   ``outline_2.rst``
 fp-3        tree        fe255ef (y)  not run   not run   not run  not run   not run  not run   ``outline_2.rst``
 release-5   sign-off    89c8480 (z)  +41.9     0         +2.8     0         0 (d)    114,356   ``release_5.rst``
+eco21-1     sign-off    see (aa)     +41.9     0         +2.3     0         0 (d)    114,514   ``eco_1.rst``
 ==========  ==========  ===========  ========  ========  =======  ========  =======  ========  ===================
 
 (a) With the lane and transform files as they stood in the working tree during
@@ -128,3 +129,7 @@ parasitics.
 of commit 89c8480 with an empty ``build/``, on the outline of release 2.0;
 ``signoff run --release`` at commit 26015f9 on the same build. Cells with
 taps.
+(aa) Release 2.1's ECO stages on release-5's build, with the ECO's files of
+the commit that adds ``runs/eco_1.rst``; sign-off of
+``signoff/rdo_ranker_eco.toml`` on that build, without ``--record``. Cells
+with taps.

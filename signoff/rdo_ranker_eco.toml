@@ -18,13 +18,152 @@ gds = "$final/rdo_ranker.gds"
 start = "$start/rdo_ranker.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8"]
-except = []
-reason = "the patch removes the released read multiplexer's cells that the new cone replaces, and its new flops join a clock leaf"
+# 106 cells removed by the patch and its 16 new flops, written by eco/scripts/frozen_except.py
+except = [
+  "u_regs.u_file._323242_",
+  "u_regs.u_file._323246_",
+  "u_regs.u_file._323257_",
+  "u_regs.u_file._323262_",
+  "u_regs.u_file._323266_",
+  "u_regs.u_file._323267_",
+  "u_regs.u_file._323268_",
+  "u_regs.u_file._323276_",
+  "u_regs.u_file._323281_",
+  "u_regs.u_file._323284_",
+  "u_regs.u_file._323285_",
+  "u_regs.u_file._323286_",
+  "u_regs.u_file._323287_",
+  "u_regs.u_file._323288_",
+  "u_regs.u_file._323289_",
+  "u_regs.u_file._323291_",
+  "u_regs.u_file._323294_",
+  "u_regs.u_file._323295_",
+  "u_regs.u_file._323296_",
+  "u_regs.u_file._323298_",
+  "u_regs.u_file._323299_",
+  "u_regs.u_file._323301_",
+  "u_regs.u_file._323302_",
+  "u_regs.u_file._323304_",
+  "u_regs.u_file._323305_",
+  "u_regs.u_file._323306_",
+  "u_regs.u_file._323307_",
+  "u_regs.u_file._323308_",
+  "u_regs.u_file._323310_",
+  "u_regs.u_file._323311_",
+  "u_regs.u_file._323313_",
+  "u_regs.u_file._323314_",
+  "u_regs.u_file._323315_",
+  "u_regs.u_file._323316_",
+  "u_regs.u_file._323317_",
+  "u_regs.u_file._323318_",
+  "u_regs.u_file._323320_",
+  "u_regs.u_file._323321_",
+  "u_regs.u_file._323322_",
+  "u_regs.u_file._323323_",
+  "u_regs.u_file._323324_",
+  "u_regs.u_file._323326_",
+  "u_regs.u_file._323327_",
+  "u_regs.u_file._323328_",
+  "u_regs.u_file._323329_",
+  "u_regs.u_file._323330_",
+  "u_regs.u_file._323331_",
+  "u_regs.u_file._323332_",
+  "u_regs.u_file._323334_",
+  "u_regs.u_file._323335_",
+  "u_regs.u_file._323336_",
+  "u_regs.u_file._323337_",
+  "u_regs.u_file._323338_",
+  "u_regs.u_file._323339_",
+  "u_regs.u_file._323341_",
+  "u_regs.u_file._323342_",
+  "u_regs.u_file._323343_",
+  "u_regs.u_file._323344_",
+  "u_regs.u_file._323345_",
+  "u_regs.u_file._323346_",
+  "u_regs.u_file._323348_",
+  "u_regs.u_file._323349_",
+  "u_regs.u_file._323350_",
+  "u_regs.u_file._323351_",
+  "u_regs.u_file._323353_",
+  "u_regs.u_file._323354_",
+  "u_regs.u_file._323355_",
+  "u_regs.u_file._323356_",
+  "u_regs.u_file._323358_",
+  "u_regs.u_file._323360_",
+  "u_regs.u_file._323361_",
+  "u_regs.u_file._323363_",
+  "u_regs.u_file._323364_",
+  "u_regs.u_file._323366_",
+  "u_regs.u_file._323367_",
+  "u_regs.u_file._323368_",
+  "u_regs.u_file._323369_",
+  "u_regs.u_file._323371_",
+  "u_regs.u_file._323372_",
+  "u_regs.u_file._323373_",
+  "u_regs.u_file._323374_",
+  "u_regs.u_file._323443_",
+  "u_regs.u_file._323445_",
+  "u_regs.u_file._323446_",
+  "u_regs.u_file._323447_",
+  "u_regs.u_file._323448_",
+  "u_regs.u_file._323450_",
+  "u_regs.u_file._323451_",
+  "u_regs.u_file._323452_",
+  "u_regs.u_file._323453_",
+  "u_regs.u_file._323454_",
+  "u_regs.u_file._323455_",
+  "u_regs.u_file._323456_",
+  "u_regs.u_file._323458_",
+  "u_regs.u_file._323459_",
+  "u_regs.u_file._323460_",
+  "u_regs.u_file._323461_",
+  "u_regs.u_file._323462_",
+  "u_regs.u_file._323464_",
+  "u_regs.u_file._323467_",
+  "u_regs.u_file._323468_",
+  "u_regs.u_file._323469_",
+  "u_regs.u_file._323470_",
+  "u_regs.u_file._323471_",
+  "u_regs.u_file._323472_",
+  "u_regs.u_file._323474_",
+  "u_regs.u_file.discards[0]",
+  "u_regs.u_file.discards[10]",
+  "u_regs.u_file.discards[11]",
+  "u_regs.u_file.discards[12]",
+  "u_regs.u_file.discards[13]",
+  "u_regs.u_file.discards[14]",
+  "u_regs.u_file.discards[15]",
+  "u_regs.u_file.discards[1]",
+  "u_regs.u_file.discards[2]",
+  "u_regs.u_file.discards[3]",
+  "u_regs.u_file.discards[4]",
+  "u_regs.u_file.discards[5]",
+  "u_regs.u_file.discards[6]",
+  "u_regs.u_file.discards[7]",
+  "u_regs.u_file.discards[8]",
+  "u_regs.u_file.discards[9]",
+]
+reason = "the patch removes the released read multiplexer's cells that its new cones leave without a load, and its 16 new flops join four clock leaves of u_regs.u_file"
 
-# The ECO's own goals, derived from the patch in runs/eco_1.rst
+# The ECO's own goals, derived from the patch in runs/eco_1.rst: no start cell moves; the
+# patch's 254 cells and at most one timing cell for each D and SI pin of its 33 registers;
+# the 106 cells it leaves dead; its 440 changed nets, two nets near each of its cells
+# for the routing's access rule, and 50 for the timing ECO
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 320
+
+[[goal]]
+figure = "cells_removed"
+max = 106
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1000
 
 # Scan chains are stitched after placement. The scan ports stand in the RTL, scan_out
 # tied low, so the layout rewires them, and the comparison holds scan_en at 0.

@@ -28,6 +28,13 @@ missed: hold cells are 3.19% of the placed cells against at most 3%, an own
 row in `signoff/pending` after three floorplans of the new outline (see
 "Known weaknesses").
 
+Release 2.1, which adds the read-only `DISCARDS` register (a count of the
+blocks discarded for their framing) as an ECO on release 2.0's routed layout,
+is **not yet signed off**: its stages, sign-off configuration
+(`signoff/rdo_ranker_eco.toml`) and own checks are in place and ran as trial
+eco21-1 on release-5's build, but its release run has not been made. The
+trial's figures are in "Release 2.1" below and in `runs/eco_1.rst`.
+
 Release 2.0 is a compact derivative of release 1.2: the same RTL, netlist
 and function on an outline derived again by the specification's rule (52%
 utilization from synthesis over the L's core, notch at 40% of the width and
@@ -114,6 +121,53 @@ In release-5's `make signoff` every own check passed on the final database:
 netlist), `reset-sim`, `check-views` and `compare-liberty`. None of them
 judges the share of hold cells, which the table above holds to 3%.
 
+## Release 2.1
+
+Release 2.1 is a functional ECO. Release 2.0's RTL, testbench, bench data,
+synthesis script and flow stay as they are, and `make` still builds release
+2.0's database first. The RTL change (`eco/rtl.patch`, 13 lines of
+`rtl/register_file_core.sv`) and the testbench's added checks
+(`eco/tb.patch`, 283 lines in the framing run) are applied to a copy under
+`build/eco/src`. The stages in `eco/eco.mk` synthesize the copy with the
+released script, copy the changed registers' fan-in cones into release 2.0's
+final database and sweep the cells left dead, place the new cells with every
+start cell locked, hang the new flops on the nearest clock leaves and in scan
+chain 4, route the changed nets with the access rule near the new cells,
+then run a timing ECO on sign-off's extraction that fixes hold to 6 ps only
+at the patch's endpoints (`doc/specification.rst`, "Release 2.1 ECO"). The
+ECO's databases, GDS and views go to `build/eco`.
+
+![ECO layout](runs/eco_1.png)
+
+The ECO's new flops are red, its copied gates blue and its hold buffers
+orange (trial eco21-1).
+
+| Target | Goal | Release 2.0 (release-5, 89c8480) | Release 2.1 trial (eco21-1, not signed off) |
+|---|---|---|---|
+| Frozen: ports, pins, pin order, outline, placement, clock tree, M8, M9, V7, V8 | unchanged but the patch's removed cells and new flops | — | 11 of 11 items pass with the exceptions |
+| Cells moved | 0 | — | 0 |
+| Cells added | at most 320 | — | 264 (254 of the patch, 4 hold, 6 scan-enable buffers) |
+| Cells removed | at most 106 | — | 106 |
+| Cells resized | recorded | — | 0 |
+| Nets routed again | at most 1,000 | — | 771 |
+| ECO routing | one attempt each | one attempt | logic one attempt (1,388 s), timing one attempt (1,343 s) |
+| Setup, func, SS | +20 ps | +41.9 ps | +41.9 ps |
+| Hold, SS / TT / FF | non-negative | +7.5 / +10.6 / +2.8 ps | +7.5 / +11.1 / +2.3 ps |
+| Clock-pin slew, SS / TT / FF | 54 ps at TT, no ECO leaf buffer | 49.0 / 41.3 / 38.4 ps | 49.0 / 41.3 / 38.4 ps, no leaf buffer |
+| Synthesized cells | under 100,000 | 99,223 | 99,362 |
+| Bench figures | 1,024, at most 1,200, 4 | 1,024, 1,188 / 1,190, 4 | the same on the patched RTL |
+| Scan chains | 17 shifted | 17 | 17, chain 4 at 1,074 flops |
+| LEF | equal to release 2.0's | — | equal (`make eco-lef`) |
+| Power | recorded | 57.03 mW | 57.06 mW |
+
+In the trial every sign-off check but `frozen` and `record` passed before
+the exceptions were written. With them `frozen` and the ECO's goals pass.
+`record` still has no row for the ECO's configuration (pending row). The
+own checks passed: `eco-check-final`, `eco-clock-slew-final`,
+`eco-scan-sim`, `eco-reset-sim`, `eco-bench`, `eco-check-views`, `eco-lef`.
+`eco-hold-census` and `eco-compare-liberty` were run on the trial build as
+"Release 2.1" in `runs/eco_1.rst` says.
+
 ## Timing
 
 The block is flat: its timing is sign-off's own. `signoff run` extracts the
@@ -133,7 +187,7 @@ their cover). Run records are under `runs/`.
 | Command | What it does |
 |---|---|
 | `make test` | The CI tests: reference model, sign-off function checks, flow through global placement, early sign-off, floorplan check, four-state reset simulation, and the bad cases of the own checks |
-| `make signoff` | Everything from a clean checkout: the flow to GDS, the hand-off views, `signoff run` in full (flags in `SIGNOFF_FLAGS`: `--release`, or `--record`, not both), and the own checks below; fails if any part fails |
+| `make signoff` | Everything from a clean checkout: release 2.0's flow to GDS and its views, release 2.1's ECO and its views, `signoff run` in full on both configurations (flags in `SIGNOFF_FLAGS`: `--release`, or `--record`, not both), and the own checks of both; fails if any part fails |
 | `make own-checks` | The own checks on the final layout: `check-final`, `clock-slew`, `clock-slew-final`, `hold-census`, `bench-figures`, `recurrence-runs`, `scan-sim` (on the final netlist), `reset-sim`, `check-views`, `compare-liberty` |
 | `make synth`, `floorplan`, `place`, `scan`, `cts`, `route`, `eco`, `final`, `gds` | Flow stages, each saved as a database under `build/flow/`; a stage reruns when the content of its inputs changes |
 | `make views` | LEF with the L outline, late and min Liberty views at SS and FF (one corner a session), SPEF, netlists, SDC and the pin list, with their check |
@@ -150,6 +204,9 @@ their cover). Run records are under `runs/`.
 | `make check-floorplan-bad`, `scan-sim-bad`, `reset-sim-bad`, `check-views-bad`, `bench-figures-bad`, `compare-liberty-bad`, `mutant-proofs-bad`, `recurrence-check-bad`, `clock-slew-bad`, `scan-hops-bad` | Each own check on a bad input, which it must reject |
 | `scripts/setup_trace.sh BUILD OUT` | An analysis aid, not a check: the ten worst setup paths of a release build timed on its global routes, before the ECO and on the final layout, with where the slack moved and the wire RC by layer (`runs/setup_trace.rst`) |
 | `make model`, `make cases` | Reference model tests; regenerates the bench inputs in `tests/cases/` |
+| `make eco-source`, `eco-synth`, `eco-patch`, `eco-logic`, `eco-route`, `eco-timing`, `eco-final`, `eco-gds`, `eco-views` | Release 2.1's ECO: the patched copy, its synthesis, the patch description, the patch in the layout, its routing, the timing ECO and its routing, the final database, GDS and views, each saved under `build/eco/` |
+| `make eco-own-checks` | The own checks on the ECO's layout and patched copy: `eco-check-final`, `eco-clock-slew-final`, `eco-hold-census`, `eco-scan-sim`, `eco-reset-sim`, `eco-bench`, `eco-check-views`, `eco-compare-liberty`, `eco-lef` |
+| `make eco-lef-bad`, `eco-picture` | The LEF comparison on a moved pin, which it must reject; the ECO's layout picture with the patch's cells marked |
 
 The test command that CI runs is `make test`; its steps run side by side and
 took 787 s on a fresh clone of commit 89c8480 with an empty `HOME`. Detailed
@@ -167,6 +224,28 @@ ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. The flow's scripts
 are the project's own and read the platform files where they lie.
 
 ## Known weaknesses
+
+* Release 2.1 is not signed off. Its figures come from trial eco21-1 on
+  release-5's build (`runs/eco_1.rst`), not from a `make signoff` from a clean
+  checkout, and `runs/signoff.csv` has no row for its configuration yet.
+* The ECO's logic stage joins each new flop's `SE` to the scan-enable net of
+  its nearest start flop, four a net, without regard to the fanout limit of
+  24. In eco21-1 four such nets reached 28 loads, and the timing ECO added six
+  buffers for them.
+* In eco21-1 the hop that took the new flops into chain 4 left its first new
+  flop and its follower about 13 ps short of hold on sign-off's extraction,
+  which the timing ECO mended with four hold cells. A choice of hop by the
+  skew estimated on placement parasitics was written and not run end to end.
+* Hold at FF falls from +2.8 to +2.3 ps in eco21-1, on release 2.0's own worst
+  path in the column transform, whose neighbours the ECO routed again.
+* The register unit's own bench (`tests/unit/regs_tb.sv`), which no make
+  target or CI step runs, reads 0x006 as an unmapped address and fails on the
+  patched RTL. The released bench's `table_load` run also reads 0x006 as
+  unmapped and passes on the patched RTL only because no block is discarded
+  in that run. Both stay as released.
+* `eco-check-final` reports the utilization from release 2.0's synthesized
+  cell area, which the floorplan stage stored in the database and the ECO
+  does not renew.
 
 * Release 2.0 misses the project's margin of 3% for hold cells: 3,478 hold
   cells are 3.19% of its 108,956 placed cells (release 1.2: 2.70%). Three
