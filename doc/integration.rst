@@ -31,8 +31,8 @@ keeps its placement and its routing to the block:
 * Ports, pin places, pin order, outline and the M8 and M9 supply straps are
   unchanged, as sign-off's frozen check holds them.
 * Take the new netlist, GDS, SPEF, constraints and the Liberty views at SS
-  and FF from ``build/eco/views/``. The port timing moves by at most the
-  figures in the table at the end.
+  and FF from ``build/eco/views/``. Their largest difference from sign-off's
+  flat timing of the ECO's layout is in the table at the end.
 * Firmware that reads 0x006 as an unmapped address now reads the count.
   A write to 0x006 is ignored, as before.
 * Scan chain 4 is 16 flops longer, 1,074 flops against 1,058 in release 2.0,
@@ -262,7 +262,8 @@ Figures
 -------
 
 The clock arrivals and the largest view difference were measured on the
-release-5 layout by ``make compare-liberty``. The other figures are from
+release-5 layout by ``make compare-liberty``, and release 2.1's view
+difference on trial eco21-1's layout by ``make eco-compare-liberty``. The other figures are from
 sign-off's release run of the same layout, and the bench figures from its
 simulation of the RTL.
 
@@ -281,4 +282,5 @@ Latency, beat 540 to the last ranking beat, bench  1,188 ``clk_core`` cycles (at
 Latency from offer, paced run, bench               1,190 ``clk_core`` cycles (at most 1,200)        release-5
 Power on the bench workload at 850 MHz             57.0 mW, SRAMs from estimates                    release-5
 Largest Liberty view difference from sign-off      -4.79 ps at SS and +5.11 ps at FF                release-5
+Largest Liberty view difference, release 2.1      -4.79 ps at SS and +5.12 ps at FF                eco21-1
 =================================================  ===============================================  =========

@@ -127,5 +127,17 @@ cells and the 16 new flops, which the configuration did not yet except, and
 The own checks passed: ``eco-check-final``, ``eco-clock-slew-final``,
 ``eco-scan-sim`` (17 chains, chain 4 at 1,074), ``eco-reset-sim``,
 ``eco-bench`` (1,024 cycles, 1,188 and 1,190 cycles of latency, a state loop
-of 4, and 12 recurrence runs), ``eco-check-views`` (57 checks) and
-``eco-lef`` (the LEF equals release 2.0's).
+of 4, and 12 recurrence runs), ``eco-check-views`` (57 checks),
+``eco-compare-liberty`` (every port within 10 ps, at most -4.79 ps at SS and
++5.12 ps at FF) and ``eco-lef`` (the LEF equals release 2.0's). The hold
+census counts the ECO's 4 cells by class:
+
+.. code-block:: text
+
+   class                    endpoints  ...  grt   eco  eco_2_1    all
+   scan_hop_between_leaves        375       363    54        2    419
+   scan_input                      29        36     5        0     41
+   functional                    2437      2823   197        2   3022
+   Hold buffers in all: 3482 in 2841 chains
+
+With release 2.0's 3,478 they are 3.19% of 109,114 placed cells, as before.

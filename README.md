@@ -164,9 +164,11 @@ In the trial every sign-off check but `frozen` and `record` passed before
 the exceptions were written. With them `frozen` and the ECO's goals pass.
 `record` still has no row for the ECO's configuration (pending row). The
 own checks passed: `eco-check-final`, `eco-clock-slew-final`,
-`eco-scan-sim`, `eco-reset-sim`, `eco-bench`, `eco-check-views`, `eco-lef`.
-`eco-hold-census` and `eco-compare-liberty` were run on the trial build as
-"Release 2.1" in `runs/eco_1.rst` says.
+`eco-hold-census`, `eco-scan-sim`, `eco-reset-sim`, `eco-bench`,
+`eco-check-views`, `eco-compare-liberty` (-4.79 ps at SS, +5.12 ps at FF)
+and `eco-lef`. The ECO's 4 hold cells serve 2 scan hops between leaves and
+2 functional endpoints; with release 2.0's 3,478 they are 3,482, 3.19% of
+109,114 placed cells, so release 2.0's hold-cell row stands.
 
 ## Timing
 
