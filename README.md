@@ -159,6 +159,7 @@ orange (trial eco21-1).
 | Scan chains | 17 shifted | 17 | 17, chain 4 at 1,074 flops |
 | LEF | equal to release 2.0's | — | equal (`make eco-lef`) |
 | Power | recorded | 57.03 mW | 57.06 mW |
+| CI time | about 20 minutes | 787 s (16 steps) | 580 s on a fresh clone of 339a02b with an empty `HOME` (18 of 18 steps, the ECO's function checks among them) |
 
 In the trial every sign-off check but `frozen` and `record` passed before
 the exceptions were written. With them `frozen` and the ECO's goals pass.
@@ -211,7 +212,8 @@ their cover). Run records are under `runs/`.
 | `make eco-lef-bad`, `eco-picture` | The LEF comparison on a moved pin, which it must reject; the ECO's layout picture with the patch's cells marked |
 
 The test command that CI runs is `make test`; its steps run side by side and
-took 787 s on a fresh clone of commit 89c8480 with an empty `HOME`. Detailed
+took 580 s on a fresh clone of commit 339a02b with an empty `HOME`, the
+release 2.1 ECO's function checks on the patched copy among them. Detailed
 routing peaked at 39 GB of memory at 12 threads (`ROUTE_THREADS`) in
 release-5, and the ECO's routing at 37 GB, for 21 minutes of routing in an
 attempt of 31.
@@ -237,7 +239,10 @@ are the project's own and read the platform files where they lie.
 * In eco21-1 the hop that took the new flops into chain 4 left its first new
   flop and its follower about 13 ps short of hold on sign-off's extraction,
   which the timing ECO mended with four hold cells. A choice of hop by the
-  skew estimated on placement parasitics was written and not run end to end.
+  clock skew estimated on placement parasitics took chain 5 in a trial of the
+  logic stage and its routing (equivalence passed), but it made one leaf
+  4 to 7 ps later and was not run through the timing ECO and sign-off, so the
+  flow keeps the nearest hop.
 * Hold at FF falls from +2.8 to +2.3 ps in eco21-1, on release 2.0's own worst
   path in the column transform, whose neighbours the ECO routed again.
 * The register unit's own bench (`tests/unit/regs_tb.sv`), which no make
