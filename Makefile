@@ -45,7 +45,7 @@ signoff: gds views
 	echo "=== release 2.0: sign-off and own checks"; cat build/signoff_2_0.log; \
 	echo "=== release 2.1: sign-off and own checks"; \
 	$(SIGNOFF) run signoff/rdo_ranker_eco.toml $(SIGNOFF_FLAGS) || failed=1; \
-	$(MAKE) --no-print-directory eco-own-checks || failed=1; \
+	$(MAKE) --no-print-directory eco-own-checks $(ECO_FROM_RELEASE) || failed=1; \
 	exit $$failed
 
 # Checks that the sign-off command does not make
