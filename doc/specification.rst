@@ -651,7 +651,9 @@ File                        Content
 ``make`` copies ``rtl/``, ``tb/`` and ``design.json`` to ``build/eco/src``,
 applies the patches there, and writes ``build/eco/design.json`` with the
 copy's paths. The copy is synthesized with the released
-``flow/scripts/synth.tcl``, and only ``register_file_core`` maps differently.
+``flow/scripts/synth.tcl``. ``register_file_core`` maps differently, and the
+shifted cell numbering moves one XOR and XNOR pair in lane 0's quantizer (one
+cell more), whose registers are proved unchanged as below.
 
 The ECO's stages work on release 2.0's final database, which they read and
 never write. Each saves its database under ``build/eco``:
@@ -663,13 +665,13 @@ never write. Each saves its database under ``build/eco``:
    ``register_file_core`` have no equal key although their function is
    unchanged. A register or clock-gate enable whose key has no match is
    therefore compared by simulation with the released nets, and a candidate
-   of equal simulation is proved equal by a SAT check of the two cones before
-   it is reused. A register whose input is neither matched nor proved equal
+   of equal simulation is proved equal by ABC's combinational equivalence
+   check of the two cones before it is reused. A register whose input is neither matched nor proved equal
    changes, and the gates of its fan-in are copied down to nets that are
    matched or proved and whose driver is still in the layout.
 2. ``eco/scripts/eco_logic.tcl`` takes the fill out, adds the copied gates
    (named ``u_regs.u_file.eco_cell_N``) and the new flops (as the scan flops
-   that the floorplan stage swaps in, ``SE`` on the buffered ``scan_en`` net),
+   that the floorplan stage swaps in),
    connects each changed register's D input to its new cone, and removes the
    cells that are left without a load. Each new cell starts at the mean of
    the pins it connects to, and is legalized into free sites with every
@@ -685,8 +687,8 @@ never write. Each saves its database under ``build/eco``:
 3. ``eco/scripts/eco_logic_route.tcl`` routes the changed nets globally and
    in detail, with the rest of the wiring kept. Release 2.0's access rule
    takes the wires off every net stranded on a pin away from its access
-   points anywhere in the layout, about 5,100 nets on this database, which
-   would reroute 20 times the patch's nets. The ECO applies the rule only
+   points anywhere in the layout, about 5,100 nets on this database, more
+   than ten times the patch's 440. The ECO applies the rule only
    near its own cells (``eco/scripts/eco_access_near.tcl``), as trial eco-n1
    did on release-4's database, where it freed 578 nets in place of 5,169 and
    the routing finished clean in one attempt. A stop on a pin farther away

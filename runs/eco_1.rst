@@ -71,8 +71,9 @@ An earlier logic route with release 2.0's rule over the whole layout took
 the wires off 5,111 nets and routed 5,552 in 46 minutes, also clean. That
 is why the ECO keeps the rule near its cells.
 
-On sign-off's extraction of the patched layout the timing stage found hold
-at -13.2 ps before repair, at the new scan hops, and a fanout of 28 against
+On sign-off's extraction of the patched layout the timing stage found four
+endpoints short of hold, the worst at -13.2 ps (two on the new scan hops and
+two functional ones, by the hold census below), and a fanout of 28 against
 24 on four scan-enable nets that had taken new flops:
 
 .. code-block:: text
