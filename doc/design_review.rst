@@ -459,7 +459,7 @@ layers cannot change; synthesized cells stay under 100,000. Its findings:
    * - E6
      - "Only ``register_file_core`` maps differently" was false (``u_lane0.u_quant_candidates`` has one cell more), and a structural rule alone flags 74 endpoints, including 16 lane-0 quantizer registers and three clock-gate enables.
      - Moderate
-     - ``eco_cones.py`` treats clock-gate enables as endpoints, and proves an unmatched register's input equal to a released net by simulation and a SAT check before it reuses it. The specification describes it.
+     - ``eco_cones.py`` treats clock-gate enables as endpoints, and proves an unmatched register's input equal to a released net by simulation and ABC's equivalence check before it reuses it. The specification describes it.
      - Sign-off's equivalence of the ECO's final netlist with the patched copy's.
      - Passed in trial eco21-1 (equiv and rtl on the final netlist); open for the release run
    * - E7

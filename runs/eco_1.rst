@@ -30,7 +30,7 @@ than release 2.0 and 638 under the ceiling of 100,000.
 ``eco_cones.py`` found 74 registers and clock-gate enables whose input has no
 equal structure in the released netlist. ABC mapped ``register_file_core``
 afresh, and one lane-0 quantizer net came out with one cell more. Simulation
-and a SAT check proved 58 of them equal to released nets (16 in
+and ABC's equivalence check proved 58 of them equal to released nets (16 in
 ``u_lane0.u_quant_candidates``, 39 in ``u_regs.u_file``, three clock-gate
 enables), so they keep their layout. The 16 ``read_data`` bits take new cones,
 and the 16 ``discards`` flops are new.
