@@ -163,7 +163,8 @@ orange (trial eco21-1).
 
 In the trial every sign-off check but `frozen` and `record` passed before
 the exceptions were written. With them `frozen` and the ECO's goals pass.
-`record` still has no row for the ECO's configuration (pending row). The
+`record` has no row for the ECO's configuration until the release run
+writes one with `--record`. The
 own checks passed: `eco-check-final`, `eco-clock-slew-final`,
 `eco-hold-census`, `eco-scan-sim`, `eco-reset-sim`, `eco-bench`,
 `eco-check-views`, `eco-compare-liberty` (-4.79 ps at SS, +5.12 ps at FF)
