@@ -16,3 +16,20 @@ rdo_ranker,setup_slack_ns,0.041858
 rdo_ranker,synth_cells,99223
 rdo_ranker,timed_endpoints,70334
 rdo_ranker,wire_length_um,630964
+rdo_ranker_eco,bench_block_interval_cycles,1024
+rdo_ranker_eco,bench_block_latency_cycles,1188
+rdo_ranker_eco,bench_block_latency_offer_cycles,1190
+rdo_ranker_eco,bench_state_loop_cycles,4
+rdo_ranker_eco,cell_area_um2,16134.5
+rdo_ranker_eco,core_area_um2,49497.4
+rdo_ranker_eco,die_area_um2,50463.1
+rdo_ranker_eco,excepted_endpoints,1410
+rdo_ranker_eco,exceptions,28
+rdo_ranker_eco,hold_slack_ns,0.002267
+rdo_ranker_eco,max_delays_ns,15.176
+rdo_ranker_eco,period_ns,1.176
+rdo_ranker_eco,power_mw,57.0555
+rdo_ranker_eco,setup_slack_ns,0.041858
+rdo_ranker_eco,synth_cells,99362
+rdo_ranker_eco,timed_endpoints,70398
+rdo_ranker_eco,wire_length_um,633382
