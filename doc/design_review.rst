@@ -443,49 +443,49 @@ layers cannot change; synthesized cells stay under 100,000. Its findings:
      - Serious
      - The ECO's own timing stage fixes hold to 6 ps only at the patch's endpoints and to 0 ps elsewhere.
      - ``make eco-hold-census``: the ECO's hold cells by class.
-     - Passed in trial eco21-1 (4 cells, 2 on new scan hops, 2 functional); open for the release run
+     - Passed in release-6, as in trial eco21-1 (4 cells, 2 on new scan hops, 2 functional)
    * - E4
      - Release 2.0's access rule frees nets over the whole layout whatever the patch (5,287 in release-5), so a bound on the nets routed again taken from the patch fails by an order of magnitude.
      - Serious
      - Both routing stages of the ECO apply the rule near their own cells alone, as trial eco-n1 did.
      - Sign-off's frozen figures against the goals.
-     - Passed in trial eco21-1 (771 nets against at most 1,000); open for the release run
+     - Passed in release-6, as in trial eco21-1 (771 nets against at most 1,000)
    * - E5
      - Routing the patch without the access rule, and reacting to DRT-1231 only after a stop, is what stopped eco-3, release-1 and release-2; "routed in one attempt" was undefined across two routing stages.
      - Moderate
      - Both stages take the wires off the nets stranded near their cells before routing, and the one-attempt target applies to each.
      - The attempts of ``logic_route`` and ``timing_route``.
-     - Passed in trial eco21-1 (one attempt each, clean); open for the release run
+     - Passed in release-6 (one attempt each, clean: 1,338 s and 1,265 s)
    * - E6
      - "Only ``register_file_core`` maps differently" was false (``u_lane0.u_quant_candidates`` has one cell more), and a structural rule alone flags 74 endpoints, including 16 lane-0 quantizer registers and three clock-gate enables.
      - Moderate
      - ``eco_cones.py`` treats clock-gate enables as endpoints, and proves an unmatched register's input equal to a released net by simulation and ABC's equivalence check before it reuses it. The specification describes it.
      - Sign-off's equivalence of the ECO's final netlist with the patched copy's.
-     - Passed in trial eco21-1 (equiv and rtl on the final netlist); open for the release run
+     - Passed in release-6, as in trial eco21-1 (equiv and rtl on the final netlist)
    * - E7
      - Every ungated leaf of ``u_regs.u_file`` already holds 16 sinks, the tree's cluster size. Sixteen new flops on one leaf would take its slew at TT from 24.5 to about 37 ps and its arrival at FF about 4.6 ps later.
      - Minor
      - A leaf takes at most four new flops, the nearest leaves first.
      - ``make eco-clock-slew-final``; hold at FF.
-     - Passed in trial eco21-1 (41.3 ps at TT, as release-5; hold +2.3 ps at FF); open for the release run
+     - Passed in release-6, as in trial eco21-1 (41.3 ps at TT, as release-5; hold +2.3 ps at FF)
    * - E8
      - The plan did not say where the new flops' ``SE`` joins, whether their scan neighbours share a leaf, or whether the 40 um hop rule holds.
      - Minor
      - ``SE`` joins the scan-enable leaf net of the nearest start flop, at most four new flops a net, and the chain is entered at the hop nearest to the new flops. The record gives the hop lengths.
      - ``make eco-scan-sim`` on the final netlist; the ECO record.
-     - Passed in trial eco21-1 (17 chains, chain 4 at 1,074; four scan-enable nets reached 28 loads, a listed weakness); open for the release run
+     - Passed in release-6, as in trial eco21-1 (17 chains, chain 4 at 1,074; four scan-enable nets reached 28 loads, a listed weakness)
    * - E9
      - Release 2.0's ECO locks only cells whose master is unchanged, so a start cell that it resizes can move up to 40 um.
      - Minor
      - The ECO's timing stage locks every cell of the patched layout and fails if one moved; the goal bounds moved cells at 0.
      - Sign-off's ``cells_moved``.
-     - Passed in trial eco21-1 (0); open for the release run
+     - Passed in release-6, as in trial eco21-1 (0)
    * - E10
      - The fill (140,331 cells) is taken out and put in again, and the plan did not say whether the frozen placement check counts it.
      - Minor
-     - Checked on the trial's final layout.
+     - Checked on the final layout of trial eco21-1 and release-6.
      - Sign-off's frozen check.
-     - Passed in trial eco21-1 (fill is not counted; only the 106 removed cells and the 16 new flops are excepted); open for the release run
+     - Passed in release-6, as in trial eco21-1 (fill is not counted; only the 106 removed cells and the 16 new flops are excepted)
    * - E11
      - A block counted at the edge at which a write of 1 clears ``FRAME_ERROR`` leaves the flag set, which the interface did not say.
      - Minor
@@ -497,4 +497,4 @@ layers cannot change; synthesized cells stay under 100,000. Its findings:
      - Minor
      - The specification names each stage's files, and the record gives sign-off's count.
      - Sign-off's ``synth_cells`` on the ECO's configuration.
-     - Passed in trial eco21-1 (99,362); open for the release run
+     - Passed in release-6, as in trial eco21-1 (99,362)

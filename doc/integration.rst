@@ -263,7 +263,8 @@ Figures
 
 The clock arrivals and the largest view difference were measured on the
 release-5 layout by ``make compare-liberty``, and release 2.1's view
-difference on trial eco21-1's layout by ``make eco-compare-liberty``. The other figures are from
+difference and its clock arrivals on release-6's ECO layout by ``make
+eco-compare-liberty``. The other figures are from
 sign-off's release run of the same layout, and the bench figures from its
 simulation of the RTL.
 
@@ -271,10 +272,13 @@ simulation of the RTL.
 Figure                                             Value                                            Run
 =================================================  ===============================================  =========
 Placed cells                                       99,223 synthesized, 114,356 placed with taps     release-5
+Placed cells, release 2.1                          99,362 synthesized, 114,514 placed with taps     release-6
+Power on the bench workload, release 2.1           57.1 mW, SRAMs from estimates                    release-6
 Clock arrival at the registers, ``clk_core``, SS   334.2 to 478.0 ps, mean 391.3 ps                 release-5
 Clock arrival at the registers, ``clk_reg``, SS    140.2 to 172.9 ps, mean 145.6 ps                 release-5
 Clock arrival at the registers, ``clk_core``, FF   210.5 to 314.0 ps, mean 246.5 ps                 release-5
 Clock arrival at the registers, ``clk_reg``, FF    89.1 to 116.5 ps, mean 93.0 ps                   release-5
+Clock arrival, ``clk_core``, release 2.1           same ranges; means 391.5 (SS), 246.7 (FF) ps     release-6
 Static drop, ``VDD``                               1.30% of the supply, 65% of the 2% budget        release-5
 Static drop, ``VSS``                               0.79% of the supply, 40% of the 2% budget        release-5
 Sustained block interval, bench                    1,024 ``clk_core`` cycles (at most 1,024)        release-5
@@ -282,5 +286,5 @@ Latency, beat 540 to the last ranking beat, bench  1,188 ``clk_core`` cycles (at
 Latency from offer, paced run, bench               1,190 ``clk_core`` cycles (at most 1,200)        release-5
 Power on the bench workload at 850 MHz             57.0 mW, SRAMs from estimates                    release-5
 Largest Liberty view difference from sign-off      -4.79 ps at SS and +5.11 ps at FF                release-5
-Largest Liberty view difference, release 2.1      -4.79 ps at SS and +5.12 ps at FF                eco21-1
+Largest Liberty view difference, release 2.1       -4.79 ps at SS and +5.12 ps at FF                 release-6
 =================================================  ===============================================  =========

@@ -5,49 +5,50 @@ One row for each run that decided something. Timing is at the slow corner
 (SS, 0.63 V, 100 C) in the function mode after detailed placement, with
 placement parasitics, ideal clocks, 5% OCV, 10% on the SRAMs and 35 ps of
 setup uncertainty. Overflow is from a trial global route. Runs route-1,
-route-2, route-3, eco-3, release-1, release-2, release-3, release-4, release-5 and eco21-1 are the exception: their timing is sign-off's, on the extracted routed layout with
+route-2, route-3, eco-3, release-1, release-2, release-3, release-4, release-5, eco21-1 and release-6 are the exception: their timing is sign-off's, on the extracted routed layout with
 propagated clocks, and its hold is the worst at any corner. Runs grt-4 and grt-5
 and the area and outline trials give the flow's own figures after global
 routing (area-v1 after the tree). Area is the standard-cell area after
 the scan swap, without the 6,213 um2 of macros. Figures that rest on the SRAM
 views (typical only) are estimates.
 
-==========  ==========  ===========  ========  ========  =======  ========  =======  ========  ===================
-Run         Stage       Commit       WNS (ps)  TNS (ps)  Hold     Overflow  DRC      Cells     Record
-==========  ==========  ===========  ========  ========  =======  ========  =======  ========  ===================
-place-1     placement   a1553b4 (a)  -415.7    -420,795  +13.3    0         not run  137,596   ``placement.rst``
-place-2     placement   529406b      -84.8     -2,247    +21.9    not run   not run  144,534   ``placement_2.rst``
-place-2-fa  placement   529406b (b)  -225.5    -24,388   +11.2    not run   not run  117,293   ``placement_2.rst``
-place-3     placement   bc1ef1e      -26.5     -408      +29.3    0         not run  143,744   ``placement_2.rst``
-route-1     sign-off    2ed7b6c (c)  +27.4     0         -8.4     0         0 (d)    142,027   ``route_1.rst``
-cts-2       global rt.  3fc9c63 (e)  +5.8      0         +5.0     0         not run  not run   ``cts_2.rst``
-route-2     sign-off    954d1c1 (f)  +32.1     0         -5.8     0         0 (d)    134,201   ``route_2.rst``
-route-3     sign-off    abccced (g)  +23.3     0         -4.4     0         0 (d)    143,027   ``route_3.rst``
-eco-3       sign-off    d8ce4d4 (h)  +23.4     0         +5.9     0         0 (d)    143,157   ``eco_3.rst``
-release-1   sign-off    d8ce4d4 (i)  +23.4     0         +5.9     0         0 (d)    143,157   ``release_1.rst``
-grt-4       global rt.  a826d5d (j)  +5.5      0         +6.0     0         not run  not run   ``hold_clock.rst``
-grt-5       global rt.  a826d5d (k)  +5.1      0         +6.0     0         not run  not run   ``hold_clock.rst``
-release-2   sign-off    a826d5d (l)  +29.0     0         +3.0     0         0 (d)    140,075   ``release_2.rst``
-eco-a2      ECO route   94c73eb (m)  not run   not run   not run  not run   0 (d)    140,075   ``eco_route.rst``
-release-3   sign-off    94c73eb (n)  +28.9     0         +2.9     0         0 (d)    140,075   ``release_3.rst``
-area-v1     tree        c6c2fc2 (o)  -29.7     -33       0.0      not run   not run  114,915   ``area_1.rst``
-area-ta     global rt.  c6c2fc2 (p)  +3.8      0         +6.0     0         not run  117,459   ``area_1.rst``
-area-tb     global rt.  c6c2fc2 (p)  +2.7      0         +6.1     0         not run  110,229   ``area_1.rst``
-area-v3     global rt.  c6c2fc2 (q)  +4.7      0         +6.0     0         not run  not kept  ``area_1.rst``
-area-v3s    global rt.  c6c2fc2 (r)  +4.5      0         +6.0     0         not run  108,012   ``area_1.rst``
-area-v3b    global rt.  c6c2fc2      +5.5      0         +5.7     0         not run  107,278   ``area_1.rst``
-area-v3b    sign-off    999bf18 (s)  +35.8     0         +1.8     0         0 (d)    108,631   ``area_2.rst``
-area-v3w    global rt.  5c233a3 (t)  +4.7      0         +5.6     0         not run  not kept  ``area_3.rst``
-area-v3g    global rt.  5c233a3 (t)  -5.1      -5        -18.6    0         not run  not kept  ``area_3.rst``
-area-v3r    global rt.  5c233a3 (t)  +3.4      0         +5.5     0         not run  106,986   ``area_3.rst``
-release-4   sign-off    5c233a3 (u)  +25.0     0         +3.5     0         0 (d)    114,491   ``release_4.rst``
-eco-n1      ECO route   550d194 (v)  not run   not run   not run  not run   0 (d)    114,491   ``eco_route.rst``
-fp-1        global rt.  775f63f (w)  -61.0     -486      +6.0     0         not run  107,883   ``outline_2.rst``
-fp-2        global rt.  f3ccfcf (x)  +3.3      0         +6.0     0         not run  108,734   ``outline_2.rst``
-fp-3        tree        fe255ef (y)  not run   not run   not run  not run   not run  not run   ``outline_2.rst``
-release-5   sign-off    89c8480 (z)  +41.9     0         +2.8     0         0 (d)    114,356   ``release_5.rst``
-eco21-1     sign-off    see (aa)     +41.9     0         +2.3     0         0 (d)    114,514   ``eco_1.rst``
-==========  ==========  ===========  ========  ========  =======  ========  =======  ========  ===================
+==========  ==========  ============  ========  ========  =======  ========  =======  ========  ===================
+Run         Stage       Commit        WNS (ps)  TNS (ps)  Hold     Overflow  DRC      Cells     Record
+==========  ==========  ============  ========  ========  =======  ========  =======  ========  ===================
+place-1     placement   a1553b4 (a)   -415.7    -420,795  +13.3    0         not run  137,596   ``placement.rst``
+place-2     placement   529406b       -84.8     -2,247    +21.9    not run   not run  144,534   ``placement_2.rst``
+place-2-fa  placement   529406b (b)   -225.5    -24,388   +11.2    not run   not run  117,293   ``placement_2.rst``
+place-3     placement   bc1ef1e       -26.5     -408      +29.3    0         not run  143,744   ``placement_2.rst``
+route-1     sign-off    2ed7b6c (c)   +27.4     0         -8.4     0         0 (d)    142,027   ``route_1.rst``
+cts-2       global rt.  3fc9c63 (e)   +5.8      0         +5.0     0         not run  not run   ``cts_2.rst``
+route-2     sign-off    954d1c1 (f)   +32.1     0         -5.8     0         0 (d)    134,201   ``route_2.rst``
+route-3     sign-off    abccced (g)   +23.3     0         -4.4     0         0 (d)    143,027   ``route_3.rst``
+eco-3       sign-off    d8ce4d4 (h)   +23.4     0         +5.9     0         0 (d)    143,157   ``eco_3.rst``
+release-1   sign-off    d8ce4d4 (i)   +23.4     0         +5.9     0         0 (d)    143,157   ``release_1.rst``
+grt-4       global rt.  a826d5d (j)   +5.5      0         +6.0     0         not run  not run   ``hold_clock.rst``
+grt-5       global rt.  a826d5d (k)   +5.1      0         +6.0     0         not run  not run   ``hold_clock.rst``
+release-2   sign-off    a826d5d (l)   +29.0     0         +3.0     0         0 (d)    140,075   ``release_2.rst``
+eco-a2      ECO route   94c73eb (m)   not run   not run   not run  not run   0 (d)    140,075   ``eco_route.rst``
+release-3   sign-off    94c73eb (n)   +28.9     0         +2.9     0         0 (d)    140,075   ``release_3.rst``
+area-v1     tree        c6c2fc2 (o)   -29.7     -33       0.0      not run   not run  114,915   ``area_1.rst``
+area-ta     global rt.  c6c2fc2 (p)   +3.8      0         +6.0     0         not run  117,459   ``area_1.rst``
+area-tb     global rt.  c6c2fc2 (p)   +2.7      0         +6.1     0         not run  110,229   ``area_1.rst``
+area-v3     global rt.  c6c2fc2 (q)   +4.7      0         +6.0     0         not run  not kept  ``area_1.rst``
+area-v3s    global rt.  c6c2fc2 (r)   +4.5      0         +6.0     0         not run  108,012   ``area_1.rst``
+area-v3b    global rt.  c6c2fc2       +5.5      0         +5.7     0         not run  107,278   ``area_1.rst``
+area-v3b    sign-off    999bf18 (s)   +35.8     0         +1.8     0         0 (d)    108,631   ``area_2.rst``
+area-v3w    global rt.  5c233a3 (t)   +4.7      0         +5.6     0         not run  not kept  ``area_3.rst``
+area-v3g    global rt.  5c233a3 (t)   -5.1      -5        -18.6    0         not run  not kept  ``area_3.rst``
+area-v3r    global rt.  5c233a3 (t)   +3.4      0         +5.5     0         not run  106,986   ``area_3.rst``
+release-4   sign-off    5c233a3 (u)   +25.0     0         +3.5     0         0 (d)    114,491   ``release_4.rst``
+eco-n1      ECO route   550d194 (v)   not run   not run   not run  not run   0 (d)    114,491   ``eco_route.rst``
+fp-1        global rt.  775f63f (w)   -61.0     -486      +6.0     0         not run  107,883   ``outline_2.rst``
+fp-2        global rt.  f3ccfcf (x)   +3.3      0         +6.0     0         not run  108,734   ``outline_2.rst``
+fp-3        tree        fe255ef (y)   not run   not run   not run  not run   not run  not run   ``outline_2.rst``
+release-5   sign-off    89c8480 (z)   +41.9     0         +2.8     0         0 (d)    114,356   ``release_5.rst``
+eco21-1     sign-off    see (aa)      +41.9     0         +2.3     0         0 (d)    114,514   ``eco_1.rst``
+release-6   sign-off    3be7ad1 (ab)  +41.9     0         +2.3     0         0 (d)    114,514   ``release_6.rst``
+==========  ==========  ============  ========  ========  =======  ========  =======  ========  ===================
 
 (a) With the lane and transform files as they stood in the working tree during
 that run, between commits a1553b4 and 8b86d42.
@@ -133,3 +134,7 @@ taps.
 the commit that adds ``runs/eco_1.rst``; sign-off of
 ``signoff/rdo_ranker_eco.toml`` on that build, without ``--record``. Cells
 with taps.
+(ab) Release 2.1: ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone
+of commit 3be7ad1 with an empty ``build/``, release 2.0's flow and then the
+ECO; ``signoff run --release`` on both configurations at commit ced5a38 on
+the same build. Figures are the ECO's final layout's. Cells with taps.

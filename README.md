@@ -10,30 +10,33 @@ macros in an L-shaped outline.
 
 ![routed layout](runs/release_5.png)
 
-The picture is of release-5's final layout, release 2.0.
+The picture is of release-5's final layout, release 2.0, which release 2.1
+keeps but for the ECO's cells (picture in "Release 2.1").
 
 Colours: blue lane 0, green lane 1, orange row transform, purple column
 transform, cyan residual and input, yellow ranking, registers and control,
 mid grey clock, repair and hold cells (taps left out), dark grey SRAMs, red
 outlines the lane regions, black the pins, light grey free rows.
 
-The block is **signed off** as release 2.0: run release-5, a `make signoff`
-from a fresh clone of commit 89c8480 with an empty `build/`, built the
-layout, its sign-off step renewed `runs/signoff.csv` (`--record`), and with
-that file committed (commit 26015f9), `signoff run
-signoff/rdo_ranker.toml --release` on the same build gave `SIGNOFF PASS`
-(29 checks passed in both modes at every corner, 5 not applicable), with
-every own check passing (`runs/release_5.rst`). One project margin is
-missed: hold cells are 3.19% of the placed cells against at most 3%, an own
-row in `signoff/pending` after three floorplans of the new outline (see
-"Known weaknesses").
+The block is **signed off** as release 2.1: run release-6, a `make signoff`
+from a fresh clone of commit 3be7ad1 with an empty `build/`, built release
+2.0's layout and then release 2.1's ECO on it, and the sign-off steps of
+both configurations renewed `runs/signoff.csv` (`--record`). With that file
+committed (commit ced5a38), `signoff run signoff/rdo_ranker_eco.toml
+--release` on the same build gave `SIGNOFF PASS` (30 checks passed in both modes at every corner, 4 not applicable), and
+`signoff run signoff/rdo_ranker.toml --release` gave `SIGNOFF PASS` for
+release 2.0's layout in the same build (29 passed, 5 not applicable), with every own
+check of both passing (`runs/release_6.rst`). Release 2.1 adds the
+read-only `DISCARDS` register (a count of the blocks discarded for their
+framing, at 0x006) as a functional ECO on release 2.0's routed layout, with
+release 2.0's ports, pins, outline, placement and clock tree frozen (see
+"Release 2.1"). One project margin is missed, as in release 2.0: hold cells
+are 3.19% of the placed cells against at most 3%, an own row in
+`signoff/pending` (see "Known weaknesses").
 
-Release 2.1, which adds the read-only `DISCARDS` register (a count of the
-blocks discarded for their framing) as an ECO on release 2.0's routed layout,
-is **not yet signed off**: its stages, sign-off configuration
-(`signoff/rdo_ranker_eco.toml`) and own checks are in place and ran as trial
-eco21-1 on release-5's build, but its release run has not been made. The
-trial's figures are in "Release 2.1" below and in `runs/eco_1.rst`.
+Release 2.0 is commit 89c8480 (run release-5, `runs/release_5.rst`, records
+in commit 26015f9); run release-6 built it again from its RTL with every
+stage's result and all of sign-off's figures unchanged.
 
 Release 2.0 is a compact derivative of release 1.2: the same RTL, netlist
 and function on an outline derived again by the specification's rule (52%
@@ -54,11 +57,14 @@ Release 1.2 is commit 5c233a3 (run release-4, `runs/release_4.rst`; records
 in commits 29f8ed6 and 5f7e167), release 1.1 is commit 94c73eb (run
 release-3, `runs/release_3.rst`), and release 1.0 is commit d8ce4d4 (run
 release-1, `runs/release_1.rst`). Each builds by `make signoff` from its own
-checkout with the tools named below; none was rebuilt for release 2.0.
+checkout with the tools named below; none was rebuilt for release 2.0 or
+2.1.
 
 The RTL is frozen at commit 277ff10, with one later fix of the lane's
 deferred winner read (review finding A1-2, commit e5341bd) and one rewrite of
 a DCT statement that sign-off's RTL read could not fold (commit 1ed5763).
+Release 2.1's RTL change is a patch (`eco/rtl.patch`) that the ECO applies
+to a copy; the files under `rtl/` stay as released.
 Release 2.0's outline is given in the specification ("Outline of release
 2.0"): a die bounding box of 224.64 x 224.64 um and a north-east notch of
 89.64 x 101.52 um from (135.00, 123.12). Release 1.x's outline of
@@ -68,9 +74,11 @@ Release 2.0's outline is given in the specification ("Outline of release
 
 Release 2.0's figures are from run release-5 (`runs/release_5.rst`, commit
 89c8480), judged by `signoff run --release`, and release 1.2's from run
-release-4 (`runs/release_4.rst`, commit 5c233a3). `runs/signoff.csv` holds
-release 2.0's figures, written by `signoff run --record` in release-5's
-`make signoff`.
+release-4 (`runs/release_4.rst`, commit 5c233a3); release 2.1's are in
+"Release 2.1". `runs/signoff.csv` holds release 2.0's figures (rows
+`rdo_ranker`) and release 2.1's (rows `rdo_ranker_eco`), written by
+`signoff run --record` in release-6's `make signoff`; release 2.0's rows
+came out as release-5 wrote them.
 
 | Target | Specification | Release 1.2 (release-4, 5c233a3) | Release 2.0 (release-5, 89c8480) | Status |
 |---|---|---|---|---|
@@ -140,34 +148,48 @@ ECO's databases, GDS and views go to `build/eco`.
 ![ECO layout](runs/eco_1.png)
 
 The ECO's new flops are red, its copied gates blue and its hold buffers
-orange (trial eco21-1).
+orange. The picture was drawn from trial eco21-1's database; the same
+script on release-6's database drew it byte for byte again.
 
-| Target | Goal | Release 2.0 (release-5, 89c8480) | Release 2.1 trial (eco21-1, not signed off) |
+Release 2.1's figures are from run release-6 (`runs/release_6.rst`, commit
+3be7ad1, records in commit ced5a38), judged by `signoff run --release` on
+`signoff/rdo_ranker_eco.toml`; release 2.0's are from run release-5. The
+ECO's stages in release-6 repeated trial eco21-1 (`runs/eco_1.rst`) net for
+net, and release 2.0's stages repeated release-5.
+
+| Target | Goal | Release 2.0 (release-5, 89c8480) | Release 2.1 (release-6, 3be7ad1) |
 |---|---|---|---|
-| Frozen: ports, pins, pin order, outline, placement, clock tree, M8, M9, V7, V8 | unchanged but the patch's removed cells and new flops | — | 11 of 11 items pass with the exceptions |
+| Frozen: ports, pins, pin order, outline, placement, clock tree, M8, M9, V7, V8 | unchanged but the patch's removed cells and new flops | — | 11 of 11 items pass |
 | Cells moved | 0 | — | 0 |
-| Cells added | at most 320 | — | 264 (254 of the patch, 4 hold, 6 scan-enable buffers) |
+| Cells added | at most 320 | — | 264 (254 of the patch: 238 gates and 16 `SDFHx1`; 4 hold, 6 scan-enable buffers) |
 | Cells removed | at most 106 | — | 106 |
 | Cells resized | recorded | — | 0 |
 | Nets routed again | at most 1,000 | — | 771 |
-| ECO routing | one attempt each | one attempt | logic one attempt (1,388 s), timing one attempt (1,343 s) |
-| Setup, func, SS | +20 ps | +41.9 ps | +41.9 ps |
-| Hold, SS / TT / FF | non-negative | +7.5 / +10.6 / +2.8 ps | +7.5 / +11.1 / +2.3 ps |
-| Clock-pin slew, SS / TT / FF | 54 ps at TT, no ECO leaf buffer | 49.0 / 41.3 / 38.4 ps | 49.0 / 41.3 / 38.4 ps, no leaf buffer |
+| ECO routing | one attempt each | one attempt (1,877 s) | logic one attempt (735 nets, 1,338 s), timing one attempt (109 nets, 1,265 s) |
+| Setup, func, SS / TT / FF | +20 ps at SS | +41.9 / +307.2 / +362.3 ps | +41.9 / +306.9 / +361.1 ps |
+| Setup, shift, SS | non-negative | +947.9 ps | +947.0 ps |
+| Hold, SS / TT / FF | non-negative | +7.5 / +10.6 / +2.8 ps | +7.5 / +11.1 / +2.3 ps (-13.2 ps at 4 endpoints before the timing ECO) |
+| Hold cells | at most 3% of the placed cells | 3,478 (3.19% of 108,956) | 3,482 (3.19% of 109,114), 4 of them in the ECO |
+| Clock-pin slew, SS / TT / FF | 54 ps at TT, no ECO leaf buffer | 49.0 / 41.3 / 38.4 ps | 49.0 / 41.3 / 38.4 ps, no clock cell added |
 | Synthesized cells | under 100,000 | 99,223 | 99,362 |
+| Placed cells with taps | recorded | 114,356 | 114,514 |
 | Bench figures | 1,024, at most 1,200, 4 | 1,024, 1,188 / 1,190, 4 | the same on the patched RTL |
-| Scan chains | 17 shifted | 17 | 17, chain 4 at 1,074 flops |
+| Scan chains | 17 shifted | 17, chain 4 at 1,058 flops | 17, chain 4 at 1,074 flops |
 | LEF | equal to release 2.0's | — | equal (`make eco-lef`) |
+| Liberty views against flat timing | within 10 ps | -4.79 ps at SS, +5.11 ps at FF | -4.79 ps at SS, +5.12 ps at FF |
 | Power | recorded | 57.03 mW | 57.06 mW |
-| CI time | about 20 minutes | 787 s (16 steps) | 580 s on a fresh clone of 339a02b with an empty `HOME` (18 of 18 steps, the ECO's function checks among them) |
+| Wire, IR drop | recorded, at most 2% | 0.631 m; 1.30% / 0.79% | 0.633 m; 1.30% / 0.79% |
+| CI time | about 20 minutes | 787 s (16 steps) | CI_TIME |
 
-In the trial every sign-off check but `frozen` and `record` passed before
-the exceptions were written. With them `frozen` and the ECO's goals pass.
-`record` has no row for the ECO's configuration until the release run
-writes one with `--record`. The
-own checks passed: `eco-check-final`, `eco-clock-slew-final`,
-`eco-hold-census`, `eco-scan-sim`, `eco-reset-sim`, `eco-bench`,
-`eco-check-views`, `eco-compare-liberty` (-4.79 ps at SS, +5.12 ps at FF)
+A read of `DISCARDS` in the cycle in which the count steps returns the count
+before the block, and the next read returns the new count
+(`doc/interface.rst`); the framing run's 14 reads at offsets -3 to +3 of
+an increment pass on the patched RTL and, in sign-off's gate-level runs,
+on the ECO's synthesized and final netlists.
+
+In release-6 every own check of the ECO passed: `eco-check-final`,
+`eco-clock-slew-final`, `eco-hold-census`, `eco-scan-sim`,
+`eco-reset-sim`, `eco-bench`, `eco-check-views`, `eco-compare-liberty`
 and `eco-lef`. The ECO's 4 hold cells serve 2 scan hops between leaves and
 2 functional endpoints; with release 2.0's 3,478 they are 3,482, 3.19% of
 109,114 placed cells, so release 2.0's hold-cell row stands.
@@ -230,22 +252,20 @@ are the project's own and read the platform files where they lie.
 
 ## Known weaknesses
 
-* Release 2.1 is not signed off. Its figures come from trial eco21-1 on
-  release-5's build (`runs/eco_1.rst`), not from a `make signoff` from a clean
-  checkout, and `runs/signoff.csv` has no row for its configuration yet.
 * The ECO's logic stage joins each new flop's `SE` to the scan-enable net of
   its nearest start flop, four a net, without regard to the fanout limit of
-  24. In eco21-1 four such nets reached 28 loads, and the timing ECO added six
-  buffers for them.
-* In eco21-1 the hop that took the new flops into chain 4 left its first new
-  flop and its follower about 13 ps short of hold on sign-off's extraction,
-  which the timing ECO mended with four hold cells. A choice of hop by the
+  24. In release-6 (as in trial eco21-1) four such nets reached 28 loads, and
+  the timing ECO added six buffers for them.
+* In release-6 (as in trial eco21-1) the hop that took the new flops into
+  chain 4 left its first new flop and its follower about 13 ps short of hold
+  on sign-off's extraction, which the timing ECO mended with two of its four
+  hold cells. A choice of hop by the
   clock skew estimated on placement parasitics took chain 5 in a trial of the
   logic stage and its routing (equivalence passed), but it made one leaf
   4 to 7 ps later and was not run through the timing ECO and sign-off, so the
   flow keeps the nearest hop.
-* Hold at FF falls from +2.8 to +2.3 ps in eco21-1, on release 2.0's own worst
-  path in the column transform, whose neighbours the ECO routed again.
+* Hold at FF falls from +2.8 to +2.3 ps in release 2.1 (release-6), on
+  release 2.0's own worst path in the column transform, whose neighbours the ECO routed again.
 * The register unit's own bench (`tests/unit/regs_tb.sv`), which no make
   target or CI step runs, reads 0x006 as an unmapped address and fails on the
   patched RTL. The released bench's `table_load` run also reads 0x006 as
@@ -254,6 +274,13 @@ are the project's own and read the platform files where they lie.
 * `eco-check-final` reports the utilization from release 2.0's synthesized
   cell area, which the floorplan stage stored in the database and the ECO
   does not renew.
+* The logic and timing stages of the ECO each stop if a start cell moved
+  (`eco_logic.tcl`, `eco_timing.tcl`), but neither stop has been seen to
+  fire on a bad input: no make target moves a cell to try them. Sign-off's
+  frozen placement item and the `cells_moved` goal judge the same thing on
+  the final layout and passed.
+* The two ECO routing scripts (`eco_logic_route.tcl`, `eco_route_near.tcl`)
+  repeat the same attempt-and-retry code rather than share it.
 
 * Release 2.0 misses the project's margin of 3% for hold cells: 3,478 hold
   cells are 3.19% of its 108,956 placed cells (release 1.2: 2.70%). Three
