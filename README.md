@@ -179,7 +179,7 @@ net, and release 2.0's stages repeated release-5.
 | Liberty views against flat timing | within 10 ps | -4.79 ps at SS, +5.11 ps at FF | -4.79 ps at SS, +5.12 ps at FF |
 | Power | recorded | 57.03 mW | 57.06 mW |
 | Wire, IR drop | recorded, at most 2% | 0.631 m; 1.30% / 0.79% | 0.633 m; 1.30% / 0.79% |
-| CI time | about 20 minutes | 787 s (16 steps) | CI_TIME |
+| CI time | about 20 minutes | 787 s (16 steps) | 550 s on a fresh clone of commit 2a3c0d0 with an empty `HOME` (18 of 18 steps, the ECO's function checks among them) |
 
 A read of `DISCARDS` in the cycle in which the count steps returns the count
 before the block, and the next read returns the new count
@@ -235,7 +235,7 @@ their cover). Run records are under `runs/`.
 | `make eco-lef-bad`, `eco-picture` | The LEF comparison on a moved pin, which it must reject; the ECO's layout picture with the patch's cells marked |
 
 The test command that CI runs is `make test`; its steps run side by side and
-took 580 s on a fresh clone of commit 339a02b with an empty `HOME`, the
+took 550 s on a fresh clone of commit 2a3c0d0 with an empty `HOME`, the
 release 2.1 ECO's function checks on the patched copy among them. Detailed
 routing peaked at 39 GB of memory at 12 threads (`ROUTE_THREADS`) in
 release-5, and the ECO's routing at 37 GB, for 21 minutes of routing in an
