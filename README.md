@@ -23,16 +23,17 @@ from a fresh clone of commit 3be7ad1 with an empty `build/`, built release
 2.0's layout and then release 2.1's ECO on it, and the sign-off steps of
 both configurations renewed `runs/signoff.csv` (`--record`). With that file
 committed (commit ced5a38), `signoff run signoff/rdo_ranker_eco.toml
---release` on the same build gave `SIGNOFF PASS` (30 checks passed in both modes at every corner, 4 not applicable), and
-`signoff run signoff/rdo_ranker.toml --release` gave `SIGNOFF PASS` for
-release 2.0's layout in the same build (29 passed, 5 not applicable), with every own
-check of both passing (`runs/release_6.rst`). Release 2.1 adds the
-read-only `DISCARDS` register (a count of the blocks discarded for their
-framing, at 0x006) as a functional ECO on release 2.0's routed layout, with
-release 2.0's ports, pins, outline, placement and clock tree frozen (see
-"Release 2.1"). One project margin is missed, as in release 2.0: hold cells
-are 3.19% of the placed cells against at most 3%, an own row in
-`signoff/pending` (see "Known weaknesses").
+--release` on the same build gave `SIGNOFF PASS` (30 checks passed in both
+modes at every corner, 4 not applicable), and `signoff run
+signoff/rdo_ranker.toml --release` gave `SIGNOFF PASS` for release 2.0's
+layout in the same build (29 passed, 5 not applicable), with every own check
+of both passing (`runs/release_6.rst`). Release 2.1 adds the read-only
+`DISCARDS` register (a count of the blocks discarded for their framing, at
+0x006) as a functional ECO on release 2.0's routed layout, with release
+2.0's ports, pins, outline, placement and clock tree frozen (see "Release
+2.1"). One project margin is missed, as in release 2.0: hold cells are 3.19%
+of the placed cells against at most 3%, an own row in `signoff/pending` (see
+"Known weaknesses").
 
 Release 2.0 is commit 89c8480 (run release-5, `runs/release_5.rst`, records
 in commit 26015f9); run release-6 built it again from its RTL with every
