@@ -25,27 +25,17 @@ cases:
 signoff-function:
 	$(SIGNOFF) run signoff/rdo_ranker.toml --only lock,design,bench
 
-# Full sign-off from a clean checkout: release 2.0's layout to GDS and its hand-off views,
-# then release 2.1's ECO on that layout with its own views, the sign-off command on both
-# configurations and the project's own checks on both layouts. Release 2.0's sign-off and
-# own checks run beside the ECO's stages, with their output in build/signoff_2_0.log.
-# Every part runs, and the target fails if any of them failed. SIGNOFF_FLAGS passes flags
-# to the sign-off command: --release for the release bars, or --record to renew
-# runs/signoff.csv (the command refuses the two together).
+# Full sign-off from a clean checkout: the flow to GDS and the hand-off views, then the
+# sign-off command and the project's own checks. Every part runs, and the target fails if
+# any of them failed. SIGNOFF_FLAGS passes flags to the sign-off command: --release for
+# the release bars, or --record to renew runs/signoff.csv (the command refuses the two
+# together).
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 4
-ECO_FROM_RELEASE = -o $(FINAL_DIR)/rdo_ranker.odb -o $(SYNTH_NETLIST) -o $(ECO_START_CHAINS)
 signoff: gds views
 	@failed=0; \
-	( $(SIGNOFF) run signoff/rdo_ranker.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
-	  $(MAKE) --no-print-directory own-checks || status=1; exit $${status:-0} ) > build/signoff_2_0.log 2>&1 & \
-	released=$$!; \
-	$(MAKE) --no-print-directory eco-views $(ECO_FROM_RELEASE) || failed=1; \
-	wait $$released || failed=1; \
-	echo "=== release 2.0: sign-off and own checks"; cat build/signoff_2_0.log; \
-	echo "=== release 2.1: sign-off and own checks"; \
-	$(SIGNOFF) run signoff/rdo_ranker_eco.toml $(SIGNOFF_FLAGS) || failed=1; \
-	$(MAKE) --no-print-directory eco-own-checks $(ECO_FROM_RELEASE) || failed=1; \
+	$(SIGNOFF) run signoff/rdo_ranker.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || failed=1; \
+	$(MAKE) --no-print-directory own-checks || failed=1; \
 	exit $$failed
 
 # Checks that the sign-off command does not make
@@ -64,4 +54,3 @@ include flow/backend.mk
 include flow/views.mk
 include tests/bench.mk
 include formal/formal.mk
-include eco/eco.mk

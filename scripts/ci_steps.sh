@@ -71,11 +71,6 @@ add_step recurrence_bad_case "" "make recurrence-check-bad THREADS=2"
 add_step mutant_proofs "" "make mutant-proofs"
 add_step mutant_proofs_bad_case "mutant_proofs" "make mutant-proofs-bad"
 
-# Release 2.1's patched copy through the sign-off tool's function checks. It starts once
-# the flow's eight threads are free, and writes to build/signoff/rdo_ranker_eco.
-add_step eco_function "flow" "make eco-source && signoff run signoff/rdo_ranker_eco.toml --only lock,design,bench,mutants,coverage -j 6"
-add_step eco_lef_bad_case "" "make eco-lef-bad"
-
 # Take the netlist as the flow step left it. Without -o this make would rehash the
 # synthesis inputs at the same time as the floorplan step's make does.
 add_step reset_sim "flow" "make -o build/flow/synth/rdo_ranker.v reset-sim"

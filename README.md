@@ -214,7 +214,7 @@ their cover). Run records are under `runs/`.
 | Command | What it does |
 |---|---|
 | `make test` | The CI tests: reference model, sign-off function checks, flow through global placement, early sign-off, floorplan check, four-state reset simulation, and the bad cases of the own checks |
-| `make signoff` | Everything from a clean checkout: release 2.0's flow to GDS and its views, release 2.1's ECO and its views, `signoff run` in full on both configurations (flags in `SIGNOFF_FLAGS`: `--release`, or `--record`, not both), and the own checks of both; fails if any part fails |
+| `make signoff` | Everything from a clean checkout: the flow to GDS and the hand-off views, `signoff run` in full (flags in `SIGNOFF_FLAGS`: `--release`, or `--record`, not both), and the own checks; fails if any part fails |
 | `make own-checks` | The own checks on the final layout: `check-final`, `clock-slew`, `clock-slew-final`, `hold-census`, `bench-figures`, `recurrence-runs`, `scan-sim` (on the final netlist), `reset-sim`, `check-views`, `compare-liberty` |
 | `make synth`, `floorplan`, `place`, `scan`, `cts`, `route`, `eco`, `final`, `gds` | Flow stages, each saved as a database under `build/flow/`; a stage reruns when the content of its inputs changes |
 | `make views` | LEF with the L outline, late and min Liberty views at SS and FF (one corner a session), SPEF, netlists, SDC and the pin list, with their check |
@@ -231,9 +231,6 @@ their cover). Run records are under `runs/`.
 | `make check-floorplan-bad`, `scan-sim-bad`, `reset-sim-bad`, `check-views-bad`, `bench-figures-bad`, `compare-liberty-bad`, `mutant-proofs-bad`, `recurrence-check-bad`, `clock-slew-bad`, `scan-hops-bad` | Each own check on a bad input, which it must reject |
 | `scripts/setup_trace.sh BUILD OUT` | An analysis aid, not a check: the ten worst setup paths of a release build timed on its global routes, before the ECO and on the final layout, with where the slack moved and the wire RC by layer (`runs/setup_trace.rst`) |
 | `make model`, `make cases` | Reference model tests; regenerates the bench inputs in `tests/cases/` |
-| `make eco-source`, `eco-synth`, `eco-patch`, `eco-logic`, `eco-route`, `eco-timing`, `eco-final`, `eco-gds`, `eco-views` | Release 2.1's ECO: the patched copy, its synthesis, the patch description, the patch in the layout, its routing, the timing ECO and its routing, the final database, GDS and views, each saved under `build/eco/` |
-| `make eco-own-checks` | The own checks on the ECO's layout and patched copy: `eco-check-final`, `eco-clock-slew-final`, `eco-hold-census`, `eco-scan-sim`, `eco-reset-sim`, `eco-bench`, `eco-check-views`, `eco-compare-liberty`, `eco-lef` |
-| `make eco-lef-bad`, `eco-picture` | The LEF comparison on a moved pin, which it must reject; the ECO's layout picture with the patch's cells marked |
 
 The test command that CI runs is `make test`; its steps run side by side and
 took 550 s on a fresh clone of commit 2a3c0d0 with an empty `HOME`, the
