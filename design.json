@@ -36,8 +36,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 1.176,
-      "target_ns": 1.176
+      "period_ns": 1.081,
+      "target_ns": 1.081
     },
     {
       "port": "clk_reg",

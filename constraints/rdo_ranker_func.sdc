@@ -1,7 +1,7 @@
 # rdo_ranker constraints, function mode
 
 # Clocks
-create_clock -name clk_core -period 1176 [get_ports clk_core]
+create_clock -name clk_core -period 1081 [get_ports clk_core]
 create_clock -name clk_reg -period 4000 [get_ports clk_reg]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -57,9 +57,9 @@ set_output_delay {*}$reg_outside -min 0 $reg_outputs
 # Scan ports, 30% of their clock's period. Chain 16 runs on the register clock.
 set core_scan_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_input_delay {*}$core_outside -max 353 $core_scan_inputs
+set_input_delay {*}$core_outside -max 325 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 353 $core_scan_outputs
+set_output_delay {*}$core_outside -max 325 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 set_input_delay {*}$reg_outside -max 1200 [get_ports scan_in[16]]
 set_input_delay {*}$reg_outside -min 0 [get_ports scan_in[16]]
@@ -71,7 +71,7 @@ set_output_delay {*}$reg_outside -min 0 [get_ports scan_out[16]]
 set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
 set_input_delay {*}$reg_outside 0 [get_ports rst_reg_n]
 # The core reset pin is asynchronous: its paths are bounded by one core period instead
-set_max_delay -ignore_clock_latency 1176 -from [get_ports rst_core_n]
+set_max_delay -ignore_clock_latency 1081 -from [get_ports rst_core_n]
 # The core reset pin is asynchronous, so its paths have no hold check
 set_false_path -hold -from [get_ports rst_core_n]
 # The register reset pin is asynchronous: its paths are bounded by one register period instead
@@ -87,18 +87,18 @@ set ack_launch [get_cells u_regs.u_file.core_ack_reg]
 set ack_capture [get_cells u_regs.u_ack_sync.first_stage]
 set read_launch [get_cells u_regs.u_file.read_data*]
 # The request level enters the core through a two-flop synchronizer, so it gets a bound instead of a clock relation
-set_max_delay -ignore_clock_latency 1176 -from $request_launch -to $request_capture
+set_max_delay -ignore_clock_latency 1081 -from $request_launch -to $request_capture
 # The request level enters the core through a two-flop synchronizer, so it has no hold check
 set_false_path -hold -from $request_launch -to $request_capture
 # The access fields are held while the synchronized request is high and are sampled after it
-set_max_delay -ignore_clock_latency 1176 -from $held_launch -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency 1081 -from $held_launch -to [get_clocks clk_core]
 # The access fields are held while the core samples them, so they have no hold check
 set_false_path -hold -from $held_launch -to [get_clocks clk_core]
 # The acknowledge level returns through a two-flop synchronizer, so it gets a bound instead of a clock relation
-set_max_delay -ignore_clock_latency 1176 -from $ack_launch -to $ack_capture
+set_max_delay -ignore_clock_latency 1081 -from $ack_launch -to $ack_capture
 # The acknowledge level returns through a two-flop synchronizer, so it has no hold check
 set_false_path -hold -from $ack_launch -to $ack_capture
 # Read data is held from before the acknowledge rises until the next read completes
-set_max_delay -ignore_clock_latency 1176 -from $read_launch -to [get_clocks clk_reg]
+set_max_delay -ignore_clock_latency 1081 -from $read_launch -to [get_clocks clk_reg]
 # Read data is held while the register side samples it, so it has no hold check
 set_false_path -hold -from $read_launch -to [get_clocks clk_reg]

@@ -88,18 +88,18 @@ set ack_launch [get_cells u_regs.u_file.core_ack_reg]
 set ack_capture [get_cells u_regs.u_ack_sync.first_stage]
 set read_launch [get_cells u_regs.u_file.read_data*]
 # The request level enters the core through a two-flop synchronizer, so it gets a bound instead of a clock relation
-set_max_delay -ignore_clock_latency 1176 -from $request_launch -to $request_capture
+set_max_delay -ignore_clock_latency 1081 -from $request_launch -to $request_capture
 # The request level enters the core through a two-flop synchronizer, so it has no hold check
 set_false_path -hold -from $request_launch -to $request_capture
 # The access fields are held while the synchronized request is high and are sampled after it
-set_max_delay -ignore_clock_latency 1176 -from $held_launch -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency 1081 -from $held_launch -to [get_clocks clk_core]
 # The access fields are held while the core samples them, so they have no hold check
 set_false_path -hold -from $held_launch -to [get_clocks clk_core]
 # The acknowledge level returns through a two-flop synchronizer, so it gets a bound instead of a clock relation
-set_max_delay -ignore_clock_latency 1176 -from $ack_launch -to $ack_capture
+set_max_delay -ignore_clock_latency 1081 -from $ack_launch -to $ack_capture
 # The acknowledge level returns through a two-flop synchronizer, so it has no hold check
 set_false_path -hold -from $ack_launch -to $ack_capture
 # Read data is held from before the acknowledge rises until the next read completes
-set_max_delay -ignore_clock_latency 1176 -from $read_launch -to [get_clocks clk_reg]
+set_max_delay -ignore_clock_latency 1081 -from $read_launch -to [get_clocks clk_reg]
 # Read data is held while the register side samples it, so it has no hold check
 set_false_path -hold -from $read_launch -to [get_clocks clk_reg]

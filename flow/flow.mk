@@ -15,7 +15,7 @@ FLOW_SDC := constraints/rdo_ranker_flow.sdc
 SYNTH_DIR := $(FLOW_BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/rdo_ranker.v
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
-CORE_PERIOD_PS := 1176
+CORE_PERIOD_PS := 1081
 CHECK_DB ?= $(FLOW_BUILD)/3_2_place_detail.odb
 
 export FLOW_HOME FLOW_DIR FLOW_SDC SYNTH_DIR SYNTH_NETLIST CORE_PERIOD_PS
@@ -58,8 +58,11 @@ define openroad_stage
 endef
 
 # Synthesis
+# The period that ABC maps for is an input too.
 $(SYNTH_DIR)/synth.hash: $(RTL_FILES) $(FLOW_SCRIPTS)/synth.tcl $(FLOW_SCRIPTS)/abc.script FORCE
-	$(hash_inputs)
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "CORE_PERIOD_PS $(CORE_PERIOD_PS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # On jemalloc with transparent huge pages Yosys takes about 40% less time, and it writes
 # the same netlist byte for byte. Without the library it runs on the C library's allocator.

@@ -8,7 +8,7 @@ import re
 import sys
 
 SUPPLY_PINS = {"VDD": "POWER", "VSS": "GROUND"}
-CLOCK_PERIODS = {"clk_core": 1176.0, "clk_reg": 4000.0}
+CLOCK_PERIODS = {"clk_core": 1081.0, "clk_reg": 4000.0}
 CORNER_CONDITIONS = {"ss": (0.63, 100.0), "ff": (0.77, 0.0)}
 
 # Walking direction along each edge of the L, as the pin list writes them

@@ -146,7 +146,7 @@ def main():
     step(f"{cells} cells, flop types {sorted(name + '_' + flavour for name, flavour in flops)}")
     testbench = os.path.join(work, "reset_x_tb.sv")
     with open(testbench, "w") as output:
-        output.write(TESTBENCH.format(core_period=1.176, reg_period=4.0, core_cycles=args.core_cycles,
+        output.write(TESTBENCH.format(core_period=1.081, reg_period=4.0, core_cycles=args.core_cycles,
                                       reg_cycles=args.reg_cycles, after_cycles=args.after_cycles))
 
     # Compile with Icarus

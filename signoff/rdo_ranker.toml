@@ -20,6 +20,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched by location after placement"
 
+# Speed grade: the core clock at 925 MHz. The locked period is the longest allowed.
+[[goal]]
+figure = "period_ns"
+max = 1.081
+
 # Timing modes
 [[mode]]
 name = "func"

@@ -4,7 +4,7 @@ PYTHON ?= python3
 THREADS ?= 8
 VERILATOR ?= verilator
 BENCH_BUILD ?= build/bench_figures
-BENCH_PERIOD_NS := 1.176
+BENCH_PERIOD_NS := 1.081
 
 # The design and bench files as design.json lists them, and the project's cell and macro models
 BENCH_SOURCES := $(sort $(wildcard macros/*.v)) \
