@@ -268,3 +268,78 @@ compare-liberty-bad:
 	@grep -q "none_min.lib is missing or empty" $(COMPARE_DIR)/bad_case/view_SS.log || \
 	  { echo "the missing min view did not fail"; exit 1; }
 	@echo "the comparison rejects every bad input as it should"
+
+# Pin compatibility with release 2.0. The LEF's macro, outline (SIZE, ORIGIN and the L
+# that the OVERLAP obstruction draws) and every pin (direction, use, each port's layers
+# and rectangles) must equal the reference abstract, which scripts/check_lef_pins.py
+# wrote from release 2.0's LEF as run release-6 built it; other obstructions may differ.
+# The target does not make the LEF, so that it never starts the back end.
+LEF_PINS_LEF ?= $(VIEWS_LEF)
+LEF_PINS_REFERENCE ?= flow/abstract_release_2_0.txt
+LEF_PINS_OUT ?= $(VIEWS_DIR)/lef_pins.txt
+
+.PHONY: lef-pins lef-pins-bad lef-pins-reference
+
+lef-pins:
+	@mkdir -p $(dir $(LEF_PINS_OUT))
+	@set -o pipefail; $(PYTHON) scripts/check_lef_pins.py --reference $(LEF_PINS_REFERENCE) --lef $(LEF_PINS_LEF) \
+	  | tee $(LEF_PINS_OUT)
+
+# Write the reference anew from the released LEF. The committed reference was written so
+# from the LEF that run release-6 built for release 2.0 at commit 3be7ad1.
+LEF_PINS_RELEASED_LEF ?= /var/cache/rdo_ranker/release6_build/flow/views/rdo_ranker.lef
+LEF_PINS_RELEASE ?= 2.0
+LEF_PINS_RUN ?= release-6
+LEF_PINS_COMMIT ?= 3be7ad1
+lef-pins-reference:
+	$(PYTHON) scripts/check_lef_pins.py --write-reference $(LEF_PINS_RELEASED_LEF) $(LEF_PINS_REFERENCE) \
+	  --release $(LEF_PINS_RELEASE) --run $(LEF_PINS_RUN) $(if $(LEF_PINS_COMMIT),--commit $(LEF_PINS_COMMIT))
+
+# Bad copies of a small abstract that the check must reject on exactly one pin, without a
+# build: a reference is written from tests/cases/lef_pins_small.lef, which must pass;
+# then one copy moves clk_reg by one M4 track (0.048 um), one moves out_data[0] by one
+# manufacturing grid step (0.001 um), and one puts in_valid on M6 instead of M4. A LEF
+# with a PIN without PORT (tests/cases/views_bad.lef) and a missing LEF must fail too.
+LEF_PINS_BAD_DIR ?= $(VIEWS_DIR)/lef_pins_bad
+LEF_PINS_CASE := tests/cases/lef_pins_small.lef
+LEF_PINS_COMMA := ,
+
+# Make a bad copy: $(1) names it, $(2) is the sed script, which must change one line
+define lef_pins_copy
+	@sed '$(2)' $(LEF_PINS_CASE) > $(LEF_PINS_BAD_DIR)/$(1).lef
+	@test "$$(diff $(LEF_PINS_CASE) $(LEF_PINS_BAD_DIR)/$(1).lef | grep -c '^>')" = 1 || \
+	  { echo "the bad copy $(1) does not change exactly one line of $(LEF_PINS_CASE)"; exit 1; }
+endef
+
+# Check one LEF: $(1) names the case, $(2) is the LEF, $(3) the exit status the check must
+# give and $(4) its only FAIL line, whole (empty when it must pass)
+define lef_pins_case
+	@echo "=== lef-pins-bad: $(1)"
+	@status=0; $(PYTHON) scripts/check_lef_pins.py --reference $(LEF_PINS_BAD_DIR)/reference.txt --lef $(2) \
+	  > $(LEF_PINS_BAD_DIR)/$(1).txt 2>&1 || status=$$?; \
+	grep -v '^reference: ' $(LEF_PINS_BAD_DIR)/$(1).txt; \
+	test "$$status" = $(3) || { echo "the check exited with $$status on $(1), not with $(3)"; exit 1; }; \
+	grep '^FAIL ' $(LEF_PINS_BAD_DIR)/$(1).txt > $(LEF_PINS_BAD_DIR)/$(1).fails; \
+	if [ -z "$(4)" ]; then \
+	  test ! -s $(LEF_PINS_BAD_DIR)/$(1).fails || { echo "the check failed an item of $(1)"; exit 1; }; \
+	else \
+	  test "$$(wc -l < $(LEF_PINS_BAD_DIR)/$(1).fails)" = 1 && grep -qFx "$(4)" $(LEF_PINS_BAD_DIR)/$(1).fails || \
+	    { echo "the check did not fail $(1) on exactly: $(4)"; exit 1; }; \
+	fi
+endef
+
+lef-pins-bad:
+	@mkdir -p $(LEF_PINS_BAD_DIR)
+	@rm -f $(LEF_PINS_BAD_DIR)/*.lef $(LEF_PINS_BAD_DIR)/*.txt $(LEF_PINS_BAD_DIR)/*.fails
+	@$(PYTHON) scripts/check_lef_pins.py --write-reference $(LEF_PINS_CASE) $(LEF_PINS_BAD_DIR)/reference.txt \
+	  --release lef-pins-bad --run none
+	$(call lef_pins_copy,moved_track,/^  PIN clk_reg$$/$(LEF_PINS_COMMA)/^  END clk_reg$$/s/RECT  0 81.12 0.24 81.144 ;/RECT  0 81.168 0.24 81.192 ;/)
+	$(call lef_pins_copy,moved_grid,/^  PIN out_data\[0\]$$/$(LEF_PINS_COMMA)/^  END out_data\[0\]$$/s/RECT  106.176 0 106.2 0.24 ;/RECT  106.177 0 106.201 0.24 ;/)
+	$(call lef_pins_copy,other_layer,/^  PIN in_valid$$/$(LEF_PINS_COMMA)/^  END in_valid$$/s/LAYER M4 ;/LAYER M6 ;/)
+	$(call lef_pins_case,unmodified,$(LEF_PINS_CASE),0,)
+	$(call lef_pins_case,moved_track,$(LEF_PINS_BAD_DIR)/moved_track.lef,1,FAIL pin clk_reg: moved: RECT 0 81.168 0.24 81.192 against the reference's RECT 0 81.12 0.24 81.144)
+	$(call lef_pins_case,moved_grid,$(LEF_PINS_BAD_DIR)/moved_grid.lef,1,FAIL pin out_data[0]: moved: RECT 106.177 0 106.201 0.24 against the reference's RECT 106.176 0 106.2 0.24)
+	$(call lef_pins_case,other_layer,$(LEF_PINS_BAD_DIR)/other_layer.lef,1,FAIL pin in_valid: other layer: M6 against the reference's M4)
+	$(call lef_pins_case,pin_without_port,tests/cases/views_bad.lef,2,FAIL parse: tests/cases/views_bad.lef:36: PIN out_valid has no PORT)
+	$(call lef_pins_case,missing_lef,$(LEF_PINS_BAD_DIR)/none.lef,2,FAIL file: $(LEF_PINS_BAD_DIR)/none.lef is missing or empty)
+	@echo "the pin check passes the unmodified abstract and fails on exactly the moved pins and the pin on another layer"
