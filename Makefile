@@ -43,7 +43,7 @@ own-checks: gds
 	@failed=0; \
 	for target in check-final clock-slew clock-slew-final hold-census bench-figures recurrence-runs \
 	    "scan-sim SCAN_SIM_DB=build/flow/final/rdo_ranker.odb SCAN_CHAINS=build/flow/reports/scan_chains_cts.txt" \
-	    reset-sim check-views compare-liberty; do \
+	    reset-sim check-views compare-liberty lef-pins; do \
 	  echo "=== own check $$target"; \
 	  $(MAKE) $$target || { failed=1; echo "=== own check $$target FAILED"; }; \
 	done; \

@@ -285,13 +285,15 @@ lef-pins:
 	@set -o pipefail; $(PYTHON) scripts/check_lef_pins.py --reference $(LEF_PINS_REFERENCE) --lef $(LEF_PINS_LEF) \
 	  | tee $(LEF_PINS_OUT)
 
-# Write the reference anew from the released LEF. The committed reference was written so
-# from the LEF that run release-6 built for release 2.0 at commit 3be7ad1.
-LEF_PINS_RELEASED_LEF ?= /var/cache/rdo_ranker/release6_build/flow/views/rdo_ranker.lef
+# Write the reference anew from a released LEF, named by LEF_PINS_RELEASED_LEF. The
+# committed reference was written so from the LEF that run release-6 built for release
+# 2.0 at commit 3be7ad1 (build/flow/views/rdo_ranker.lef of a checkout of that commit).
+LEF_PINS_RELEASED_LEF ?=
 LEF_PINS_RELEASE ?= 2.0
 LEF_PINS_RUN ?= release-6
 LEF_PINS_COMMIT ?= 3be7ad1
 lef-pins-reference:
+	@test -n "$(LEF_PINS_RELEASED_LEF)" || { echo "name the released LEF in LEF_PINS_RELEASED_LEF"; exit 1; }
 	$(PYTHON) scripts/check_lef_pins.py --write-reference $(LEF_PINS_RELEASED_LEF) $(LEF_PINS_REFERENCE) \
 	  --release $(LEF_PINS_RELEASE) --run $(LEF_PINS_RUN) $(if $(LEF_PINS_COMMIT),--commit $(LEF_PINS_COMMIT))
 

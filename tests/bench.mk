@@ -152,3 +152,53 @@ lane-bench:
 	@$(LANE_BUILD)/obj/lane_tb > $(LANE_BUILD)/run.log 2>&1; status=$$?; \
 	  grep -E "blocks checked|^BENCH" $(LANE_BUILD)/run.log; \
 	  test $$status -eq 0 && grep -q "^BENCH PASS" $(LANE_BUILD)/run.log && ! grep -q "BENCH FAIL" $(LANE_BUILD)/run.log
+
+# Register unit bench. regs-bench-bad runs it on a copy of the RTL whose DISCARDS (0x006)
+# reads 0 again, as in release 2.0, and requires it to fail, and to fail only on DISCARDS.
+REGS_BUILD ?= build/regs_bench
+REGS_SECONDS ?= 120
+REGS_SOURCES := macros/ICGx1_ASAP7_75t_L.v $(addprefix rtl/,register_unit.sv register_port.sv \
+    register_file_core.sv sync_2ff.sv reset_sync.sv clock_gate.sv) tests/unit/regs_tb.sv
+REGS_BAD_BUILD := $(REGS_BUILD)/bad
+REGS_BAD_CORE := $(REGS_BAD_BUILD)/register_file_core.sv
+
+# Build the bench from sources $(2) in folder $(1) and run it to $(1)/run.log
+define build_run_regs_bench
+	@mkdir -p $(1)
+	@echo "=== register bench build, log in $(1)/build.log"
+	@if ! $(VERILATOR) --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	    --top-module regs_tb --Mdir $(1)/obj -o regs_tb $(2) > $(1)/build.log 2>&1; then \
+	  tail -n 20 $(1)/build.log; echo "=== register bench build failed"; exit 1; \
+	fi
+	@echo "=== register bench run, log in $(1)/run.log"
+	@timeout $(REGS_SECONDS) $(1)/obj/regs_tb < /dev/null > $(1)/run.log 2>&1; echo $$? > $(1)/run.status
+endef
+
+.PHONY: regs-bench regs-bench-bad
+regs-bench:
+	$(call build_run_regs_bench,$(REGS_BUILD),$(REGS_SOURCES))
+	@status=$$(cat $(REGS_BUILD)/run.status); \
+	  grep -E "^[0-9]+ (checks|DISCARDS)|^BENCH|^watchdog" $(REGS_BUILD)/run.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $(REGS_BUILD)/run.log || grep -q "BENCH FAIL" $(REGS_BUILD)/run.log; then \
+	    grep "^  FAIL" $(REGS_BUILD)/run.log | head -n 20; \
+	    echo "=== register bench failed (run status $$status)"; exit 1; \
+	  fi
+
+regs-bench-bad:
+	@mkdir -p $(REGS_BAD_BUILD)
+	@sed '/else if (discards_hit)/,+1d' rtl/register_file_core.sv > $(REGS_BAD_CORE)
+	@removed=$$(diff rtl/register_file_core.sv $(REGS_BAD_CORE) | grep -c '^<'); \
+	  if [ "$$removed" -ne 2 ] || grep -q "read_value = {16'd0, discards}" $(REGS_BAD_CORE); then \
+	    echo "=== the bad copy did not lose exactly the DISCARDS read arm ($$removed lines removed)"; exit 1; \
+	  fi
+	$(call build_run_regs_bench,$(REGS_BAD_BUILD),$(filter-out rtl/register_file_core.sv,$(REGS_SOURCES)) $(REGS_BAD_CORE))
+	@status=$$(cat $(REGS_BAD_BUILD)/run.status); log=$(REGS_BAD_BUILD)/run.log; \
+	  grep -E "^[0-9]+ (checks|DISCARDS)|^BENCH|^watchdog" $$log; \
+	  fails=$$(grep -c "^  FAIL" $$log); named=$$(grep "^  FAIL" $$log | grep -c "DISCARDS"); \
+	  grep "^  FAIL" $$log | head -n 5; \
+	  if [ $$status -ne 0 ]; then echo "=== the bad case run stopped with status $$status"; exit 1; fi; \
+	  if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1)" != "BENCH FAIL" ]; then \
+	    echo "=== the register bench did not fail on the RTL without DISCARDS"; exit 1; fi; \
+	  if [ $$fails -eq 0 ] || [ $$named -ne $$fails ]; then \
+	    echo "=== the register bench failed $$fails checks, $$named of them on DISCARDS: not only on DISCARDS"; exit 1; fi; \
+	  echo "the register bench rejects the RTL without DISCARDS as it should ($$fails failed checks, all on DISCARDS)"

@@ -10,6 +10,11 @@ module regs_tb;
   localparam int SWEEP_CYCLES = 13;
   localparam int SWEEP_PHASES = 4;
   localparam int RANDOM_ACCESSES = 400;
+  // DISCARDS: the clk_core edge at which a read takes its value, numbered as the interface
+  // does, and the edges swept around it
+  localparam int DISCARDS_READ_EDGE = 5;
+  localparam int RACE_EDGES = 8;
+  localparam int RACE_ROUNDS = 4;
 
   localparam logic [11:0] ADDR_CONTROL = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h001;
@@ -17,6 +22,7 @@ module regs_tb;
   localparam logic [11:0] ADDR_RECIP = 12'h003;
   localparam logic [11:0] ADDR_ESCAPE = 12'h004;
   localparam logic [11:0] ADDR_BLOCKS = 12'h005;
+  localparam logic [11:0] ADDR_DISCARDS = 12'h006;
   localparam logic [11:0] ADDR_TABLE = 12'h100;
 
   logic        clk_core;
@@ -59,6 +65,8 @@ module regs_tb;
   bit          measure_latency;
   int          repeated_trials;
   int          acked_trials;
+  int          discards_reads;
+  int          write_edge;
 
   // Expected register contents
   logic        model_hold;
@@ -68,6 +76,7 @@ module regs_tb;
   logic [16:0] model_recip;
   logic [15:0] model_escape;
   logic [31:0] model_blocks;
+  logic [15:0] model_discards;
   logic [15:0] model_table [0:59];
 
   // Run the clocks, asynchronous to each other
@@ -218,10 +227,19 @@ module regs_tb;
     access(1'b1, address, data, ignored);
   endtask
 
+  // Check a DISCARDS value under a name that says so, so that its failures can be told apart
+  task automatic check_discards(input string what, input logic [31:0] got, input logic [31:0] want);
+    discards_reads++;
+    check({what, " [DISCARDS]"}, got, want);
+  endtask
+
   task automatic read_check(input string what, input logic [11:0] address, input logic [31:0] want);
     logic [31:0] got;
     access(1'b0, address, 32'd0, got);
-    check(what, got, want);
+    if (address == ADDR_DISCARDS)
+      check_discards(what, got, want);
+    else
+      check(what, got, want);
   endtask
 
   // Mirror a write in the expected contents
@@ -263,6 +281,8 @@ module regs_tb;
       return {16'd0, model_escape};
     if (address == ADDR_BLOCKS)
       return model_blocks;
+    if (address == ADDR_DISCARDS)
+      return {16'd0, model_discards};
     if (address >= ADDR_TABLE && address < ADDR_TABLE + 60)
       return {16'd0, model_table[6'(address - ADDR_TABLE)]};
     return 32'd0;
@@ -307,12 +327,112 @@ module regs_tb;
     model_blocks = model_blocks + 32'(count);
   endtask
 
+  // Count one discarded block in the model: FRAME_ERROR set, DISCARDS holding at 65,535
+  task automatic model_discard();
+    model_frame_error = 1'b1;
+    if (model_discards != 16'hffff)
+      model_discards = model_discards + 16'd1;
+  endtask
+
+  // One discarded block: a one-cycle frame_error pulse, as the input unit gives for each block.
+  // Back-to-back calls pulse every second cycle, the fastest that blocks can be discarded.
   task automatic pulse_frame_error();
     @(negedge clk_core);
     frame_error = 1'b1;
     @(negedge clk_core);
     frame_error = 1'b0;
-    model_frame_error = 1'b1;
+    model_discard();
+  endtask
+
+  // Many discarded blocks, with gaps of 1 to 3 low cycles unless fast
+  task automatic pulse_frame_errors(input int count, input bit fast);
+    for (int i = 0; i < count; i++) begin
+      pulse_frame_error();
+      if (!fast)
+        repeat ($urandom_range(0, 2)) @(negedge clk_core);
+    end
+  endtask
+
+  // The interface numbers the clk_core edges of an access from the first rising edge after the
+  // second clk_reg rising edge after reg_req rises, at which the core first samples the request,
+  // as edge 1. Return at that second clk_reg rising edge.
+  task automatic wait_request_sampled();
+    @(posedge reg_req);
+    repeat (2) @(posedge clk_reg);
+  endtask
+
+  // Discard one block, counted at clk_core edge edge_number of the next access
+  task automatic pulse_frame_error_at(input int edge_number);
+    wait_request_sampled();
+    repeat (edge_number - 1) @(posedge clk_core);
+    if (clk_core)
+      @(negedge clk_core);
+    frame_error = 1'b1;
+    @(posedge clk_core);
+    @(negedge clk_core);
+    frame_error = 1'b0;
+    model_discard();
+  endtask
+
+  // Read DISCARDS while a block is counted at edge edge_number of the read. The read takes the
+  // value at edge 5: a block counted there or later is missing from it, and the next read has it.
+  task automatic discards_read_race(input int edge_number);
+    logic [31:0] got;
+    logic [15:0] count_before;
+    count_before = model_discards;
+    fork
+      access(1'b0, ADDR_DISCARDS, 32'd0, got);
+      pulse_frame_error_at(edge_number);
+    join
+    check_discards($sformatf("read with a block counted at edge %0d", edge_number), got,
+                   {16'd0, edge_number < DISCARDS_READ_EDGE ? model_discards : count_before});
+    read_modelled($sformatf("next read after a block counted at edge %0d", edge_number), ADDR_DISCARDS);
+  endtask
+
+  // The edge at which a write takes effect, seen on hold for a write that toggles HOLD. The
+  // interface does not number it; the bench takes the STATUS clear to act at the same edge.
+  task automatic measure_write_edge(output int found);
+    logic want;
+    int   edge_count;
+    want = ~model_hold;
+    found = 0;
+    fork
+      write_modelled(ADDR_CONTROL, {31'd0, want});
+      begin
+        wait_request_sampled();
+        edge_count = 0;
+        while (found == 0 && edge_count < 20) begin
+          @(posedge clk_core);
+          edge_count++;
+          @(negedge clk_core);
+          if (hold == want)
+            found = edge_count;
+        end
+      end
+    join
+  endtask
+
+  // Clear FRAME_ERROR while a block is counted at edge edge_number of the write. A block counted
+  // at or after the edge at which the clear acts leaves FRAME_ERROR set, and DISCARDS counts it
+  // either way.
+  task automatic status_clear_race(input int edge_number);
+    pulse_frame_error();
+    fork
+      write_reg(ADDR_STATUS, 32'h0000_0004);
+      pulse_frame_error_at(edge_number);
+    join
+    model_frame_error = edge_number >= write_edge;
+    read_modelled($sformatf("FRAME_ERROR cleared with a block counted at edge %0d", edge_number), ADDR_STATUS);
+    read_modelled($sformatf("count with FRAME_ERROR cleared at edge %0d", edge_number), ADDR_DISCARDS);
+  endtask
+
+  // What a core reset clears
+  task automatic model_core_reset();
+    model_hold = 1'b1;
+    model_refused = 1'b0;
+    model_frame_error = 1'b0;
+    model_blocks = 32'd0;
+    model_discards = 16'd0;
   endtask
 
   task automatic pulse_core_reset();
@@ -353,7 +473,7 @@ module regs_tb;
   endtask
 
   task automatic read_all(input string what);
-    for (int address = 0; address < 6; address++)
+    for (int address = 0; address <= 6; address++)
       read_modelled(what, 12'(address));
     for (int i = 0; i < 60; i++)
       read_modelled(what, ADDR_TABLE + 12'(i));
@@ -370,6 +490,7 @@ module regs_tb;
     int          writes;
     address = ADDR_TABLE + 12'(trial % 60);
     data = 16'(trial * 977 + 13);
+    pulse_frame_error();
     writes_before = table_writes;
     acked_before = 1'b0;
     fork
@@ -397,10 +518,11 @@ module regs_tb;
                trial, core_reset, reg_reset, delay_cycles, delay_core_cycles, acked_before, writes);
     end
     if (core_reset)
-      model_hold = 1'b1;
+      model_core_reset();
     model_table[6'(address - ADDR_TABLE)] = data;
     read_check("table entry after reset trial", address, {16'd0, data});
     read_check("control after reset trial", ADDR_CONTROL, {31'd0, model_hold});
+    read_modelled($sformatf("after reset trial %0d (core %0d, reg %0d)", trial, core_reset, reg_reset), ADDR_DISCARDS);
   endtask
 
   initial begin
@@ -410,7 +532,7 @@ module regs_tb;
     int          trial;
     int          held_cycles;
 
-    unmapped = '{12'h006, 12'h007, 12'h0ff, 12'h13c, 12'h13f, 12'h140, 12'h500, 12'h800, 12'hfff};
+    unmapped = '{12'h007, 12'h008, 12'h0ff, 12'h13c, 12'h13f, 12'h140, 12'h500, 12'h800, 12'hfff};
     errors = 0;
     checks = 0;
     accesses = 0;
@@ -438,6 +560,8 @@ module regs_tb;
     model_refused = 1'b0;
     model_frame_error = 1'b0;
     model_blocks = 32'd0;
+    model_discards = 16'd0;
+    discards_reads = 0;
 
     $display("reset both domains for their minimum lengths");
     #1000;
@@ -449,6 +573,7 @@ module regs_tb;
     read_modelled("CONTROL after reset", ADDR_CONTROL);
     read_modelled("STATUS after reset", ADDR_STATUS);
     read_modelled("BLOCKS after reset", ADDR_BLOCKS);
+    read_modelled("DISCARDS after reset", ADDR_DISCARDS);
     check("hold after reset", {31'd0, hold}, 32'd1);
 
     $display("load and read back every register");
@@ -494,6 +619,125 @@ module regs_tb;
       pulse_block_sent(9);
     join
     read_modelled("BLOCKS counted during an access", ADDR_BLOCKS);
+
+    $display("DISCARDS");
+    // The STATUS checks above discarded one block
+    read_modelled("DISCARDS after one block", ADDR_DISCARDS);
+    pulse_frame_errors(40, 1'b0);
+    read_modelled("DISCARDS counted", ADDR_DISCARDS);
+    pulse_frame_errors(25, 1'b1);
+    read_modelled("DISCARDS counted, a block every second cycle", ADDR_DISCARDS);
+    read_modelled("DISCARDS not changed by a read", ADDR_DISCARDS);
+    write_modelled(ADDR_STATUS, 32'h0000_0004);
+    read_modelled("FRAME_ERROR cleared", ADDR_STATUS);
+    read_modelled("DISCARDS kept when FRAME_ERROR is cleared", ADDR_DISCARDS);
+    pulse_frame_error();
+    read_modelled("FRAME_ERROR set by a block", ADDR_STATUS);
+    read_modelled("DISCARDS counts the block that sets FRAME_ERROR", ADDR_DISCARDS);
+    pulse_frame_error();
+    read_modelled("FRAME_ERROR still set", ADDR_STATUS);
+    read_modelled("DISCARDS counts a block with FRAME_ERROR already set", ADDR_DISCARDS);
+
+    $display("DISCARDS is read-only");
+    writes_before = table_writes;
+    // With HOLD clear a write to a protected register would be refused; with FRAME_ERROR and
+    // WRITE_REFUSED clear a write to DISCARDS must not set either
+    write_modelled(ADDR_STATUS, 32'h0000_0006);
+    write_modelled(ADDR_CONTROL, 32'd0);
+    for (int i = 0; i < 5; i++) begin
+      case (i)
+        0: data = 32'hffff_ffff;
+        1: data = 32'd0;
+        2: data = 32'h0000_1234;
+        3: data = {16'h0001, ~model_discards};
+        default: data = 32'h0000_0006;
+      endcase
+      write_modelled(ADDR_DISCARDS, data);
+      read_modelled($sformatf("DISCARDS unchanged by a write of %h", data), ADDR_DISCARDS);
+      read_modelled($sformatf("STATUS after a DISCARDS write of %h", data), ADDR_STATUS);
+    end
+    read_modelled("CONTROL after DISCARDS writes", ADDR_CONTROL);
+    // With HOLD and IDLE set, and with both sticky bits set: a write of ones must not clear them
+    write_modelled(ADDR_CONTROL, 32'd1);
+    write_modelled(ADDR_DISCARDS, 32'hffff_ffff);
+    read_modelled("DISCARDS unchanged by a write while held", ADDR_DISCARDS);
+    write_modelled(ADDR_CONTROL, 32'd0);
+    write_modelled(ADDR_STEP, 32'h0000_0abc);
+    pulse_frame_error();
+    read_modelled("both sticky bits set", ADDR_STATUS);
+    write_modelled(ADDR_DISCARDS, 32'hffff_ffff);
+    read_modelled("sticky bits kept by a DISCARDS write of ones", ADDR_STATUS);
+    read_modelled("DISCARDS after a write of ones", ADDR_DISCARDS);
+    write_modelled(ADDR_STATUS, 32'h0000_0006);
+    write_modelled(ADDR_CONTROL, 32'd1);
+    check("no table write from DISCARDS writes", 32'(table_writes - writes_before), 32'd0);
+    read_all("after DISCARDS writes");
+    check_outputs("after DISCARDS writes");
+
+    $display("DISCARDS read while a block is counted, edges 1 to %0d of the read", RACE_EDGES);
+    for (int round = 0; round < RACE_ROUNDS; round++)
+      for (int edge_number = 1; edge_number <= RACE_EDGES; edge_number++)
+        discards_read_race(edge_number);
+    measure_write_edge(write_edge);
+    $display("  writes take effect at edge %0d", write_edge);
+    if (write_edge == 0)
+      give_up("a CONTROL write never changed hold");
+    $display("FRAME_ERROR cleared while a block is counted, edges 1 to %0d of the write", RACE_EDGES);
+    for (int round = 0; round < RACE_ROUNDS; round++)
+      for (int edge_number = 1; edge_number <= RACE_EDGES; edge_number++)
+        status_clear_race(edge_number);
+    write_modelled(ADDR_STATUS, 32'h0000_0004);
+    write_modelled(ADDR_CONTROL, 32'd1);
+
+    $display("DISCARDS through a register reset alone");
+    pulse_frame_errors(3, 1'b0);
+    fork
+      pulse_reg_reset();
+      begin
+        repeat (4) @(negedge clk_core);
+        pulse_frame_errors(5, 1'b0);
+      end
+    join
+    settle();
+    read_modelled("DISCARDS kept and counting through a register reset", ADDR_DISCARDS);
+    read_modelled("STATUS kept through a register reset", ADDR_STATUS);
+
+    $display("DISCARDS cleared by a core reset alone");
+    pulse_frame_errors(4, 1'b0);
+    read_modelled("DISCARDS before the core reset", ADDR_DISCARDS);
+    pulse_core_reset();
+    model_core_reset();
+    settle();
+    read_modelled("DISCARDS cleared by a core reset", ADDR_DISCARDS);
+    read_modelled("STATUS cleared by a core reset", ADDR_STATUS);
+    read_modelled("BLOCKS cleared by a core reset", ADDR_BLOCKS);
+    check_outputs("protected registers kept through a core reset");
+    pulse_frame_errors(2, 1'b0);
+    read_modelled("DISCARDS counts again after a core reset", ADDR_DISCARDS);
+
+    $display("DISCARDS holds at 65,535");
+    pulse_frame_errors(16'hfffe - model_discards, 1'b1);
+    read_modelled("DISCARDS one below the top", ADDR_DISCARDS);
+    pulse_frame_error();
+    read_modelled("DISCARDS at the top", ADDR_DISCARDS);
+    pulse_frame_errors(7, 1'b0);
+    read_modelled("DISCARDS held at the top", ADDR_DISCARDS);
+    discards_read_race(DISCARDS_READ_EDGE - 1);
+    discards_read_race(DISCARDS_READ_EDGE);
+    write_modelled(ADDR_STATUS, 32'h0000_0004);
+    pulse_frame_error();
+    read_modelled("FRAME_ERROR still set by a block with DISCARDS at the top", ADDR_STATUS);
+    write_modelled(ADDR_DISCARDS, 32'd0);
+    read_modelled("DISCARDS at the top unchanged by a write of 0", ADDR_DISCARDS);
+    pulse_reg_reset();
+    settle();
+    read_modelled("DISCARDS at the top kept through a register reset", ADDR_DISCARDS);
+    pulse_core_reset();
+    model_core_reset();
+    settle();
+    read_modelled("DISCARDS cleared from the top by a core reset", ADDR_DISCARDS);
+    pulse_frame_errors(3, 1'b0);
+    read_modelled("DISCARDS counts again after the top", ADDR_DISCARDS);
 
     $display("unmapped addresses");
     writes_before = table_writes;
@@ -670,16 +914,14 @@ module regs_tb;
         @(negedge clk_reg);
       settle();
       check("no repeat after a core reset", 32'(table_writes - writes_before), 32'd1);
-      model_hold = 1'b1;
-      model_blocks = 32'd0;
-      model_refused = 1'b0;
-      model_frame_error = 1'b0;
+      model_core_reset();
       model_write(address, data);
       read_modelled("table after core reset", address);
       read_modelled("control after core reset", ADDR_CONTROL);
       read_modelled("status after core reset", ADDR_STATUS);
     end
     read_modelled("BLOCKS cleared by core reset", ADDR_BLOCKS);
+    read_modelled("DISCARDS cleared by core reset", ADDR_DISCARDS);
     check_outputs("protected registers kept through core reset");
 
     $display("minimum resets in each cycle of a transfer, %0d points", SWEEP_CYCLES * SWEEP_PHASES);
@@ -723,6 +965,7 @@ module regs_tb;
     $display("access latency %0d to %0d clk_reg cycles, request to acknowledge", latency_min, latency_max);
     $display("reg_ack low %0d to %0d clk_reg cycles after reg_req falls", release_min, release_max);
     $display("%0d accesses, %0d table writes", accesses, table_writes);
+    $display("%0d DISCARDS values checked", discards_reads);
     errors += monitor_errors;
     $display("%0d checks, %0d errors", checks, errors);
     if (errors == 0)
