@@ -1,9 +1,10 @@
 Interface
 =========
 
-``rdo_ranker`` has two clocks. The core clock ``clk_core`` (850 MHz) runs the
-prediction input, the ranking output and all processing. The register clock
-``clk_reg`` (250 MHz) is asynchronous to it and runs the register port. All
+``rdo_ranker`` has two clocks. The core clock ``clk_core`` (925 MHz from
+release 3.0, 850 MHz up to release 2.1) runs the prediction input, the
+ranking output and all processing. The register clock ``clk_reg`` (250 MHz)
+is asynchronous to it and runs the register port. All
 inputs are sampled and all outputs change on the rising edge of their clock.
 
 Ports

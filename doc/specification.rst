@@ -7,8 +7,8 @@ each pair it forms the bi-prediction average and the residual against the
 source, runs the two-pass 16-point integer DCT-II, and runs dependent
 quantization with four states and two quantizers in two lanes. It returns the
 eight pairs sorted by cost. The block is hardened as one flat ASAP7 macro at
-850 MHz with six SRAM macros in an L-shaped outline whose north-east notch
-holds the interpolator.
+925 MHz (release 3.0; 850 MHz up to release 2.1) with six SRAM macros in an
+L-shaped outline whose north-east notch holds the interpolator.
 
 The computation is defined bit for bit in :doc:`algorithm`, and everything
 seen at the ports and registers in :doc:`interface`. This page describes how
@@ -217,7 +217,7 @@ Clocks, resets and test
 =============  ================  ==============  ===========================
 Clock          Function period   Shift period    Uncertainty (setup, hold)
 =============  ================  ==============  ===========================
-``clk_core``   1,176 ps          10,000 ps       35 ps, 8 ps
+``clk_core``   1,081 ps          10,000 ps       35 ps, 8 ps
 ``clk_reg``    4,000 ps          10,000 ps       35 ps, 8 ps
 =============  ================  ==============  ===========================
 
@@ -621,111 +621,24 @@ its routes back only when it finishes, so a stopped attempt leaves nothing of
 its own routing, and the next one routes every freed net again. The stage
 fails after four attempts.
 
-Release 2.1 ECO
----------------
+Release 2.1 function
+--------------------
 
-Release 2.1 adds the ``DISCARDS`` register (see :doc:`interface`) to release
-2.0's routed layout as an ECO, on the same footprint and pins. It is a
-16-bit saturating count in ``u_regs.u_file``, stepped by the one-cycle
-``frame_error`` pulse of the input unit, that sets ``FRAME_ERROR``, so each
-discarded block counts once. The read multiplexer gains one input at address
-0x006. The count and the read data flops are on ``clk_core``, so no new
-crossing arises, and ``rst_core_n`` clears the count through the core's reset
-synchronizer like every other core register. A read takes the count of the
-cycle in which the access is carried out, so a block counted at that cycle's
-closing edge is seen by the next read.
+Release 2.1 added the ``DISCARDS`` register (see :doc:`interface`) to release
+2.0's routed layout as an ECO, with its RTL change and the testbench's added
+checks kept as patches that the ECO applied to a copy. Release 3.0 builds a
+new layout from the RTL, so both patches are now part of ``rtl/`` and ``tb/``,
+and the ECO's stages and its sign-off configuration are no longer in the
+flow. Release 2.1 still builds from its own commit (3be7ad1).
 
-Release 2.0 stays as it is. Its RTL, testbench, bench data, synthesis script
-and flow are not edited, and ``make`` builds its database as release-5 did.
-The change lives in ``eco/``:
-
-==========================  ==============================================================
-File                        Content
-==========================  ==============================================================
-``eco/rtl.patch``           The RTL change, to ``rtl/register_file_core.sv`` alone
-``eco/tb.patch``            The testbench's added checks of the count
-``eco/eco.mk``              The ECO's stages
-``eco/scripts/``            Patch extraction, logic, placement, clock, scan and routing
-==========================  ==============================================================
-
-``make`` copies ``rtl/``, ``tb/`` and ``design.json`` to ``build/eco/src``,
-applies the patches there, and writes ``build/eco/design.json`` with the
-copy's paths. The copy is synthesized with the released
-``flow/scripts/synth.tcl``. ``register_file_core`` maps differently, and the
-shifted cell numbering moves one XOR and XNOR pair in lane 0's quantizer (one
-cell more), whose registers are proved unchanged as below.
-
-The ECO's stages work on release 2.0's final database, which they read and
-never write. Each saves its database under ``build/eco``:
-
-1. ``eco/scripts/eco_cones.py`` compares the released and the patched
-   netlists. Each net gets a structural key from its driver's cell type and
-   the keys of its inputs, down to flop outputs, ports, macro pins and
-   constants. ABC maps the whole module again, so many nets of the patched
-   ``register_file_core`` have no equal key although their function is
-   unchanged. A register or clock-gate enable whose key has no match is
-   therefore compared by simulation with the released nets, and a candidate
-   of equal simulation is proved equal by ABC's combinational equivalence
-   check of the two cones before it is reused. A register whose input is neither matched nor proved equal
-   changes, and the gates of its fan-in are copied down to nets that are
-   matched or proved and whose driver is still in the layout.
-2. ``eco/scripts/eco_logic.tcl`` takes the fill out, adds the copied gates
-   (named ``u_regs.u_file.eco_cell_N``) and the new flops (as the scan flops
-   that the floorplan stage swaps in),
-   connects each changed register's D input to its new cone, and removes the
-   cells that are left without a load. Each new cell starts at the mean of
-   the pins it connects to, and is legalized into free sites with every
-   start cell locked, so no start cell moves. Each new flop joins the nearest
-   leaf net of the ``clk_core`` tree that clocks ungated registers, at most
-   four new flops a leaf, with no new clock buffer. The leaves there hold 16
-   flops each, the tree's cluster size, and sixteen more on one leaf would
-   make it about 5 ps later at FF. Each new flop's ``SE`` joins the
-   scan-enable net of its nearest start flop, four a net. The new flops enter
-   the core scan chain whose hop passes nearest to them, between the hop's
-   two flops, in a short order. The ECO's chain report is
-   ``build/eco/reports/scan_chains_eco.txt``.
-3. ``eco/scripts/eco_logic_route.tcl`` routes the changed nets globally and
-   in detail, with the rest of the wiring kept. Release 2.0's access rule
-   takes the wires off every net stranded on a pin away from its access
-   points anywhere in the layout, about 5,100 nets on this database, more
-   than ten times the patch's 440. The ECO applies the rule only
-   near its own cells (``eco/scripts/eco_access_near.tcl``), as trial eco-n1
-   did on release-4's database, where it freed 578 nets in place of 5,169 and
-   the routing finished clean in one attempt. A stop on a pin farther away
-   takes the wires off the nets of the cells named, and the next attempt runs
-   in a session of its own, as in release 2.0's ECO.
-4. The fill goes in again for sign-off's extraction, and
-   ``eco/scripts/eco_timing.tcl`` times the patched layout on it. Slew,
-   capacitance and the setup sizing within 30 ps follow release 2.0's ECO.
-   Hold is fixed to its 6 ps margin only at the patch's endpoints (the D and
-   SI pins of the patch's registers, of the flop that the new scan flops feed
-   and of every flop on the clock leaves that took new flops) and to 0 ps
-   elsewhere. Release 2.0's layout holds 52 endpoints between 0 and 6 ps at
-   FF, none on the patch's paths, and the released ECO's margin would give
-   them cells that the patch does not need. The stage fails if a cell of the
-   patched layout moves. ``eco/scripts/eco_route_near.tcl`` routes its nets
-   with the same rule near its cells, and ``flow/scripts/final.tcl`` fills the
-   result and writes ``build/eco/final``, from which the GDS and the hand-off
-   views (``build/eco/views``) are made as for release 2.0.
-
-The ECO's sign-off configuration is ``signoff/rdo_ranker_eco.toml``. It
-includes the same limits, takes the patched copy's RTL, testbench and
-netlist, and its ``[frozen]`` table compares the ECO's final layout with
-release 2.0's final database. Ports, pins, pin order, outline, placement and
-clock tree must be unchanged, and so must the power grid's layers (M8, M9,
-V7, V8). The only exceptions are the cells that the patch removes and the new
-flops on the clock tree. The ECO's own goals bound the cells moved at 0, and
-the cells added and removed and the nets routed again by figures derived from
-the patch in ``runs/eco_1.rst``: at most 320 cells added (the patch's 254 and
-one for each D and SI pin of its 33 registers), at most 106 removed (the
-cells it leaves dead) and at most 1,000 nets routed again (its 440 changed
-nets, two for each of its cells under the access rule, and 50 for the timing
-ECO). The exceptions are written by ``eco/scripts/frozen_except.py`` from the
-logic stage's report.
-
-``make signoff`` builds release 2.0 to its views first. Release 2.0's
-sign-off and own checks then run beside the ECO's stages, and the ECO's
-sign-off and own checks follow on its final layout.
+``DISCARDS`` is a 16-bit saturating count in ``u_regs.u_file``, stepped by the
+one-cycle ``frame_error`` pulse of the input unit, so each discarded block
+counts once. The read multiplexer gains one input at address 0x006. The count
+is on ``clk_core`` and is cleared by ``rst_core_n`` through the core's reset
+synchronizer, so no new crossing arises. A read takes the count of the cycle
+in which the access is carried out, so a block counted at that cycle's closing
+edge is seen by the next read. The merged RTL synthesizes to release 2.1's
+patched netlist byte for byte (``runs/merge_3.rst``).
 
 Budgets
 -------

@@ -222,6 +222,89 @@ unit-slack: $(FLOW_BUILD)/$(UNIT_STAGE).odb
 	  $(if $(filter 5_1_grt,$(UNIT_STAGE)),UNIT_SPEF=$(FLOW_BUILD)/5_1_grt_ss.spef))
 	@cat $(UNIT_REPORT)
 
+# Timing of a final layout at the committed core period (scripts/period_timing.tcl), an
+# analysis aid: one OpenROAD session for each mode and corner on a database and sign-off's
+# extraction of it, PERIOD_JOBS sessions side by side (at most 6) of PERIOD_THREADS
+# threads each (at most 2). The SS function session lists the cells on the paths under
+# the margin, whose leakage the TT and FF function sessions read, so those two wait for
+# it. The target fails when a SPEF or the database is missing, a session fails or a
+# report lacks a section, and prints the reports.
+PERIOD_DB ?= $(FLOW_BUILD)/final/rdo_ranker.odb
+PERIOD_SPEF_DIR ?= $(FLOW_BUILD)/final_spef/parasitics
+PERIOD_OUT ?= $(FLOW_BUILD)/period_timing
+PERIOD_JOBS ?= 3
+PERIOD_THREADS ?= 2
+PERIOD_SESSIONS := func_SS shift_SS shift_FF shift_TT func_TT func_FF
+PERIOD_SECTIONS := session slack worst_endpoints
+PERIOD_SECTIONS_func_SS := setup_endpoints_by_unit cells_by_unit slvt_need worst_setup_paths leakage
+PERIOD_SECTIONS_func_TT := leakage
+PERIOD_SECTIONS_func_FF := acs_hold worst_hold_endpoints leakage
+PERIOD_CELLS := $(PERIOD_OUT)/cells_under_margin.list
+
+.PHONY: period-timing period-timing-sessions period-timing-bad
+period-timing:
+	@[ "$(PERIOD_JOBS)" -ge 1 ] && [ "$(PERIOD_JOBS)" -le 6 ] || { echo "period timing: PERIOD_JOBS must be 1 to 6"; exit 1; }
+	@[ "$(PERIOD_THREADS)" -ge 1 ] && [ "$(PERIOD_THREADS)" -le 2 ] || { echo "period timing: PERIOD_THREADS must be 1 or 2"; exit 1; }
+	@for corner in SS TT FF; do test -s $(PERIOD_SPEF_DIR)/$$corner.spef || \
+	  { echo "period timing: no SPEF $(PERIOD_SPEF_DIR)/$$corner.spef"; exit 1; }; done
+	@test -s $(PERIOD_DB) || { echo "period timing: no database $(PERIOD_DB)"; exit 1; }
+	@mkdir -p $(PERIOD_OUT)
+	@rm -f $(PERIOD_CELLS) $(PERIOD_REPORTS)
+	@echo "=== period timing of $(PERIOD_DB) on $(PERIOD_SPEF_DIR), $(PERIOD_JOBS) sessions of $(PERIOD_THREADS) threads at once"
+	@failed=0; \
+	$(MAKE) --no-print-directory -k -j $(PERIOD_JOBS) period-timing-sessions || failed=1; \
+	for session in $(PERIOD_SESSIONS); do \
+	  report=$(PERIOD_OUT)/$$session.txt; \
+	  if [ ! -s $$report ]; then echo "period timing: no report of $$session"; failed=1; continue; fi; \
+	  echo "=== $$report"; cat $$report; \
+	  case $$session in \
+	    func_SS) extra="$(PERIOD_SECTIONS_func_SS)";; \
+	    func_TT) extra="$(PERIOD_SECTIONS_func_TT)";; \
+	    func_FF) extra="$(PERIOD_SECTIONS_func_FF)";; \
+	    *) extra="";; \
+	  esac; \
+	  for section in $(PERIOD_SECTIONS) $$extra end; do \
+	    grep -q "^== $$section: " $$report || { echo "period timing: $$session lacks the section $$section"; failed=1; }; \
+	  done; \
+	done; \
+	[ $$failed = 0 ] && echo "=== period timing done, reports in $(PERIOD_OUT)" || echo "=== period timing FAILED"; \
+	exit $$failed
+
+PERIOD_REPORTS := $(foreach session,$(PERIOD_SESSIONS),$(PERIOD_OUT)/$(session).txt)
+period-timing-sessions: $(PERIOD_REPORTS)
+
+# The TT and FF function sessions read the SS function session's list of cells
+$(PERIOD_OUT)/func_TT.txt $(PERIOD_OUT)/func_FF.txt: $(PERIOD_OUT)/func_SS.txt
+
+$(PERIOD_REPORTS): $(PERIOD_OUT)/%.txt: FORCE
+	@echo "=== period timing session $*"
+	@start=$$(date +%s); mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	if ! PERIOD_DB=$(PERIOD_DB) PERIOD_SPEF=$(PERIOD_SPEF_DIR)/$$corner.spef \
+	    PERIOD_SDC=constraints/rdo_ranker_$$mode.sdc PERIOD_MODE=$$mode PERIOD_CORNER=$$corner \
+	    PERIOD_REPORT=$@ PERIOD_CELLS=$(PERIOD_CELLS) PERIOD_THREADS=$(PERIOD_THREADS) \
+	    $(OPENROAD) -no_init -exit scripts/period_timing.tcl > $(PERIOD_OUT)/$*.log 2>&1; then \
+	  tail -n 20 $(PERIOD_OUT)/$*.log; rm -f $@; \
+	  echo "=== period timing session $* failed, log in $(PERIOD_OUT)/$*.log"; exit 1; \
+	fi; \
+	echo "=== period timing session $* done in $$(( $$(date +%s) - start )) s"
+
+# The bad case: a SPEF folder that does not exist, which the target must reject before
+# any session starts
+PERIOD_BAD_OUT := $(PERIOD_OUT)/bad_case
+period-timing-bad:
+	@mkdir -p $(PERIOD_BAD_OUT)
+	@rm -rf $(PERIOD_BAD_OUT)/no_spef
+	@if $(MAKE) --no-print-directory period-timing PERIOD_SPEF_DIR=$(PERIOD_BAD_OUT)/no_spef \
+	    PERIOD_OUT=$(PERIOD_BAD_OUT)/out > $(PERIOD_BAD_OUT)/result.txt 2>&1; then \
+	  cat $(PERIOD_BAD_OUT)/result.txt; echo "the period timing passed without SPEFs"; exit 1; \
+	fi
+	@cat $(PERIOD_BAD_OUT)/result.txt
+	@grep -q "^period timing: no SPEF $(PERIOD_BAD_OUT)/no_spef/SS.spef$$" $(PERIOD_BAD_OUT)/result.txt || \
+	  { echo "the bad case did not fail on the missing SPEF"; exit 1; }
+	@! grep -q "=== period timing session" $(PERIOD_BAD_OUT)/result.txt || \
+	  { echo "the bad case started a session"; exit 1; }
+	@echo "the period timing rejects the missing SPEF folder as it should"
+
 # CI: synthesis through global placement, then record the database for the early sign-off run
 flow-ci: $(FLOW_BUILD)/3_1_place_global.odb
 	@echo $(FLOW_BUILD)/3_1_place_global.odb > $(FLOW_BUILD)/ci_placed_db

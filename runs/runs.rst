@@ -6,7 +6,9 @@ One row for each run that decided something. Timing is at the slow corner
 placement parasitics, ideal clocks, 5% OCV, 10% on the SRAMs and 35 ps of
 setup uncertainty. Overflow is from a trial global route. Runs route-1,
 route-2, route-3, eco-3, release-1, release-2, release-3, release-4, release-5, eco21-1 and release-6 are the exception: their timing is sign-off's, on the extracted routed layout with
-propagated clocks, and its hold is the worst at any corner. Runs grt-4 and grt-5
+propagated clocks, and its hold is the worst at any corner. Run period21
+times release-6's final layout on sign-off's extraction in the same way, at
+the 1,081 ps period. Runs grt-4 and grt-5
 and the area and outline trials give the flow's own figures after global
 routing (area-v1 after the tree). Area is the standard-cell area after
 the scan swap, without the 6,213 um2 of macros. Figures that rest on the SRAM
@@ -48,6 +50,7 @@ fp-3        tree        fe255ef (y)   not run   not run   not run  not run   not
 release-5   sign-off    89c8480 (z)   +41.9     0         +2.8     0         0 (d)    114,356   ``release_5.rst``
 eco21-1     sign-off    see (aa)      +41.9     0         +2.3     0         0 (d)    114,514   ``eco_1.rst``
 release-6   sign-off    3be7ad1 (ab)  +41.9     0         +2.3     0         0 (d)    114,514   ``release_6.rst``
+period21    period      3be7ad1 (ac)  -53.1     -3,755    +2.3     not run   not run  114,514   ``timing_21_at_1081.rst``
 ==========  ==========  ============  ========  ========  =======  ========  =======  ========  ===================
 
 (a) With the lane and transform files as they stood in the working tree during
@@ -138,3 +141,8 @@ with taps.
 of commit 3be7ad1 with an empty ``build/``, release 2.0's flow and then the
 ECO; ``signoff run --release`` on both configurations at commit ced5a38 on
 the same build. Figures are the ECO's final layout's. Cells with taps.
+(ac) Release-6's final layout of release 2.1 and sign-off's extraction of it,
+timed at the 1,081 ps core period of commit cfe16f8 by ``make
+period-timing`` (the flow's loading on sign-off's parasitics, not the
+sign-off command); hold is the worst of both modes at any corner. Nothing was
+changed in the layout. Cells with taps.
