@@ -229,8 +229,11 @@ acknowledged, and the core samples them only on the synchronized request. The
 acknowledge level returns through ``u_regs.u_ack_sync``, and read data is held
 until the synchronized acknowledge has taken it. The constraints bound each of
 these crossings to one core period with ``set_max_delay
--ignore_clock_latency`` and remove their hold checks, and each reset pin is
-bounded into its synchronizer the same way.
+-ignore_clock_latency`` and remove their hold checks. Each reset pin is
+bounded into its synchronizer the same way, to one period of its own clock
+(1,081 ps for ``rst_core_n`` and 4,000 ps for ``rst_reg_n``) in the function
+mode and to 10,000 ps in the flow's constraints, where ``test_mode`` routes
+both pins to every register.
 
 Both reset pins pass through ``reset_sync`` (two flops) in their own domain
 and then act synchronously, because the kit's scan flops have no asynchronous
@@ -486,9 +489,20 @@ only roughly, so in trial fp-2 the files' clock pins arrived 32 and 17 ps
 after the ACS registers at FF in lanes 0 and 1, and 1,790 file inputs were
 short of hold after the tree. The extra buffer moves the ACS registers
 about 11 ps later at FF. It also gives the loop's adder stage (S2), which
-ends at these registers and holds the block's worst setup path, the same
-time at SS, while the compare stage into the files had over 360 ps of
-setup slack and the paths into the registers at least 10 ps of hold at FF.
+ends at these registers and held the block's worst setup path at 1,176 ps,
+the same time at SS, while the compare stage into the files had over 360 ps
+of setup slack and the paths into the registers at least 10 ps of hold at
+FF.
+
+The quantizers' step product registers (``step_product_n``, 29 a lane) are
+clocked three ``BUFx6f`` later than the tree builds them, for release 3.0.
+Their multiplier (the 12-bit step times the 17-bit offset) was the one stage
+left short of its margin after the tree's setup repair at 1,081 ps, because
+its ``factor`` registers hang on a branch of the tree about 37 ps slower at
+SS than the product registers' (trial g30-0, ``runs/grade_3.rst``). Each
+buffer moves the registers about 17 ps later at SS. Every path out of them
+had at least +142 ps of setup, and their data inputs at least +110 ps of
+hold at FF; their scan inputs had +15 ps at FF and take hold cells instead.
 
 Each SRAM macro is clocked through its own clock gate, which is a sink of
 the core tree. The tree builder skips the one-sink net behind the gate, and
@@ -640,6 +654,155 @@ in which the access is carried out, so a block counted at that cycle's closing
 edge is seen by the next read. The merged RTL synthesizes to release 2.1's
 patched netlist byte for byte (``runs/merge_3.rst``).
 
+Speed grade (release 3.0)
+-------------------------
+
+Release 3.0 is a faster grade of release 2.1's block: ``clk_core`` runs at
+1,081 ps (925 MHz) in the function mode, with the same 35 ps of setup and
+8 ps of hold uncertainty, 5% OCV and the SRAMs' 10% derate, setup at SS
+(0.63 V, 100 C) and hold at every corner. ``clk_reg`` stays at 4,000 ps and
+scan shift at 10,000 ps. The port delays stay in picoseconds, because the
+interpolator and mode decision do not get faster. A block still takes 1,024
+cycles, so one engine carries about 903,000 blocks a second, and the latency
+bound of 1,200 cycles is 1.30 us.
+
+The grade is pin-compatible with release 2.0: outline, pins, pin order, pin
+layers and the power grid's layers and straps are unchanged, so a chip swaps
+the abstract without moving anything. ``make lef-pins`` compares the LEF's
+outline and every pin with a reference written from release 2.0's LEF
+(``flow/abstract_release_2_0.txt``) and fails on any moved pin. The RTL, the
+state recurrence of four cycles with no multicycle path, and the cell
+ceiling of 100,000 are unchanged, so neither pipelining nor wider adders can
+buy the time. The levers are threshold voltage, sizing, buffering, the clock
+arrival of a few register groups, and placement.
+
+Clock budget at 1,081 ps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register-to-register path at SS has 1,081 - 35 = 1,046 ps between the
+launching edge and the capture edge. The scan flop takes about 55 to 100 ps
+from clock to output and 25 to 40 ps of setup, the late data path carries
+5% (about 45 ps on a full stage), and the project keeps 20 ps in hand. That
+leaves about 860 ps of nominal logic and wire in a stage. The tree adds the
+difference between the launch and capture branches, derated 5% each way
+beyond their common point: on release 2.1's layout the ten worst paths lose
+62 to 77 ps to it, of which the reconvergence credit returns 26 to 38 ps
+(``runs/timing_21_at_1081.rst``).
+
+====================================  ===========================================  ================
+Path class                            Budget at 1,081 ps                           Release 2.1 (a)
+====================================  ===========================================  ================
+``in_*`` to the first register        1,081 - 470 - 35 = 576 ps, less setup         over +200 ps
+Input pins to clock-gate enables      576 or 456 ps, less the gate's early clock    +115.7, +110.0 ps
+Last register to ``out_*``            1,081 - 590 - 35 = 456 ps from the edge      over +200 ps
+``reg_*`` (``clk_reg``)               4,000 - 1,800 - 35 = 2,165 ps, unchanged      over +200 ps
+Scan ports, function mode             325 ps outside (30%), 721 ps inside          over +200 ps
+S1 read and class                     one stage                                     over +20 ps
+S2 add (ACS register)                 one 40-bit add and select                     -2.6 ps
+S3 compare and write                  one 40-bit compare                            over +20 ps
+Lanes' front ends                     one stage each                                -53.1 ps
+Ranking compare                       one 40-bit compare and select                 -46.5 ps
+SRAM read (macro to register)         starts about 218 ps after the edge           over +200 ps
+Register to SRAM input                ends at the macro's setup                     over +200 ps
+Crossings and reset pins              ``set_max_delay`` of one period              over +200 ps
+====================================  ===========================================  ================
+
+(a) Worst setup slack at SS of release 2.1's final layout, timed at 1,081 ps
+on sign-off's extraction (run period21). Only the lanes and the ranking unit
+have endpoints under +20 ps. The clock-gate rows are ``in_valid`` into the
+enable of ``u_input.u_skid_gate`` and ``out_ready`` into that of
+``u_ranking.u_out_gate``, whose gates are clocked 185 and 158 ps before the
+mean register arrival at SS.
+
+Every setup figure of release 2.1 falls by exactly 95 ps at the new period,
+and hold does not move. The transforms, the input unit, the register unit
+and the port paths keep more than 100 ps, so the grade is decided in the
+lanes' front ends (quantizer candidates and rate lookup), lane 1's ACS
+adders and the ranking unit's compare.
+
+Vt plan
+~~~~~~~
+
+LVT is the flow's default, and SLVT is allowed only where setup repair needs
+it. On the kit's SS tables an SLVT cell is 18 to 19% faster than its LVT
+twin at mid-table (``FAx1``, ``BUFx2``), and leaks 6.3 times as much at SS,
+10.1 times at TT and 11.9 times at FF (the median over the cells with both
+flavours, and the same ratios over the cells named below).
+
+The allowance is 25% of the placed cells without taps (27,278 of release
+2.1's 109,114), and the floorplan check holds the block to it (``make
+check-final``, ``slvt_share``) and lists the SLVT cells by unit
+(``slvt_units``). The allowance is split by the measured slack at the new
+period. On release 2.1's layout 5,040 cells lie on paths under +20 ps at SS,
+4,480 of them LVT with an SLVT twin that the flow may use (run period21):
+
+=====================  ========  ==========  ===========  ===========  ==========
+Unit                   Placed    Endpoints   LVT cells    Allowance    Trial (b)
+                       cells     under +20   with a twin  (SLVT)
+                                 ps          under +20
+=====================  ========  ==========  ===========  ===========  ==========
+Lane 0 front end       13,031    63          1,598        7,000        see (b)
+Lane 1 front end       13,021    74          1,797        7,000        see (b)
+Lane 0 rest            7,517     0           44           1,500        see (b)
+Lane 1 rest            6,185     0           75           1,500        see (b)
+Lane 1 group (ACS)     9,488     18          74           1,000        see (b)
+Ranking                2,656     34          233          1,000        see (b)
+Cells without a unit   10,720    0           659          3,000        see (b)
+(adders and repair)
+Every other unit (c)   46,496    0           0            0            see (b)
+Held back                                                 5,278
+Total                  109,114   189         4,480        27,278       see (b)
+=====================  ========  ==========  ===========  ===========  ==========
+
+(b) Measured in the trials of ``runs/grade_3.rst``.
+
+(c) The transforms, the input, register and control units, the coefficient
+banks and lane 0's group (9,480 cells), which has no endpoint under +20 ps.
+
+The synthesized full and half adders carry no unit path, so the unit table
+counts them with the repair and hold cells; 780 of those on the paths above
+join the two front ends' nets (338 lane 0's, 442 lane 1's). The transforms
+keep more than 200 ps and take no SLVT. The front ends get most of the
+allowance because they hold most of the short paths and the most cells per
+path (25 to 32 stages). The ACS groups get a small share, because an SLVT
+cell on a short path into an ACS register costs hold there (below). About a
+fifth of the allowance is held back for the ECO's sizing on sign-off's
+extraction. The flow does not assign SLVT by unit: the resizer swaps a
+cell's flavour only on a path under its setup margin, and slew, capacitance
+and hold repair use LVT cells alone. The allowance by unit is the plan that
+the measured counts are held against in the release record; the check binds
+the whole block to 25%.
+
+Leakage at release 2.1's 520 SLVT cells is 2.12 mW at SS, 0.91 mW at TT and
+0.85 mW at FF, of which the SRAMs' typical views give 0.77 mW at every
+corner, so the standard cells leak 1.35, 0.137 and 0.074 mW. Moving the
+4,480 cells of the table to SLVT adds 0.19 mW at SS and 0.034 mW at TT (run
+period21). At the block's mean cell leakage, the whole allowance would add
+about 1.8 mW at SS and 0.31 mW at TT (25% of the cells at 6.3 and 10.1 times
+their LVT leakage), so the block would leak about 3.9 mW at SS and 1.2 mW at
+TT. The plan's figure of about 3 mW at TT applied the ratio to the SRAMs'
+leakage as well.
+
+The worst path of release 2.0 and 2.1 starts at an ``HAxp5``, the kit's only
+half adder, driving a 63.6 um net at 231 ps of slew. The platform's
+``*xp*`` pattern bars its SLVT twin along with the thin cells, and no larger
+size exists, so its levers are a buffer after it (which the resizer's
+setup repair may add) or a placement that shortens the net.
+
+Hold with faster cells
+~~~~~~~~~~~~~~~~~~~~~~
+
+An SLVT cell also shortens the shortest paths through it, by 12 to 15% at
+FF. The ACS registers are clocked one ``BUFx6f`` later than the tree builds
+them (see Clock tree), which moves them about 11 ps later at FF, and on
+release 2.1's layout hold into them at FF is +12.4 ps in lane 0 and +8.6 ps
+in lane 1, about one buffer's delay. Any further change of their arrival
+costs that much hold at FF, and a hold buffer there needs twice its delay of
+setup slack at SS, which the S2 adder does not have. So no further delay is
+put on the ACS registers, and hold into them is timed at FF after every
+stage that swaps flavours (``make period-timing``, "Hold at FF into the
+ACS registers").
+
 Budgets
 -------
 
@@ -655,5 +818,6 @@ plan's 182 x 182 um: 237.60 um square at RTL freeze and 224.64 um square in
 release 2.0.
 
 At the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps of uncertainty a
-stage has about 1.0 ns of logic and wire, and each loop stage holds at most
+stage had about 1.0 ns of logic and wire at 1,176 ps and has about 860 ps at
+1,081 ps (see "Clock budget at 1,081 ps"), and each loop stage holds at most
 one 40-bit carry-propagate add or compare.

@@ -188,4 +188,18 @@ hold-census: $(FINAL_DIR)/rdo_ranker.odb $(FINAL_SPEF_DIR)/TT.spef $(FLOW_SCRIPT
 	FLOW_CORNERS=ff CENSUS_DB=$< CENSUS_PARASITICS=$(FINAL_SPEF_DIR)/FF.spef CENSUS_STAGES="$$stages" \
 	  CENSUS_OUT=$(FLOW_REPORTS)/hold_census $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/hold_census.tcl \
 	  > $(FLOW_LOGS)/hold_census.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/hold_census.log; exit 1; }
-	@cat $(FLOW_REPORTS)/hold_census.txt
+	@cat $(FLOW_REPORTS)/hold_census.txt $(FLOW_REPORTS)/hold_census_acs.txt
+
+# The census must fail when an SLVT cell lies on a short path into an ACS register: one
+# cell of lane 0's worst such path is put on its twin in the session
+.PHONY: hold-census-bad
+hold-census-bad: $(FINAL_DIR)/rdo_ranker.odb $(FINAL_SPEF_DIR)/TT.spef $(FLOW_SCRIPTS)/hold_census.tcl
+	@mkdir -p $(FLOW_BUILD)/bad_case
+	@if FLOW_CORNERS=ff CENSUS_DB=$< CENSUS_PARASITICS=$(FINAL_SPEF_DIR)/FF.spef CENSUS_STAGES="cts 0" \
+	    CENSUS_OUT=$(FLOW_BUILD)/bad_case/hold_census CENSUS_ACS_SLVT=1 $(OPENROAD) -no_init -exit \
+	    $(FLOW_SCRIPTS)/hold_census.tcl > $(FLOW_BUILD)/bad_case/hold_census.log 2>&1; then \
+	  echo "the hold census passed an SLVT cell on a short path into an ACS register"; exit 1; fi
+	@grep "^Bad case: " $(FLOW_BUILD)/bad_case/hold_census.log || { echo "the bad case swapped no cell"; exit 1; }
+	@grep -q "SLVT cells lie on paths into the ACS registers" $(FLOW_BUILD)/bad_case/hold_census.log || \
+	  { tail -n 5 $(FLOW_BUILD)/bad_case/hold_census.log; echo "the bad case failed for another reason"; exit 1; }
+	@echo "the hold census rejects the SLVT cell on a short ACS path as it should"

@@ -41,6 +41,23 @@ def wire_in(wire, area, box_um):
     return False
 
 
+def unit_of(name):
+    """Unit of an instance, as the unit slack table names it"""
+    parts = name.split(".")
+    if name.startswith("clk"):
+        return "(clock tree)"
+    if len(parts) < 2:
+        return "(flow)"
+    unit = parts[0]
+    if unit.startswith("u_lane"):
+        if parts[1].startswith(("u_quant_candidates", "u_rate_lookup")):
+            return f"{unit} front end"
+        if parts[1].startswith(("u_state_file", "u_rate_file", "u_acs")):
+            return f"{unit} group"
+        return f"{unit} rest"
+    return unit
+
+
 class Checker:
     """Collects the verdict of each check."""
 
@@ -156,7 +173,9 @@ def main():
     cell_area = 0.0
     macro_area = 0.0
     cell_count = 0
+    logic_count = 0
     slvt_count = 0
+    slvt_units = {}
     insts = list(block.getInsts())
     for inst in insts:
         master = inst.getMaster()
@@ -168,8 +187,12 @@ def main():
         else:
             cell_area += area
             cell_count += 1
+            if not master.getName().startswith("TAPCELL"):
+                logic_count += 1
             if master.getName().endswith("_ASAP7_75t_SL"):
                 slvt_count += 1
+                unit = unit_of(inst.getName())
+                slvt_units[unit] = slvt_units.get(unit, 0) + 1
     synth_property = odb.dbDoubleProperty.find(block, "synth_cell_area")
     if synth_property is None or core_area == 0:
         checker.report("FAIL", "utilization", "the database does not record the synthesized cell area")
@@ -351,10 +374,13 @@ def main():
                   + ("" if apart else "; the boxes overlap or a lane is missing")
                   + f" (each under {LANE_BOX_MAX_UM2:.0f} um2, apart)")
 
-    # Check the SLVT share
-    share = slvt_count / cell_count if cell_count else 1.0
+    # Check the SLVT share of the placed cells, taps left out, and list it by unit
+    share = slvt_count / logic_count if logic_count else 1.0
     checker.check("slvt_share", share <= SLVT_SHARE_MAX,
-                  f"{slvt_count} of {cell_count} cells SLVT ({100 * share:.1f}%, at most {100 * SLVT_SHARE_MAX:.0f}%)")
+                  f"{slvt_count} of {logic_count} placed cells without taps SLVT"
+                  f" ({100 * share:.2f}%, at most {100 * SLVT_SHARE_MAX:.0f}%)")
+    checker.report("INFO", "slvt_units",
+                   ", ".join(f"{unit} {count}" for unit, count in sorted(slvt_units.items())) or "none")
 
     # Check scan flops and their enable, which may pass through buffers only. The kit's
     # hold buffers (HB1xp67 to HB4xp67) count as buffers, since the hold fix puts them

@@ -208,6 +208,15 @@ proc delay_registers {pattern} {
 set ::delay_buffers 0
 delay_registers u_lane*.u_acs*
 
+# Clock the quantizers' step product registers three buffers later. At 1,081 ps their
+# multiplier was the only stage short of its margin on trial g30-0's global routes
+# (lane 1 at -35 ps, 11 endpoints), launched from factor registers on a branch of the
+# tree 37 ps slower, while every path out of them had at least +142 ps. One buffer gave
+# 14 ps at SS in trial g30-1.
+foreach level {1 2 3} {
+  delay_registers u_lane*.u_quant_candidates.step_product_n*
+}
+
 # Drive each SRAM's clock pin from a buffer beside it. The tree builder skips the one-sink
 # nets behind the SRAM clock gates, which sit up to 100 um from their macros, so an ICGx1
 # drove that wire alone and the clock pins saw about 150 ps of slew at the typical corner.

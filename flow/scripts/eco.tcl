@@ -80,9 +80,11 @@ puts "Port buffers added: $port_buffers"
 
 # Repair slew and capacitance, then hold, on the extracted parasitics
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+
+# SLVT only for setup, as in the earlier stages
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQ* DFFASRHQN* DFFLQ* SDFL*}
-repair_design -slew_margin 10 -cap_margin 10
 
 # Size cells on the paths within 30 ps of the clock, on sign-off's own parasitics. The
 # global routes' estimate puts twice the extracted capacitance on short nets, so repair
@@ -92,9 +94,11 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 30 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 report_state "after setup sizing"
 
+# Fix hold where the project's 20 ps of setup stays beside the cells, since no setup
+# repair follows
 source $::env(FLOW_DIR)/scripts/hold_fix.tcl
 foreach round {1 2 3} {
-  fix_hold 6
+  fix_hold 6 6 20
 }
 report_state "after the repair, before routing"
 

@@ -21,10 +21,12 @@ estimate_parasitics -global_routing
 read_sdc $sdc_file
 report_worst_slack -max
 report_worst_slack -min
-unset_dont_use *_ASAP7_75t_SL
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQ* DFFASRHQN* DFFLQ* SDFL*}
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
+
+# SLVT only for setup, as after the tree
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQ* DFFASRHQN* DFFLQ* SDFL*}
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 72
 detailed_placement -max_displacement 40
 check_placement -verbose
@@ -33,12 +35,13 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/grt_con
 # Fix hold at every corner on the routes' parasitics, in two rounds, rerouting the new
 # cells' nets after each. The margins cover what the extraction takes from the global
 # routes' figure, measured on run release-1: 8 ps for functional endpoints and 6 ps for
-# scan inputs. What remains short on sign-off's own extraction is repaired by the ECO.
+# scan inputs. A cell goes in only where 5 ps of setup, the repair's margin, stays
+# beside it. What remains short on sign-off's own extraction is repaired by the ECO.
 source $::env(FLOW_DIR)/scripts/hold_fix.tcl
 foreach round {1 2} {
   estimate_parasitics -global_routing
   global_route -start_incremental
-  fix_hold 8 6
+  fix_hold 8 6 5
   global_connect
   detailed_placement -max_displacement 40
   check_placement -verbose

@@ -207,3 +207,71 @@ set line "Hold buffers in all: $total in [llength $rows] chains"
 puts $summary $line
 puts $line
 close $summary
+
+# Hold at FF into the ACS registers, and the SLVT cells on their short paths. An SLVT
+# cell there would take hold that the later clock of these registers already costs, so
+# the specification keeps those paths LVT, and the census fails on one.
+set acs_margin 15
+
+# For the bad case, put the first LVT cell on the short paths into lane 0's ACS
+# registers, the launching register included, on its SLVT twin in this session
+if {[info exists ::env(CENSUS_ACS_SLVT)] && $::env(CENSUS_ACS_SLVT)} {
+  set swapped ""
+  foreach path [find_timing_paths -path_delay min -to [get_pins u_lane0.u_acs*/D] -group_path_count 100 \
+      -endpoint_path_count 1 -slack_max $acs_margin] {
+    foreach pin [[$path path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "NULL" || [get_property $pin direction] ne "output"} continue
+      if {[[[sta::sta_to_db_pin $pin] getNet] getSigType] eq "CLOCK"} continue
+      set cell [get_property $inst ref_name]
+      if {[string match *_ASAP7_75t_L $cell]} {
+        set swapped [list $inst $cell]
+        break
+      }
+    }
+    if {$swapped ne ""} break
+  }
+  if {$swapped eq ""} {
+    error "the bad case found no LVT cell on a short path into lane 0's ACS registers"
+  }
+  lassign $swapped inst cell
+  replace_cell $inst [regsub {_L$} $cell _SL]
+  puts "Bad case: [get_full_name $inst] swapped from $cell to its SLVT twin"
+}
+set acs_summary [open $::env(CENSUS_OUT)_acs.txt w]
+set acs_cells [dict create]
+set acs_short 0
+foreach lane {u_lane0 u_lane1} {
+  foreach kind {D SI} {
+    set pins [get_pins -quiet $lane.u_acs*/$kind]
+    if {![llength $pins]} {
+      error "no ACS register pins $lane.u_acs*/$kind"
+    }
+    set worst [lindex [find_timing_paths -path_delay min -to $pins -group_path_count 1] 0]
+    set line [format "ACS hold at FF: %s %-2s worst %+.2f ps at %s" $lane $kind \
+      [get_property $worst slack] [get_full_name [get_property $worst endpoint]]]
+    puts $acs_summary $line
+    puts $line
+    foreach path [find_timing_paths -path_delay min -to $pins -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $acs_margin] {
+      incr acs_short
+      foreach pin [[$path path] pins] {
+        set inst [$pin instance]
+        if {$inst ne "NULL" && [string match *_ASAP7_75t_SL [get_property $inst ref_name]]} {
+          dict set acs_cells [get_full_name $inst] [get_property $inst ref_name]
+        }
+      }
+    }
+  }
+}
+set line "ACS hold endpoints under +$acs_margin ps at FF: $acs_short, SLVT cells on their paths: [dict size $acs_cells]"
+puts $acs_summary $line
+puts $line
+dict for {name cell} $acs_cells {
+  puts $acs_summary "SLVT on a short path into an ACS register: $name $cell"
+  puts "SLVT on a short path into an ACS register: $name $cell"
+}
+close $acs_summary
+if {[dict size $acs_cells]} {
+  error "[dict size $acs_cells] SLVT cells lie on paths into the ACS registers under +$acs_margin ps of hold at FF"
+}
