@@ -498,3 +498,116 @@ layers cannot change; synthesized cells stay under 100,000. Its findings:
      - The specification names each stage's files, and the record gives sign-off's count.
      - Sign-off's ``synth_cells`` on the ECO's configuration.
      - Passed in release-6, as in trial eco21-1 (99,362)
+
+Release 3.0 review
+------------------
+
+The plan of the 925 MHz grade (the requirements' clocks at 1,081 ps, release
+2.1's function, release 2.0's outline and pins) was read once by a reviewer
+of the plan's own section and once by an independent reader who had the
+requirements, the plan and the specification's new section. The reader
+timed release 2.1's final layout at 1,081 ps on sign-off's extraction to
+work its cases. The first five rows are the plan's own findings, the rest
+the reader's. Status is as of trial g30-3 (``runs/grade_3.rst``), before the
+release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - G1
+     - Every release commit carries the testbench that it was signed against, and the lock now holds release 2.1's bench, so an earlier release fails the lock item against the new lock, and its RTL has no ``DISCARDS``.
+     - Moderate
+     - An earlier release is buildable from its own commit, against the bench it was released with; the README claims no more.
+     - README's release lines; ``runs/merge_3.rst``.
+     - Done (text)
+   * - G2
+     - The worst path of release 2.0 starts at an ``HAxp5`` on a 62.6 um net, and no larger size exists; the flow bars its SLVT twin.
+     - Moderate
+     - The lever is a buffer after it or a shorter net; no SLVT half adder is used.
+     - The worst path's class in the release record.
+     - Open for the release run; on the global routes of g30-3 the worst path (lane 1's step product) has no ``HAxp5``
+   * - G3
+     - Sharing the SLVT allowance with the transforms, which keep +150 ps, would take 91% of it for the units that need it.
+     - Moderate
+     - The specification splits the allowance by measured slack (Vt plan); the transforms take none.
+     - SLVT count by unit (``make check-final``, ``slvt_units``) against run period21.
+     - Passed on the global routes of g30-3: 1,160 SLVT cells, none in the transforms
+   * - G4
+     - A further clock delay on the ACS registers costs hold at FF that lane 1 no longer has, and SLVT cells on their short paths shrink it further.
+     - Moderate
+     - No further delay on the ACS registers; their short paths stay LVT, checked by the hold census, which fails on an SLVT cell on a path into them under +15 ps at FF.
+     - ``make hold-census`` on the final layout; its bad case ``make hold-census-bad``.
+     - Bad case seen to fail on release 2.1's layout; open for the release run
+   * - G5
+     - The plan quoted the SLVT leakage ratio at the wrong corner and with two cells that the flow bars.
+     - Minor
+     - The ratio by corner (6.3, 10.1 and 11.9 times at SS, TT and FF) and cells the design uses.
+     - Leakage at SS and TT in the release record against the power report.
+     - Open for the release run
+   * - S1
+     - The hold fix checked setup room against twice a cell's FF delay, while in place the cells take 2.5 times that at SS: ``u_ranking.less_held[1]`` with +23.8 ps of setup would take a ``BUFx2`` of 25.7 ps in the ECO, where no setup repair follows, and reach sign-off at -1.9 ps. A chain placed up a shared path could also be stacked once per endpoint.
+     - Serious
+     - Setup room is checked against the SS delay with the 5% derate plus the stage's kept slack (5 ps on the routes, 20 ps in the ECO); pins up shared paths take one chain.
+     - Trial g30-3's global routes; the release run's sign-off.
+     - Passed on the global routes of g30-3 (hold +2.0 ps, setup +2.6 ps); open for the release run
+   * - S2
+     - The table claimed over +200 ps on the port paths, but ``in_valid`` into the input unit's clock-gate enable has +115.7 ps and ``out_ready`` into the output gate's +110.0 ps, because the gates are clocked 185 and 158 ps before the mean arrival.
+     - Moderate
+     - The clock budget table has a row for input pins into clock-gate enables with these figures.
+     - Run period21.
+     - Done (text)
+   * - S3
+     - The floorplan check counted the taps in the SLVT share, so 28,000 SLVT cells would pass at 24.45% while they are 25.66% of the placed cells.
+     - Moderate
+     - The check divides by the placed cells without taps, as the specification states.
+     - ``make check-final``; its bad case.
+     - Passed on the global routes of g30-3 (1.07%)
+   * - S4
+     - Nothing enforced the allowance by unit or kept the ACS short paths LVT, and slew and capacitance repair could use SLVT anywhere.
+     - Moderate
+     - Slew and capacitance repair use LVT alone; the hold census fails on SLVT near the ACS registers (G4); the allowance by unit is a plan held against the measured counts in the release record, and the check binds the block to 25%.
+     - ``make check-final`` (``slvt_units``), ``make hold-census``.
+     - Open for the release run
+   * - S5
+     - The plan said the S2 adder has no room for hold cells into the ACS registers, but the short endpoints there are the bin-count registers, with over +240 ps of setup; a second buffer on the ACS clocks would lift lane 1's S2 from -2.6 to about +17 ps on release 2.1's layout.
+     - Moderate
+     - The specification states the measured room and keeps the lever open. The flow keeps one buffer, since the global routes of every trial left S2 above its margin.
+     - Trials g30-0 to g30-3.
+     - Done (text)
+   * - S6
+     - Power and static drop at 925 MHz were not stated, and the integration notes still gave the chip 0.70% of the 2% budget; with the block's drop at about 1.38%, a chip grid built to the old share would reach about 2.08%.
+     - Moderate
+     - The specification and the integration notes give power and drop at 925 MHz and the chip's new share.
+     - Sign-off's power and ir checks in the release run.
+     - Open for the release run
+   * - S7
+     - The Vt table counted lane 0's group twice (118,486 placed cells), and its twin column did not match run period21.
+     - Minor
+     - The table takes run period21's rows as they are.
+     - Run period21.
+     - Done (text)
+   * - S8
+     - The plan's 3 mW of leakage at TT for 25% SLVT applied the ratio to the SRAMs' 0.77 mW; the cells leak 0.137 mW at TT, so the block would leak about 1.2 mW.
+     - Minor
+     - The specification gives the cells' and the SRAMs' leakage apart.
+     - Run period21.
+     - Done (text)
+   * - S9
+     - The flow delays the step product registers, which the specification did not mention; their scan inputs fall under the 6 ps margin and take hold cells.
+     - Minor
+     - The clock tree section states the three buffers, their reason and their hold cost.
+     - Trials g30-1 and g30-2; the hold census.
+     - Done (text); hold cells measured in the release run
+   * - S10
+     - Stale figures: about 1.0 ns of logic a stage, the scan port's inner budget, both reset pins at one core period, and S2 as the block's worst path.
+     - Minor
+     - The specification gives 860 ps at 1,081 ps, 721 ps inside the scan ports, each reset's own bound, and the worst path at 1,176 ps.
+     - Text.
+     - Done (text)

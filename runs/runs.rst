@@ -51,6 +51,10 @@ release-5   sign-off    89c8480 (z)   +41.9     0         +2.8     0         0 (
 eco21-1     sign-off    see (aa)      +41.9     0         +2.3     0         0 (d)    114,514   ``eco_1.rst``
 release-6   sign-off    3be7ad1 (ab)  +41.9     0         +2.3     0         0 (d)    114,514   ``release_6.rst``
 period21    period      3be7ad1 (ac)  -53.1     -3,755    +2.3     not run   not run  114,514   ``timing_21_at_1081.rst``
+g30-0       global rt.  cfe16f8       -49.2     -368      -17.4    0         not run  not kept  ``grade_3.rst``
+g30-1       global rt.  see (ad)      -19.8     -94       -14.3    0         not run  not kept  ``grade_3.rst``
+g30-2       global rt.  see (ad)      +2.6      0         -14.1    0         not run  not kept  ``grade_3.rst``
+g30-3       global rt.  3749220 (ad)  +2.6      0         +2.0     0         not run  114,143   ``grade_3.rst``
 ==========  ==========  ============  ========  ========  =======  ========  =======  ========  ===================
 
 (a) With the lane and transform files as they stood in the working tree during
@@ -146,3 +150,7 @@ timed at the 1,081 ps core period of commit cfe16f8 by ``make
 period-timing`` (the flow's loading on sign-off's parasitics, not the
 sign-off command); hold is the worst of both modes at any corner. Nothing was
 changed in the layout. Cells with taps.
+(ad) Speed grade trials at 1,081 ps, the flow's own figures after global
+routing. g30-1 and g30-2 ran with working-tree versions of
+``flow/scripts/cts.tcl`` and ``hold_fix.tcl`` that led to commit 3749220;
+g30-3 is that commit's flow. Cells with taps.
