@@ -508,8 +508,8 @@ of the plan's own section and once by an independent reader who had the
 requirements, the plan and the specification's new section. The reader
 timed release 2.1's final layout at 1,081 ps on sign-off's extraction to
 work its cases. The first five rows are the plan's own findings, the rest
-the reader's. Status is as of trial g30-3 (``runs/grade_3.rst``), before the
-release run.
+the reader's. Status is as of the release run, release-7
+(``runs/release_7.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -532,31 +532,31 @@ release run.
      - Moderate
      - The lever is a buffer after it or a shorter net; no SLVT half adder is used.
      - The worst path's class in the release record.
-     - Open for the release run; on the global routes of g30-3 the worst path (lane 1's step product) has no ``HAxp5``
+     - Passed in release-7: the worst path at SS is lane 1's S2 adder (+32.1 ps), whose largest stage is an LVT ``HAxp5`` (137 ps); no SLVT half adder is used
    * - G3
      - Sharing the SLVT allowance with the transforms, which keep +150 ps, would take 91% of it for the units that need it.
      - Moderate
      - The specification splits the allowance by measured slack (Vt plan); the transforms take none.
      - SLVT count by unit (``make check-final``, ``slvt_units``) against run period21.
-     - Passed on the global routes of g30-3: 1,160 SLVT cells, none in the transforms
+     - Passed in release-7: 1,164 SLVT cells (1.07%), none in the transforms
    * - G4
      - A further clock delay on the ACS registers costs hold at FF that lane 1 no longer has, and SLVT cells on their short paths shrink it further.
      - Moderate
      - No further delay on the ACS registers; their short paths stay LVT, checked by the hold census, which fails on an SLVT cell on a path into them under +15 ps at FF.
      - ``make hold-census`` on the final layout; its bad case ``make hold-census-bad``.
-     - Bad case seen to fail on release 2.1's layout; open for the release run
+     - Passed in release-7 (+13.2 / +10.3 ps, no SLVT cell on 62 paths under +15 ps); bad case seen to fail on release 2.1's layout
    * - G5
      - The plan quoted the SLVT leakage ratio at the wrong corner and with two cells that the flow bars.
      - Minor
      - The ratio by corner (6.3, 10.1 and 11.9 times at SS, TT and FF) and cells the design uses.
      - Leakage at SS and TT in the release record against the power report.
-     - Open for the release run
+     - Passed in release-7: 2.153 mW at SS and 0.916 mW at TT by ``make period-timing``, 0.939 mW at TT in sign-off's power check
    * - S1
      - The hold fix checked setup room against twice a cell's FF delay, while in place the cells take 2.5 times that at SS: ``u_ranking.less_held[1]`` with +23.8 ps of setup would take a ``BUFx2`` of 25.7 ps in the ECO, where no setup repair follows, and reach sign-off at -1.9 ps. A chain placed up a shared path could also be stacked once per endpoint.
      - Serious
      - Setup room is checked against the SS delay with the 5% derate plus the stage's kept slack (5 ps on the routes, 20 ps in the ECO); pins up shared paths take one chain.
      - Trial g30-3's global routes; the release run's sign-off.
-     - Passed on the global routes of g30-3 (hold +2.0 ps, setup +2.6 ps); open for the release run
+     - Passed in release-7: 324 ECO hold cells, all with the room kept; sign-off hold +3.5 ps at FF, setup +32.1 ps at SS
    * - S2
      - The table claimed over +200 ps on the port paths, but ``in_valid`` into the input unit's clock-gate enable has +115.7 ps and ``out_ready`` into the output gate's +110.0 ps, because the gates are clocked 185 and 158 ps before the mean arrival.
      - Moderate
@@ -568,13 +568,13 @@ release run.
      - Moderate
      - The check divides by the placed cells without taps, as the specification states.
      - ``make check-final``; its bad case.
-     - Passed on the global routes of g30-3 (1.07%)
+     - Passed in release-7 (1,164 of 109,067, 1.07%)
    * - S4
      - Nothing enforced the allowance by unit or kept the ACS short paths LVT, and slew and capacitance repair could use SLVT anywhere.
      - Moderate
      - Slew and capacitance repair use LVT alone; the hold census fails on SLVT near the ACS registers (G4); the allowance by unit is a plan held against the measured counts in the release record, and the check binds the block to 25%.
      - ``make check-final`` (``slvt_units``), ``make hold-census``.
-     - Open for the release run
+     - Passed in release-7; the counts by unit are in ``runs/release_7.rst``
    * - S5
      - The plan said the S2 adder has no room for hold cells into the ACS registers, but the short endpoints there are the bin-count registers, with over +240 ps of setup; a second buffer on the ACS clocks would lift lane 1's S2 from -2.6 to about +17 ps on release 2.1's layout.
      - Moderate
@@ -586,7 +586,7 @@ release run.
      - Moderate
      - The specification and the integration notes give power and drop at 925 MHz and the chip's new share.
      - Sign-off's power and ir checks in the release run.
-     - Open for the release run
+     - Passed in release-7: 60.4 mW, 1.36% / 0.83%; the integration notes give the chip 0.64% on VDD
    * - S7
      - The Vt table counted lane 0's group twice (118,486 placed cells), and its twin column did not match run period21.
      - Minor
@@ -604,7 +604,7 @@ release run.
      - Minor
      - The clock tree section states the three buffers, their reason and their hold cost.
      - Trials g30-1 and g30-2; the hold census.
-     - Done (text); hold cells measured in the release run
+     - Done (text)
    * - S10
      - Stale figures: about 1.0 ns of logic a stage, the scan port's inner budget, both reset pins at one core period, and S2 as the block's worst path.
      - Minor

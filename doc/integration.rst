@@ -3,40 +3,63 @@ Integration
 
 ``rdo_ranker`` is a hard macro that re-ranks the eight bi-prediction vector
 pairs of each 16x16 luma block by rate and distortion. It is one flat ASAP7
-block with six SRAM macros, clocked at 850 MHz by ``clk_core`` and at 250 MHz
-by ``clk_reg``, which is asynchronous to it. You receive it as the hand-off
+block with six SRAM macros, clocked at 925 MHz by ``clk_core`` (850 MHz up to
+release 2.1) and at 250 MHz by ``clk_reg``, which is asynchronous to it. You receive it as the hand-off
 views that ``make views`` writes to ``build/flow/views/`` (abstract, a late
 and a min Liberty view at SS and at FF, parasitics, netlists with and without
 supply pins, constraints and a pin list), and you place it once for each
 engine.
 
-The block is signed off as release 2.0: the release run, release-5, built
-it from a clean checkout of commit 89c8480 through the ECO to GDS and the
+The block is signed off as release 3.0, the 925 MHz grade: the release run,
+release-7, built it from a clean checkout of commit 3749220 to GDS and the
 views, and ``signoff run --release`` passed in both modes at every corner.
-Release 2.0 has release 1.2's function, netlist, ports, timing budgets and
-registers on a smaller outline, derived again at 52% utilization from the
-netlist's area, with new pin places. Every measured figure below is from
-run release-5 and is collected in the figures table at the end.
+Release 3.0 has release 2.1's function and registers on release 2.0's
+outline, pins and supply straps, with the core clock at 1,081 ps. Every
+measured figure below is from run release-7 unless the figures table names
+another run.
+
+Changes from release 2.1
+------------------------
+
+Release 3.0 is the 925 MHz grade of release 2.1's block. It has the same
+function, registers, ports, pins, pin order, outline and supply straps, so a
+chip that placed release 2.0 or 2.1 keeps its placement and its routing to
+the block and swaps the views:
+
+* ``clk_core`` is 1,081 ps in the function mode, with the same uncertainty.
+  ``clk_reg`` stays at 4,000 ps and scan shift at 10,000 ps. The port delays
+  stay in picoseconds (470, 590 and 1,800 ps), and the scan ports' budgets
+  are 30% of the new period, 325 ps.
+* The abstract's outline and every pin equal release 2.0's. ``make
+  lef-pins`` compares them with a reference written from release 2.0's LEF
+  (``flow/abstract_release_2_0.txt``) and fails on any moved pin. The
+  obstructions differ, since the cells inside moved.
+* Take the new netlist, GDS, SPEF, constraints and the Liberty views at SS
+  and FF from ``build/flow/views/``. They are written at the new period, and
+  their clock-to-output delays and setup and hold values are the new layout's.
+* Power and leakage rise with the clock and the SLVT cells, and the block's
+  own static drop rises with its power. The figures table gives both. If your
+  grid took the whole of the 2% that release 2.x left you, check it against
+  the new drop.
+* The scan chains are rebuilt with the layout, so their lengths may differ
+  by a few flops from release 2.x's. The figures table gives the longest.
+
+The grade also serves an 850 MHz chip. Its port budgets are the same in
+picoseconds, and every path inside the block has 95 ps more at 1,176 ps than
+at the period it was closed for. Use the same views: they hold the port
+arcs alone (setup and hold at the inputs, clock to output at the outputs),
+which do not depend on the period.
 
 Changes from release 2.0
 ------------------------
 
-Release 2.1 adds the read-only register ``DISCARDS`` at 0x006, the number of
-blocks discarded for their framing (*Interface*, section *Registers*). It is
-an ECO on release 2.0's routed layout, so a chip that placed release 2.0
-keeps its placement and its routing to the block:
-
-* The abstract is the same. ``make eco-lef`` compares the ECO's LEF with
-  release 2.0's and fails if they differ.
-* Ports, pin places, pin order, outline and the M8 and M9 supply straps are
-  unchanged, as sign-off's frozen check holds them.
-* Take the new netlist, GDS, SPEF, constraints and the Liberty views at SS
-  and FF from ``build/eco/views/``. Their largest difference from sign-off's
-  flat timing of the ECO's layout is in the table at the end.
-* Firmware that reads 0x006 as an unmapped address now reads the count.
-  A write to 0x006 is ignored, as before.
-* Scan chain 4 is 16 flops longer, 1,074 flops against 1,058 in release 2.0,
-  so the longest chain shifts in 1,074 cycles.
+Release 2.1 added the read-only register ``DISCARDS`` at 0x006, the number of
+blocks discarded for their framing (*Interface*, section *Registers*), as an
+ECO on release 2.0's routed layout (commit 3be7ad1). Its abstract equalled
+release 2.0's, and ports, pin places, pin order, outline and supply straps
+were unchanged. Firmware that reads 0x006 as an unmapped address reads the
+count from release 2.1 on, and a write to 0x006 is ignored, as before.
+Release 3.0 keeps the register.
 
 Changes from release 1.x
 ------------------------
@@ -134,7 +157,7 @@ Clocks and port budgets
 =============  ========  ==============  ===========================
 Clock          Function  Shift           Uncertainty (setup, hold)
 =============  ========  ==============  ===========================
-``clk_core``   1,176 ps  10,000 ps       35 ps, 8 ps
+``clk_core``   1,081 ps  10,000 ps       35 ps, 8 ps
 ``clk_reg``    4,000 ps  10,000 ps       35 ps, 8 ps
 =============  ========  ==============  ===========================
 
@@ -160,8 +183,8 @@ Ports                                       Clock     Direction  Max (ps)  Min (
 ``out_valid out_last out_pair out_data``    clk_core  out        590       0         10 fF
 ``reg_req reg_write reg_addr reg_wdata``    clk_reg   in         1,800     0
 ``reg_ack reg_rdata``                       clk_reg   out        1,800     0         6 fF
-``scan_in[15:0] scan_en test_mode``         clk_core  in         353       0
-``scan_out[15:0]``                          clk_core  out        353       0         6 fF
+``scan_in[15:0] scan_en test_mode``         clk_core  in         325       0
+``scan_out[15:0]``                          clk_core  out        325       0         6 fF
 ``scan_in[16]``                             clk_reg   in         1,200     0
 ``scan_out[16]``                            clk_reg   out        1,200     0         6 fF
 ==========================================  ========  =========  ========  ========  =====
@@ -261,30 +284,34 @@ have no layout, and they are black boxes in DRC and LVS.
 Figures
 -------
 
-The clock arrivals and the largest view difference were measured on the
-release-5 layout by ``make compare-liberty``, and release 2.1's view
-difference and its clock arrivals on release-6's ECO layout by ``make
-eco-compare-liberty``. The other figures are from
-sign-off's release run of the same layout, and the bench figures from its
-simulation of the RTL.
+The clock arrivals are sign-off's mean arrivals at the block's registers,
+the largest view difference was measured by ``make compare-liberty`` and the
+leakage at each corner by ``make period-timing`` on the same layout. The other figures are from sign-off's release run of the
+layout, and the bench figures from its simulation of the RTL. Release 2.x's
+figures are from runs release-5 and release-6.
 
-=================================================  ===============================================  =========
+=================================================  ===============================================  ==========
 Figure                                             Value                                            Run
-=================================================  ===============================================  =========
-Placed cells                                       99,223 synthesized, 114,356 placed with taps     release-5
-Placed cells, release 2.1                          99,362 synthesized, 114,514 placed with taps     release-6
-Power on the bench workload, release 2.1           57.1 mW, SRAMs from estimates                    release-6
-Clock arrival at the registers, ``clk_core``, SS   334.2 to 478.0 ps, mean 391.3 ps                 release-5
-Clock arrival at the registers, ``clk_reg``, SS    140.2 to 172.9 ps, mean 145.6 ps                 release-5
-Clock arrival at the registers, ``clk_core``, FF   210.5 to 314.0 ps, mean 246.5 ps                 release-5
-Clock arrival at the registers, ``clk_reg``, FF    89.1 to 116.5 ps, mean 93.0 ps                   release-5
-Clock arrival, ``clk_core``, release 2.1           same ranges; means 391.5 (SS), 246.7 (FF) ps     release-6
-Static drop, ``VDD``                               1.30% of the supply, 65% of the 2% budget        release-5
-Static drop, ``VSS``                               0.79% of the supply, 40% of the 2% budget        release-5
-Sustained block interval, bench                    1,024 ``clk_core`` cycles (at most 1,024)        release-5
-Latency, beat 540 to the last ranking beat, bench  1,188 ``clk_core`` cycles (at most 1,200)        release-5
-Latency from offer, paced run, bench               1,190 ``clk_core`` cycles (at most 1,200)        release-5
-Power on the bench workload at 850 MHz             57.0 mW, SRAMs from estimates                    release-5
-Largest Liberty view difference from sign-off      -4.79 ps at SS and +5.11 ps at FF                release-5
-Largest Liberty view difference, release 2.1       -4.79 ps at SS and +5.12 ps at FF                 release-6
-=================================================  ===============================================  =========
+=================================================  ===============================================  ==========
+Placed cells                                       99,362 synthesized, 114,467 placed with taps     release-7
+Core clock                                         1,081 ps (925 MHz); release 2.x 1,176 ps         release-7
+Power on the bench workload at 925 MHz             60.4 mW, SRAMs from estimates                    release-7
+Power on the bench workload at 850 MHz, 2.1        57.1 mW                                          release-6
+Leakage at SS / TT / FF                            2.15 / 0.92 / 0.85 mW (0.77 mW of it SRAMs)      release-7
+Leakage at SS / TT / FF, release 2.1               2.12 / 0.91 / 0.85 mW                            period21
+Mean clock arrival, ``clk_core``, SS / TT / FF     392.4 / 298.6 / 246.2 ps                         release-7
+Mean clock arrival, ``clk_reg``, SS / TT / FF      143.6 / 110.6 / 91.9 ps                          release-7
+Port skew, ``clk_core``, SS                        49.6 ps from the mean (at most 54.1 ps)          release-7
+Static drop, ``VDD``                               1.36% of the supply, 68% of the 2% budget        release-7
+Static drop, ``VSS``                               0.83% of the supply, 41% of the 2% budget        release-7
+Static drop, ``VDD``, release 2.x                  1.30% of the supply                              release-5
+Longest scan chain                                 1,059 flops                                      release-7
+Sustained block interval, bench                    1,024 ``clk_core`` cycles (at most 1,024)        release-7
+Latency, beat 540 to the last ranking beat, bench  1,188 ``clk_core`` cycles (at most 1,200)        release-7
+Latency from offer, paced run, bench               1,190 ``clk_core`` cycles (at most 1,200)        release-7
+Largest Liberty view difference from sign-off      -5.20 ps at SS and +5.23 ps at FF                release-7
+=================================================  ===============================================  ==========
+
+The block's own drop on ``VDD`` rose from 1.30% to 1.36% with the clock, so
+a chip grid that took the whole of the 0.70% that release 2.x left must now
+stay within 0.64%.

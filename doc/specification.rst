@@ -737,24 +737,25 @@ period. On release 2.1's layout 5,040 cells lie on paths under +20 ps at SS,
 4,480 of them LVT with an SLVT twin that the flow may use (run period21):
 
 =====================  ========  ==========  ===========  ===========  ==========
-Unit                   Placed    Endpoints   LVT cells    Allowance    Trial (b)
-                       cells     under +20   with a twin  (SLVT)
+Unit                   Placed    Endpoints   LVT cells    Allowance    Release
+                       cells     under +20   with a twin  (SLVT)       3.0 (b)
                                  ps          under +20
 =====================  ========  ==========  ===========  ===========  ==========
-Lane 0 front end       13,031    63          1,598        7,000        see (b)
-Lane 1 front end       13,021    74          1,797        7,000        see (b)
-Lane 0 rest            7,517     0           44           1,500        see (b)
-Lane 1 rest            6,185     0           75           1,500        see (b)
-Lane 1 group (ACS)     9,488     18          74           1,000        see (b)
-Ranking                2,656     34          233          1,000        see (b)
-Cells without a unit   10,720    0           659          3,000        see (b)
+Lane 0 front end       13,031    63          1,598        7,000        292
+Lane 1 front end       13,021    74          1,797        7,000        353
+Lane 0 rest            7,517     0           44           1,500        50
+Lane 1 rest            6,185     0           75           1,500        32
+Lane 1 group (ACS)     9,488     18          74           1,000        1
+Ranking                2,656     34          233          1,000        13
+Cells without a unit   10,720    0           659          3,000        423
 (adders and repair)
-Every other unit (c)   46,496    0           0            0            see (b)
+Every other unit (c)   46,496    0           0            0            0
 Held back                                                 5,278
-Total                  109,114   189         4,480        27,278       see (b)
+Total                  109,114   189         4,480        27,278       1,164
 =====================  ========  ==========  ===========  ===========  ==========
 
-(b) Measured in the trials of ``runs/grade_3.rst``.
+(b) SLVT cells of release 3.0's final layout (run release-7, ``make
+check-final``), 1.07% of its 109,067 placed cells.
 
 (c) The transforms, the input, register and control units, the coefficient
 banks and lane 0's group (9,480 cells), which has no endpoint under +20 ps.
@@ -794,14 +795,31 @@ Hold with faster cells
 
 An SLVT cell also shortens the shortest paths through it, by 12 to 15% at
 FF. The ACS registers are clocked one ``BUFx6f`` later than the tree builds
-them (see Clock tree), which moves them about 11 ps later at FF, and on
-release 2.1's layout hold into them at FF is +12.4 ps in lane 0 and +8.6 ps
-in lane 1, about one buffer's delay. Any further change of their arrival
-costs that much hold at FF, and a hold buffer there needs twice its delay of
-setup slack at SS, which the S2 adder does not have. So no further delay is
-put on the ACS registers, and hold into them is timed at FF after every
-stage that swaps flavours (``make period-timing``, "Hold at FF into the
-ACS registers").
+them (see Clock tree), which moves them about 11 ps later at FF. On release
+2.1's layout hold into them at FF is +12.4 ps in lane 0 and +8.6 ps in lane
+1, about one buffer's delay, and on release 3.0's +13.2 and +10.3 ps. Their
+short endpoints are the bin-count registers, which have over +240 ps of
+setup, so a hold cell would fit there, but each further buffer on their
+clock costs about 12 ps of hold at FF on every one of their 896 inputs. A
+second buffer would give the S2 adder about 20 ps at SS; the flow keeps one,
+since S2 kept its margin in every trial (+32.1 ps at sign-off in release
+3.0). The short paths into the ACS registers stay LVT: the hold census times
+hold into them at FF on the final layout and fails on an SLVT cell on a path
+under +15 ps (``make hold-census``; none on release 3.0's 62 such paths).
+
+The step product registers' three buffers (see Clock tree) cost their scan
+inputs the buffers' delay in hold at FF, which the hold fix covers on the
+global routes, and they stand 50 ps after the mean arrival at SS, which is the
+block's port skew, since some of them end scan chains (49.6 ps against 54.1
+ps in release 3.0).
+
+A hold cell takes its delay at SS from the setup slack of every path through
+it. The hold fix therefore places a cell only where the setup slack at SS
+covers the cell's own SS delay with the 5% derate and the stage's kept
+margin (5 ps on the global routes, 20 ps in the ECO), and otherwise on a pin
+up each short path whose own slack covers it. The delays it counts are the
+median of release 2.1's hold cells in place: ``BUFx2`` 28, ``HB2xp67`` 44,
+``HB3xp67`` 67 and ``HB4xp67`` 82 ps at SS, about 2.5 times their FF delay.
 
 Budgets
 -------

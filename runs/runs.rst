@@ -5,7 +5,7 @@ One row for each run that decided something. Timing is at the slow corner
 (SS, 0.63 V, 100 C) in the function mode after detailed placement, with
 placement parasitics, ideal clocks, 5% OCV, 10% on the SRAMs and 35 ps of
 setup uncertainty. Overflow is from a trial global route. Runs route-1,
-route-2, route-3, eco-3, release-1, release-2, release-3, release-4, release-5, eco21-1 and release-6 are the exception: their timing is sign-off's, on the extracted routed layout with
+route-2, route-3, eco-3, release-1, release-2, release-3, release-4, release-5, eco21-1, release-6 and release-7 are the exception: their timing is sign-off's, on the extracted routed layout with
 propagated clocks, and its hold is the worst at any corner. Run period21
 times release-6's final layout on sign-off's extraction in the same way, at
 the 1,081 ps period. Runs grt-4 and grt-5
@@ -55,6 +55,7 @@ g30-0       global rt.  cfe16f8       -49.2     -368      -17.4    0         not
 g30-1       global rt.  see (ad)      -19.8     -94       -14.3    0         not run  not kept  ``grade_3.rst``
 g30-2       global rt.  see (ad)      +2.6      0         -14.1    0         not run  not kept  ``grade_3.rst``
 g30-3       global rt.  3749220 (ad)  +2.6      0         +2.0     0         not run  114,143   ``grade_3.rst``
+release-7   sign-off    3749220 (ae)  +32.1     0         +3.5     0         0 (d)    114,467   ``release_7.rst``
 ==========  ==========  ============  ========  ========  =======  ========  =======  ========  ===================
 
 (a) With the lane and transform files as they stood in the working tree during
@@ -154,3 +155,7 @@ changed in the layout. Cells with taps.
 routing. g30-1 and g30-2 ran with working-tree versions of
 ``flow/scripts/cts.tcl`` and ``hold_fix.tcl`` that led to commit 3749220;
 g30-3 is that commit's flow. Cells with taps.
+(ae) Release run of release 3.0: ``make signoff SIGNOFF_FLAGS=--record`` from a
+fresh clone of commit 3749220 with an empty ``build/``, at the 1,081 ps core
+period; ``signoff run --release`` at commit 3ae8ff5 on the same build. Cells
+with taps.

@@ -287,6 +287,7 @@ proc period::cells_by_unit {placed taps slvt_now} {
   set table [dict create]
   set flow_kinds [dict create]
   set list [open $::env(PERIOD_CELLS).partial w]
+  puts $list "# cells under the margin: [dict size $cells]"
   dict for {name slack} $cells {
     set inst [sta::sta_to_db_inst [sta::find_instance $name]]
     set master [[$inst getMaster] getName]
@@ -655,13 +656,17 @@ if {$period::mode eq "func" && $period::corner eq "SS"} {
   set period::names [period::cells_by_unit $period::placed $period::taps $period::slvt]
   period::worst_setup_paths 10
 } elseif {$period::mode eq "func"} {
+  # The SS session's list starts with its count, which may be zero when every path
+  # keeps the margin
   set cells [open $::env(PERIOD_CELLS)]
+  set count ""
   while {[gets $cells line] >= 0} {
+    if {[regexp {^# cells under the margin: (\d+)$} $line -> count]} continue
     lappend period::names [lindex $line 0]
   }
   close $cells
-  if {![llength $period::names]} {
-    error "no cells in $::env(PERIOD_CELLS)"
+  if {$count eq "" || $count != [llength $period::names]} {
+    error "$::env(PERIOD_CELLS) lists [llength $period::names] cells against its count of '$count'"
   }
 }
 if {$period::mode eq "func" && $period::corner eq "FF"} {
