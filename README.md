@@ -22,8 +22,9 @@ from a fresh clone of commit 3749220 with an empty `build/`, built the layout
 from the RTL at a core clock of 1,081 ps and renewed `runs/signoff.csv`
 (`--record`). With that file committed (commit 3ae8ff5), `signoff run
 signoff/rdo_ranker.toml --release` on the same build gave `SIGNOFF PASS`
-(29 checks passed in both modes at every corner, 5 not applicable), and every own check passed (`runs/release_7.rst`). The
-`period_ns` goal of the configuration holds the grade at 1.081 ns.
+(29 checks passed in both modes at every corner, 5 not applicable), and
+every own check passed (`runs/release_7.rst`). The `period_ns` goal of the
+configuration holds the grade at 1.081 ns.
 
 Release 3.0 has release 2.1's function (the `DISCARDS` register, merged into
 `rtl/`, `runs/merge_3.rst`) on release 2.0's outline and pins: `make
@@ -156,8 +157,8 @@ their cover). Run records are under `runs/`.
 | `make model`, `make cases` | Reference model tests; regenerates the bench inputs in `tests/cases/` |
 
 The test command that CI runs is `make test`; its 19 steps run side by side
-and took 634 s on a fresh clone of commit 3749220 with an empty `HOME`,
-beside the first stages of a release run. Detailed
+and took 622 s on a fresh clone of commit 60380da with an empty `HOME` (634 s
+on commit 3749220, beside the first stages of the release run). Detailed
 routing peaked at 39 GB of memory at 12 threads (`ROUTE_THREADS`) in
 release-5, and the ECO's routing at 37 GB, for 21 minutes of routing in an
 attempt of 31.
