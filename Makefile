@@ -54,3 +54,4 @@ include flow/backend.mk
 include flow/views.mk
 include tests/bench.mk
 include formal/formal.mk
+include eco/eco.mk

@@ -49,15 +49,15 @@ and a beat carries eight horizontally adjacent samples.
 
 A block is 544 beats, in this order:
 
-==============  =======================================================
-Beats           Content
-==============  =======================================================
-0 to 31         Source block, row 0 to 15, two beats a row (columns 0 to 7, then 8 to 15)
-32 + 64 p + 4 r  L0 prediction of pair ``p``, row ``r``, columns 0 to 7
-... + 1         L0 prediction, columns 8 to 15
-... + 2         L1 prediction, columns 0 to 7
-... + 3         L1 prediction, columns 8 to 15
-==============  =======================================================
+================  =======================================================
+Beats             Content
+================  =======================================================
+0 to 31           Source block, row 0 to 15, two beats a row (columns 0 to 7, then 8 to 15)
+32 + 64 p + 4 r   L0 prediction of pair ``p``, row ``r``, columns 0 to 7
+... + 1           L0 prediction, columns 8 to 15
+... + 2           L1 prediction, columns 0 to 7
+... + 3           L1 prediction, columns 8 to 15
+================  =======================================================
 
 ``p`` runs from 0 to 7 and ``r`` from 0 to 15, so beat 540 is the first beat
 of the block's last prediction row and beat 543 is its last beat. A source
@@ -71,6 +71,16 @@ ends early, or whose 544th beat has ``in_last`` low, is discarded: it gives
 no ranking and sets ``FRAME_ERROR``. The next beat is beat 0 of a new block.
 Blocks before and after it are ranked as usual.
 
+A discarded block's last beat leaves the input registers at the edge after the
+one at which it is transferred, unless an earlier beat of the block still waits
+there, and then later. A beat waits in the input registers while the transform
+chain reads the input memories, and for a cycle behind a source beat, which
+takes two writes. The edge at which the last beat leaves is the block's drain
+edge, called edge D below. The block sets ``FRAME_ERROR``, and is counted in
+``DISCARDS``, at edge D+1. A block that ends within its 32 source beats, and
+whose first beat finds ``IDLE`` high, never waits, so its edge D is the edge
+after its last beat.
+
 ``in_ready`` can be low in any cycle. It is always low in these cases:
 
 * while the core is in reset, and until the core has left reset (see Resets);
@@ -80,6 +90,10 @@ Blocks before and after it are ranked as usual.
   cycle, since the source memory takes a 128-bit beat as two 64-bit writes
   (source beats are accepted at most every second cycle);
 * at beat 540 (admission control, below).
+
+``in_ready`` is a register, computed at each edge from the state before it. At
+a first beat it therefore falls at the edge after the one that sets ``HOLD``,
+and the beat can still be transferred at that edge.
 
 Admission control holds beat 540 of a block until the lanes can start that
 block no later than the cycle in which its coefficients are complete. The
@@ -139,6 +153,12 @@ because the request and the acknowledge each cross a two-stage synchronizer.
 Once ``reg_ack`` is high it stays high until ``reg_req`` falls, even if the
 core is reset meanwhile.
 
+The core carries out the access at one ``clk_core`` rising edge, its access
+edge. Number the edges from the first ``clk_core`` rising edge after the second
+``clk_reg`` rising edge after ``reg_req`` rises, at which the core first samples
+the request, as edge 1. The access edge is edge 5. A read returns the register
+as it was before its access edge, and a write takes effect at it.
+
 Registers
 ---------
 
@@ -148,7 +168,7 @@ writes to them are acknowledged and ignored.
 ============  ================  ======  =====  ============================================
 Address       Name              Access  Reset  Function
 ============  ================  ======  =====  ============================================
-0x000         ``CONTROL``       RW      1      Bit 0 ``HOLD``: no new block is admitted
+0x000         ``CONTROL``       RW      0x1    See below
 0x001         ``STATUS``        RO/W1C  0x1    See below
 0x002         ``STEP``          RW, P   --     Bits 11:0, quantizer step
 0x003         ``RECIP``         RW, P   --     Bits 16:0, reciprocal of the step
@@ -157,6 +177,18 @@ Address       Name              Access  Reset  Function
 0x006         ``DISCARDS``      RO      0      Bits 15:0, number of blocks discarded for their framing, holds at 65,535
 0x100-0x13B   ``TABLE[i]``      RW, P   --     Bits 15:0, rate table entry ``i = 30 q + 6 c + b``
 ============  ================  ======  =====  ============================================
+
+``CONTROL`` bits (bits 31:2 read 0, and writes to them are ignored):
+
+=====  ==================  =====  ====================================================
+Bit    Name                Reset  Function
+=====  ==================  =====  ====================================================
+0      ``HOLD``            1      No new block is admitted. Also set by a discard while ``STOP_ON_ERROR`` is 1
+1      ``STOP_ON_ERROR``   0      Release 3.1. While 1, a block discarded for its framing sets ``HOLD``
+=====  ==================  =====  ====================================================
+
+Release 3.0 reads 0 in bit 1 and ignores writes to it, so software that leaves
+bit 1 at 0 sees no change in release 3.1.
 
 ``STATUS`` bits:
 
@@ -176,17 +208,10 @@ there until the next core reset. Bits 31:16 read 0. A write to ``DISCARDS`` is
 acknowledged and ignored, like a write to ``BLOCKS``, and does not set
 ``WRITE_REFUSED``. Release 2.0 reads 0 at this address.
 
-A read takes the value of ``DISCARDS`` at one ``clk_core`` rising edge. Number
-the edges from the first ``clk_core`` rising edge after the second ``clk_reg``
-rising edge after ``reg_req`` rises, at which the core first samples the
-request, as edge 1: the value is taken at edge 5. A block is counted at the
-second ``clk_core`` rising edge after the edge at which its last beat is
-transferred, provided no earlier beat still waits in the input registers
-(beats wait there only while the transform reads the input memories). If a
-block is counted at the edge at which a read takes its value, the read
-returns the count before that block, and the next read returns it. A block
-counted at the edge at which a write of 1 clears ``FRAME_ERROR`` leaves
-``FRAME_ERROR`` set.
+Prediction and source input gives the edge at which a block is counted. If a
+block is counted at the access edge of a read of ``DISCARDS``, the read returns
+the count before that block, and the next read returns it. A block counted at the access edge of a write of 1 that clears
+``FRAME_ERROR`` leaves ``FRAME_ERROR`` set.
 
 Registers marked P are protected. A write to them takes effect only while
 ``HOLD`` is set and ``IDLE`` is high. Otherwise the write is acknowledged as
@@ -200,6 +225,53 @@ Each block then sees one complete set of tables. A block that is partly
 received when ``HOLD`` is set is completed and ranked, and only a block's
 first beat waits for ``HOLD`` to clear.
 
+Stopping on a framing error
+---------------------------
+
+With ``STOP_ON_ERROR`` set, a discarded block stops the input behind it. The
+block sets ``HOLD`` at the edge at which it sets ``FRAME_ERROR`` and is counted
+in ``DISCARDS`` (edge D+1). ``STOP_ON_ERROR`` keeps its value, and
+``FRAME_ERROR`` and ``DISCARDS`` behave as in release 3.0. To resume, clear
+``HOLD``. ``FRAME_ERROR`` stays set until you write 1 to clear it.
+
+Because ``in_ready`` follows ``HOLD`` one edge late, the next block's first
+beat can still be transferred up to edge D+2. Counting T as the edge at which
+the discarded block's last beat is transferred, the edges are:
+
+====================================  ============  ==================================
+Discarded block's last beat           Edge D        First beat of the next block at
+====================================  ============  ==================================
+No earlier beat waiting               T+1           D+1 or D+2
+Waiting behind an earlier beat        T+2 or later  D, D+1 or D+2
+====================================  ============  ==================================
+
+In both cases ``in_ready`` is low in the cycle after edge T, so the first beat
+comes at edge T+2 at the earliest. Any other reason for a low ``in_ready``
+(see Prediction and source input) takes edges out of the window. From edge D+2
+on, ``in_ready`` stays low at a first beat until ``HOLD`` is cleared. A block
+whose first beat is transferred within the window is completed and ranked,
+like any block that is partly received when ``HOLD`` is set, and the block
+after it waits.
+
+A register access whose access edge is D+1 meets the discard at the same edge.
+With ``STOP_ON_ERROR`` at 1 and ``HOLD`` clear before that edge, the results
+are these:
+
+==========================================  ====================================================
+Access at edge D+1                          Effect
+==========================================  ====================================================
+Write to ``CONTROL`` of 0x2                 ``HOLD`` stays set, and ``CONTROL`` reads 0x3 (the discard wins, as a new event wins over a ``FRAME_ERROR`` clear)
+Write to ``CONTROL`` that changes bit 1     The value of ``STOP_ON_ERROR`` before the edge decides. A write of 0x0 leaves 0x1. From ``STOP_ON_ERROR`` at 0, a write of 0x2 leaves 0x2, since the block does not set ``HOLD``
+Write of 1 to ``STATUS`` bit 2              ``FRAME_ERROR`` stays set, and ``HOLD`` is set
+Write to a protected register               Judged on ``HOLD`` as before the edge, so it is refused and sets ``WRITE_REFUSED``
+Read of ``CONTROL``                         Returns 0x2, the value before the edge. The next read returns 0x3
+Read of ``DISCARDS``                        Returns the count before the block, as above
+==========================================  ====================================================
+
+At any other edge the access and the discard act in turn. A write that sets
+``STOP_ON_ERROR`` at edge D makes the block set ``HOLD``, and a write that
+clears ``HOLD`` at edge D+2 clears it.
+
 Resets
 ------
 
@@ -207,12 +279,12 @@ Both reset pins are asynchronous. Each passes through a two-stage reset
 synchronizer in its own clock domain, and then acts synchronously. Both clocks
 must run while either reset is low.
 
-============  ============================  ==============================================
-Reset         Minimum length                What it clears
-============  ============================  ==============================================
-``rst_core_n``  32 ``clk_core`` cycles      All core state: blocks in flight and rankings not yet sent are dropped, ``HOLD`` is set, ``STATUS`` is cleared, ``BLOCKS`` and ``DISCARDS`` are 0. Protected registers keep their values.
-``rst_reg_n``   8 ``clk_reg`` cycles        The register port: ``reg_ack`` falls, and a request that has not been acknowledged is abandoned
-============  ============================  ==============================================
+================  ============================  ==============================================
+Reset             Minimum length                What it clears
+================  ============================  ==============================================
+``rst_core_n``    32 ``clk_core`` cycles        All core state: blocks in flight and rankings not yet sent are dropped, ``HOLD`` is set, ``STOP_ON_ERROR`` and ``STATUS`` are cleared, ``BLOCKS`` and ``DISCARDS`` are 0. Protected registers keep their values.
+``rst_reg_n``     8 ``clk_reg`` cycles          The register port: ``reg_ack`` falls, and a request that has not been acknowledged is abandoned
+================  ============================  ==============================================
 
 A reset of one domain alone has these effects on the other:
 
@@ -229,9 +301,10 @@ A reset of one domain alone has these effects on the other:
   after the pin falls. While the register domain is in reset, no request
   reaches the core. An access that had not been acknowledged when the reset
   began may or may not have taken effect, and the host must repeat it. The
-  core keeps working and blocks are not affected, and ``BLOCKS`` and
-  ``DISCARDS`` keep counting. A request that is high when
-  the reset ends is taken as a new request.
+  core keeps working and blocks are not affected, ``CONTROL`` (``HOLD`` and
+  ``STOP_ON_ERROR``) keeps its value, and ``BLOCKS`` and ``DISCARDS`` keep
+  counting. A request that is high when the reset ends is taken as a new
+  request.
 
 The 32-cycle minimum of ``rst_core_n`` covers the reset synchronizer and the
 longest crossing of a register handshake in flight (the acknowledge crossing
