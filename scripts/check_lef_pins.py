@@ -164,17 +164,24 @@ def read_lef(path):
     return macro
 
 
+def block_statements(tokens, kind, name):
+    """Where each statement of a MACRO or PIN block stands and its first word, up to
+    its END, which must name the block."""
+    while True:
+        where = tokens.where()
+        word = tokens.next(f"{kind} {name}")
+        if word == "END":
+            end = tokens.next(f"{kind} {name}")
+            if end != name:
+                raise LefError(f"{where}: END {end} closes {kind} {name}")
+            return
+        yield where, word
+
+
 def read_macro(tokens, name, ignored):
     macro = {"name": name, "class": None, "foreign": None, "size": None, "origin": None, "pins": {},
              "obs": [], "overlap": []}
-    while True:
-        where = tokens.where()
-        word = tokens.next(f"MACRO {name}")
-        if word == "END":
-            end = tokens.next(f"MACRO {name}")
-            if end != name:
-                raise LefError(f"{where}: END {end} closes MACRO {name}")
-            break
+    for where, word in block_statements(tokens, "MACRO", name):
         if word == "PIN":
             pin_name = tokens.next("PIN")
             if pin_name in macro["pins"]:
@@ -216,14 +223,7 @@ def read_macro(tokens, name, ignored):
 
 def read_pin(tokens, name, start, ignored):
     pin = {"direction": None, "use": None, "ports": []}
-    while True:
-        where = tokens.where()
-        word = tokens.next(f"PIN {name}")
-        if word == "END":
-            end = tokens.next(f"PIN {name}")
-            if end != name:
-                raise LefError(f"{where}: END {end} closes PIN {name}")
-            break
+    for where, word in block_statements(tokens, "PIN", name):
         if word == "DIRECTION":
             pin["direction"] = " ".join(tokens.statement("DIRECTION"))
         elif word == "USE":

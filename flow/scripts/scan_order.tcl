@@ -75,6 +75,38 @@ dict for {name port} $domain {
 }
 set second_stages [dict values $next_of]
 
+# Find the flops that the tree clocks later than their leaf, behind a clk_delay_* buffer
+proc clocked_late {net} {
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    if {[string match clk_delay_* [$driver getName]]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+set late_leaves [dict create]
+set ::late [dict create]
+dict for {name port} $domain {
+  set net [[[find_inst $name] findITerm CLK] getNet]
+  if {![dict exists $late_leaves [$net getName]]} {
+    dict set late_leaves [$net getName] [clocked_late $net]
+  }
+  if {[dict get $late_leaves [$net getName]]} {
+    dict set ::late $name 1
+  }
+}
+puts "Scan flops behind clk_delay buffers: [dict size $::late]"
+
 # Group the units, one flop or one synchronizer run each, by the leaf net of the tree
 set groups [dict create]
 dict for {name port} $domain {
@@ -136,6 +168,25 @@ proc order_group {units} {
   return $order
 }
 
+# Find the group nearest a point whose flop at one end is on an ordinary leaf (flag 7
+# for its first flop, 8 for its last), or -1
+proc nearest_ordinary {entries flag x y} {
+  set nearest -1
+  set best_distance inf
+  set index 0
+  foreach entry $entries {
+    if {![lindex $entry $flag]} {
+      set distance [expr {abs([lindex $entry 0] - $x) + abs([lindex $entry 1] - $y)}]
+      if {$distance < $best_distance} {
+        set nearest $index
+        set best_distance $distance
+      }
+    }
+    incr index
+  }
+  return $nearest
+}
+
 # Order a chain's leaf groups by nearest neighbour, with each hop onto a later clock
 # counted as wire. A hop from one leaf's flop to another's loses the capture leaf's
 # arrival less the launch leaf's from its hold slack, and in trial area-v3b, whose chains
@@ -166,7 +217,8 @@ proc order_by_arrival {units} {
     set first [lindex $flops 0]
     set last [lindex $flops end]
     set entry [list {*}[center [[find_inst $first] getBBox]] {*}[center [[find_inst $last] getBBox]] \
-      [dict get $::arrival $first] [dict get $::arrival $last] $flops]
+      [dict get $::arrival $first] [dict get $::arrival $last] $flops \
+      [dict exists $::late $first] [dict exists $::late $last]]
     if {$previous ne ""} {
       set before [expr {$before + max(0.0, [lindex $entry 4] - [lindex $previous 5])}]
     }
@@ -175,9 +227,21 @@ proc order_by_arrival {units} {
   }
   set ::serpentine_skew [expr {$::serpentine_skew + $before}]
 
-  set here [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  set order [lindex $here 6]
+  # Start and end each chain on a flop of an ordinary leaf. The chain ends are the
+  # registers on the scan ports' paths, which sign-off holds within 5% of the period of
+  # the mean clock arrival, and a flop behind a clk_delay_* buffer arrives up to three
+  # buffers later (in release 3.0 step_product_n[5] of lane 0 drove scan_out[2] at
+  # 49.6 ps from the mean, against 54.1 ps). The chain starts on the ordinary group
+  # nearest the serpentine's first, and a chain that would end on a later clock ends on
+  # the ordinary group nearest its last flop instead, so that neither end moves far.
+  lassign [lindex $pending 0] x y
+  set start [nearest_ordinary $pending 7 $x $y]
+  if {$start < 0} {
+    error "a chain has no flop of an ordinary leaf to start on"
+  }
+  set here [lindex $pending $start]
+  set pending [lreplace $pending $start $start]
+  set route [list $here]
   while {[llength $pending]} {
     lassign $here - - x y - launch
     set best 0
@@ -197,9 +261,21 @@ proc order_by_arrival {units} {
     }
     set here [lindex $pending $best]
     set pending [lreplace $pending $best $best]
-    lappend order {*}[lindex $here 6]
+    lappend route $here
   }
-  return $order
+
+  if {[lindex $route end 8]} {
+    lassign [lindex $route end] - - x y
+    set end [nearest_ordinary [lrange $route 1 end] 8 $x $y]
+    if {$end < 0} {
+      error "the chain ending on [lindex $route end 6 end] has no flop of an ordinary leaf to end on"
+    }
+    incr end
+    set entry [lindex $route $end]
+    set route [lreplace $route $end $end]
+    lappend route $entry
+  }
+  return [concat {*}[lmap entry $route {lindex $entry 6}]]
 }
 set ::serpentine_skew 0.0
 
