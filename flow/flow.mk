@@ -110,7 +110,8 @@ $(FLOW_BUILD)/place_global.hash: $(FLOW_BUILD)/2_4_pdn.odb $(SESSION_SCRIPTS) $(
 $(FLOW_BUILD)/3_1_place_global.odb: $(FLOW_BUILD)/place_global.hash
 	$(call openroad_stage,place_global)
 
-$(FLOW_BUILD)/place_detail.hash: $(FLOW_BUILD)/3_1_place_global.odb $(SESSION_SCRIPTS) $(FLOW_SCRIPTS)/place_detail.tcl FORCE
+$(FLOW_BUILD)/place_detail.hash: $(FLOW_BUILD)/3_1_place_global.odb $(SESSION_SCRIPTS) $(FLOW_SCRIPTS)/place_detail.tcl \
+    $(FLOW_SCRIPTS)/spares.tcl FORCE
 	$(hash_inputs)
 $(FLOW_BUILD)/3_2_place_detail.odb: $(FLOW_BUILD)/place_detail.hash
 	$(call openroad_stage,place_detail)
@@ -324,9 +325,11 @@ check-floorplan-bad:
 	fi
 	@cat $(FLOW_BUILD)/bad_case/check.txt
 	@for item in outline notch_cells notch_rows notch_power macro_placement macro_columns pin_sides pin_order \
-	    routing_layers supply_layers lane_boxes slvt_share scan_flops scan_chains port_buffers; do \
+	    routing_layers supply_layers lane_boxes slvt_share scan_flops scan_chains port_buffers spares spare_distance; do \
 	  grep -q "FAIL $$item" $(FLOW_BUILD)/bad_case/check.txt || { echo "the bad case did not fail $$item"; exit 1; }; \
 	done
+	@grep -q "^FAIL spare_distance: .*over the limit: u_regs at u_regs.u_port.req_q_reg" $(FLOW_BUILD)/bad_case/check.txt || \
+	  { echo "the bad case did not fail the register far from the spare group"; exit 1; }
 	@echo "the floorplan check rejects the bad case as it should"
 
 flow-clean:

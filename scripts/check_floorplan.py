@@ -23,6 +23,20 @@ SUPPLY_STRAP_LAYERS = {"M1", "M2", "M8", "M9"}
 SUPPLY_PIN_LAYERS = {"M9"}
 PAD_LENGTH_MAX_UM = 2.0
 
+# Spare groups and the farthest a register may stand from the nearest one, as the
+# specification's section "Spare cells" gives it: the grid's pitch, which is the farthest
+# rectilinear distance to a node, plus the 7.5 um by which a group may stand off its node.
+# The dense grid binds the register and control units and the input unit's framing
+# registers, the regular grid the input unit's data registers and their index fields.
+SPARE_ROLES = {
+    "flop_0": "SDFHx1", "flop_1": "SDFHx1", "nand2_0": "NAND2x1", "nand2_1": "NAND2x1",
+    "nor2_0": "NOR2x1", "nor2_1": "NOR2x1", "inv_0": "INVx1", "inv_1": "INVx1", "ao22": "AO22x1",
+    "ao21": "AO21x1", "and2": "AND2x2", "or2": "OR2x2", "xor2": "XOR2x1", "buf_0": "BUFx2",
+    "buf_1": "BUFx2", "tiehi": "TIEHIx1", "tielo": "TIELOx1",
+}
+SPARE_DISTANCE_MAX_UM = {"dense": 15.0 + 7.5, "regular": 30.0 + 7.5}
+SPARE_NAME = re.compile(r"^spare_(\d+)_(\w+?)$")
+
 LANE_GROUP = re.compile(r"^(u_lane\d+)\.(u_state_file|u_rate_file|u_acs\d+)\.")
 MACRO_ORIENTATIONS = {"R0", "MY"}
 FACING = {"u_pred_l0": "MY", "u_pred_l1": "R0", "u_coef_b": "MY"}
@@ -470,6 +484,81 @@ def main():
         checker.check("port_buffers", not unbuffered,
                       f"{len(unbuffered)} signal ports that meet logic other than one buffer"
                       + (f", first {unbuffered[0]}" if unbuffered else ""))
+
+    # Check the spare groups: each complete and fixed, and near every register of the units
+    # where control fixes land
+    spare_cells = {}
+    for inst in insts:
+        match = SPARE_NAME.match(inst.getName())
+        if match:
+            spare_cells.setdefault(int(match.group(1)), {})[match.group(2)] = inst
+    spare_area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight())
+                     for cells in spare_cells.values() for inst in cells.values())
+    spare_problems = []
+    spare_centres = []
+    for group, cells in sorted(spare_cells.items()):
+        masters = {role: inst.getMaster().getName() for role, inst in cells.items()}
+        wanted = {role: f"{cell}_ASAP7_75t_L" for role, cell in SPARE_ROLES.items()}
+        if masters != wanted:
+            wrong = sorted(set(wanted.items()) ^ set(masters.items()))
+            spare_problems.append(f"group {group} differs from the planned cells at {wrong[0][0]}")
+        loose = sorted(role for role, inst in cells.items() if inst.getPlacementStatus() not in ("FIRM", "LOCKED"))
+        if loose:
+            spare_problems.append(f"group {group} has {loose[0]} not fixed")
+        boxes = [box_um(inst.getBBox()) for inst in cells.values() if inst.isPlaced()]
+        if boxes:
+            spare_centres.append(((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                                  (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2))
+    spare_count = sum(len(cells) for cells in spare_cells.values())
+    checker.check("spares", bool(spare_cells) and not spare_problems,
+                  f"{len(spare_cells)} groups, {spare_count} cells, {spare_area:.1f} um2"
+                  + (f"; {len(spare_problems)} problems, first: {spare_problems[0]}" if spare_problems else
+                     ", every group complete and fixed" if spare_cells else ", no spare group found"))
+
+    # Registers of each unit by the grid that binds them. The input unit's data registers
+    # are its 128-bit buses and the index fields beside them.
+    def register_base(name):
+        return re.sub(r"\\?\[\d+\\?\]$", "", name.replace("\\", ""))
+
+    def is_register(inst):
+        return re.match(r"(SDF|DFF|DHL|DLL)", inst.getMaster().getName()) is not None
+
+    widths = {}
+    for inst in insts:
+        if inst.getName().startswith("u_input.") and is_register(inst):
+            base = register_base(inst.getName())
+            widths[base] = widths.get(base, 0) + 1
+    bound = {}
+    for inst in insts:
+        name = inst.getName()
+        unit = name.split(".")[0]
+        if unit not in ("u_regs", "u_control", "u_input") or not is_register(inst):
+            continue
+        if unit == "u_input":
+            base = register_base(name)
+            data = widths[base] >= 128 or base.endswith("_index")
+            unit = "u_input data" if data else "u_input framing"
+        bound.setdefault(unit, []).append(inst)
+    distances = []
+    far = []
+    for unit in ("u_regs", "u_control", "u_input framing", "u_input data"):
+        registers = bound.get(unit, [])
+        limit = SPARE_DISTANCE_MAX_UM["regular" if unit == "u_input data" else "dense"]
+        worst = 0.0
+        worst_name = ""
+        for inst in registers:
+            box = box_um(inst.getBBox())
+            x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+            nearest = min((abs(x - centre[0]) + abs(y - centre[1]) for centre in spare_centres), default=float("inf"))
+            if nearest >= worst:
+                worst, worst_name = nearest, inst.getName()
+        distances.append(f"{unit} {worst:.1f} um over {len(registers)} registers (at most {limit:.1f})" if registers
+                         else f"{unit} no registers found")
+        if not registers or worst > limit:
+            far.append(f"{unit} at {worst_name or 'no register'}")
+    checker.check("spare_distance", not far,
+                  "farthest register from a spare group: " + ", ".join(distances)
+                  + (f"; over the limit: {', '.join(far)}" if far else ""))
 
     print(f"{'FAIL' if checker.failed else 'PASS'} floorplan check: {checker.failed} failed", flush=True)
     return 1 if checker.failed else 0

@@ -4,6 +4,9 @@ source $::env(FLOW_DIR)/scripts/setup.tcl
 read_db $build_dir/3_1_place_global.odb
 design_settings
 
+# Place the spare groups, fixed, before the ports are buffered and the cells legalized
+source $::env(FLOW_DIR)/scripts/spares.tcl
+
 # Buffer the ports and repair slew, capacitance and fanout at the slow corner
 buffer_ports
 estimate_parasitics -placement

@@ -6,7 +6,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 200000 0 ) ( 200000 110000 ) ( 120000 110000 ) ( 120000 200000 ) ( 0 200000 ) ;
 ROW ROW_0 asap7sc7p5t 1080 1080 N DO 3680 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 1080 150120 N DO 3680 BY 1 STEP 54 0 ;
-COMPONENTS 7 ;
+COMPONENTS 8 ;
 - u_pred_l0.u_macro fakeram_256x128 + FIXED ( 3000 110000 ) N ;
 - u_coef_a.u_sram.u_macro fakeram_256x128 + FIXED ( 3000 10000 ) N ;
 - u_lane0.u_state_file._1_ INVx1_ASAP7_75t_L + PLACED ( 30000 1080 ) N ;
@@ -14,6 +14,7 @@ COMPONENTS 7 ;
 - u_lane1.u_rate_file._3_ INVx1_ASAP7_75t_SL + PLACED ( 100000 30000 ) N ;
 - u_row_dct._4_ INVx1_ASAP7_75t_L + PLACED ( 150000 150120 ) N ;
 - u_regs.u_port.req_q_reg DFFHQNx1_ASAP7_75t_L + PLACED ( 40000 1080 ) N ;
+- spare_0_nand2_0 NAND2x1_ASAP7_75t_L + FIXED ( 150000 1080 ) N ;
 END COMPONENTS
 PINS 4 ;
 - in_last + NET in_last + DIRECTION INPUT + USE SIGNAL
