@@ -821,6 +821,202 @@ up each short path whose own slack covers it. The delays it counts are the
 median of release 2.1's hold cells in place: ``BUFx2`` 28, ``HB2xp67`` 44,
 ``HB3xp67`` 67 and ``HB4xp67`` 82 ps at SS, about 2.5 times their FF delay.
 
+Spare cells (release 3.1)
+-------------------------
+
+From release 3.1 the base layers carry spare cells, so that a later fix can be
+made in metal alone. The spares stand in groups of 17 cells, fixed on a grid
+over the core L, with their inputs tied and their outputs open. A metal-only
+ECO rewires the cells of the groups nearest to the logic that it changes and
+leaves the base layers as they are. ``flow/scripts/spares.tcl`` places the
+groups at the start of detailed placement, after global placement and before
+the ports are buffered, so that the legalizer moves the other cells around
+them.
+
+Group
+~~~~~
+
+Every group holds the same cells, all LVT, in one row about 7.3 um long
+(2.0 um2):
+
+===========  ============  =====  ====================  ===============
+Role         Cell          Count  Inputs tied           Output at rest
+===========  ============  =====  ====================  ===============
+``flop_*``   ``SDFHx1``    2      D low                 (clocked)
+``nand2_*``  ``NAND2x1``   2      low                   high
+``nor2_*``   ``NOR2x1``    2      high                  low
+``inv_*``    ``INVx1``     2      low                   high
+``ao22``     ``AO22x1``    1      high                  high
+``ao21``     ``AO21x1``    1      high                  high
+``and2``     ``AND2x2``    1      low                   low
+``or2``      ``OR2x2``     1      high                  high
+``xor2``     ``XOR2x1``    1      low                   low
+``buf_*``    ``BUFx2``     2      high                  high
+``tiehi``    ``TIEHIx1``   1
+``tielo``    ``TIELOx1``   1
+===========  ============  =====  ====================  ===============
+
+The mix is what one control bit with a load enable, a synchronous clear and
+two AND-OR terms needs: a flop, an inverter for its true output (the kit's
+scan flop has only an inverted output), the ``AO22`` as the enable mux, a
+gate for the clear, and the ``AO21`` and the ``AND2`` with the ``OR2`` for
+the two terms. The second flop, the ``NAND2`` and ``NOR2`` pairs and the
+``XOR2`` make a decode, a compare or a second bit beside the first. The two
+``BUFx2`` drive a long ECO net, or serve as hold delay on a path that a fix
+shortens.
+
+Each input is tied to the level at which its gate leaks least at SS in the
+kit's Liberty, so that every output rests at a known level. A group leaks
+146 nW at SS in these states, against 224 nW in the worst ones (16 and 9 nW
+at TT and FF). The group's ``TIEHIx1`` drives 15 inputs and its ``TIELOx1``
+12, well under the flow's fanout limit of 24. The flops' SI pins stay open
+until the first stitching connects them.
+
+The names are fixed, since the ECO finds the spares by them. A group is
+numbered from 0 in the order of its grid node, south to north and then west
+to east. Its cells are ``spare_<group>_<role>`` with the roles of the table
+(``flop_0``, ``flop_1``, ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``,
+``inv_0``, ``inv_1``, ``ao22``, ``ao21``, ``and2``, ``or2``, ``xor2``,
+``buf_0``, ``buf_1``, ``tiehi``, ``tielo``), and its tie nets
+``spare_<group>_tie_high`` and ``spare_<group>_tie_low``.
+
+Grid and pitch
+~~~~~~~~~~~~~~
+
+An ECO that puts a spare gate into a path adds two nets, from the source to
+the gate and from the gate back to the sink, each up to the distance to the
+nearest group. That distance is at most the pitch of a square grid
+(rectilinear, from the middle of a grid square), plus the distance by which
+the group stands off its node. The cost of a ``NOR2x1`` put into a path at
+SS follows from the kit's Liberty and the platform's wire model. At 40 ps of
+input slew the ``NOR2x1`` adds about 4.5 ps for each fF of load and a
+``BUFx2`` source about 2.3 ps. M3 has 0.154 fF and 36 ohm per um, so each um
+of distance costs about 1.05 ps in the two drivers, plus the wire's own RC:
+
+========  ============  =============  ============  ========  ======
+Distance  Wire a net    ``NOR2x1``     Source        Wire RC   Added
+          (M3)          with its load  driver,                 delay
+                                       extra load
+========  ============  =============  ============  ========  ======
+15 um     2.3 fF        30.3 ps        7.8 ps        1.3 ps    39 ps
+22.5 um   3.5 fF        35.5 ps        10.4 ps       2.8 ps    49 ps
+30 um     4.6 fF        40.7 ps        13.0 ps       5.0 ps    59 ps
+37.5 um   5.8 fF        45.8 ps        15.7 ps       7.9 ps    69 ps
+========  ============  =============  ============  ========  ======
+
+The grid's pitch is 30 um over the whole core L, so that a gate inserted on
+any path with about 60 ps of setup slack at SS (out of the 1,046 ps that a
+stage has at 1,081 ps) meets timing without a new placement. Over the
+register unit (``u_regs``), the block control (``u_control``) and the input
+unit's framing registers, where control fixes land, the pitch is 15 um, so
+that an inserted gate costs about 40 ps there. These units keep more than
+100 ps of setup slack (see "Clock budget at 1,081 ps"), so a fix there can
+take two levels of spare logic. The input unit's 128-bit data registers and
+their index fields stay on the 30 um grid.
+
+The 15 um nodes lie on the same lattice as the 30 um ones, from 15 um inside
+the core's south-west corner and on past it to the core's edges, so that a
+row of nodes runs along the south edge, under the coefficient banks, where
+part of the register unit stands. A node joins the dense grid when a
+register of those units lies within its square of 15 um. Each group stands
+at the legal place nearest its node, row- and site-aligned, with its centre
+at most 7.5 um from the node; a node with no such place is left out. A group
+never stands on:
+
+* an SRAM or its halo, or the notch (they have no rows);
+* a lane region, which keeps other cells out;
+* a placement blockage, or another group, or a tap or end cap;
+* the strip of 10 um in front of an SRAM's pin edge, where the macro's pins
+  meet the cells that drive and receive them;
+* the gap between two SRAMs whose edges face each other less than 40 um
+  apart. This is the residual channel between the prediction memories
+  (25.4 um wide), which carries both memories' 128-bit read buses and the
+  source memory's pins.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+A used spare flop needs no clock or scan change, so the flops are part of
+the base's tree and chains. Each flop's clock pin joins ``clk_core``, except
+that in each group of the register unit's dense grid ``flop_1`` joins
+``clk_reg``, because a flop cannot change its clock in metal and the
+register port runs on ``clk_reg``. The tree builder treats the flops as
+ordinary sinks, so they hang on the leaf nearest to them. SE joins
+``scan_en``, and the stitching takes the flops by domain and location like
+any other, the ``clk_reg`` ones into chain 16, so there are still 17
+balanced chains. A spare flop can end a chain, and it then drives its
+``scan_out`` buffer.
+
+The gates and tie cells and their tie nets are ``dont_touch``, so that
+repair, the tree, hold fixing and the ECO stage never size, buffer or remove
+them. The flops are not, because the tree builder stops on a ``dont_touch``
+flop. The spares' supply pins are connected when they are placed, since
+``global_connect`` skips a ``dont_touch`` cell. An ECO that uses a spare must
+take ``dont_touch`` off the cell and off the tie net that it takes a pin
+from, since the database refuses to connect or disconnect a pin of either.
+
+Check
+~~~~~
+
+The floorplan check (``make check-floorplan`` on the placed database, ``make
+check-final`` on the final layout) reports the groups, cells and area
+(``spares``) and fails on a group that lacks a cell of the table or is not
+fixed. It also takes the largest rectilinear distance from each register to
+the centre of the nearest group, by unit (``spare_distance``), and fails
+when it is over these limits:
+
+========================================  ====================  =======
+Registers                                 Grid                  Limit
+========================================  ====================  =======
+``u_regs``, ``u_control``, input framing  15 um                 22.5 um
+Input unit's data and index registers     30 um                 37.5 um
+========================================  ====================  =======
+
+Cost
+~~~~
+
+Trial sp-1 (release 3.0's global placement, the spares placed, then
+detailed placement, scan stitching and the tree with its repair, 4 threads)
+placed 42 groups: 26 on the regular grid and 16 on the dense one (9 over the
+register unit, 2 over the block control and 5 over the input unit's framing
+registers). Of the lattice's nodes, 19 had no legal place within 7.5 um (in
+the SRAMs, the lane regions and the notch).
+
+======================================  ========================  ======================
+Figure                                  Release 3.0 (release-7)   Trial sp-1
+======================================  ========================  ======================
+Spare groups, cells, area               none                      42, 714, 82.7 um2
+Cells after detailed placement (taps)   107,800                   108,518
+Utilization over the L, placed          52.9%                     53.1%
+Cells after the tree's repair           111,092                   111,848
+Utilization over the L, repaired        55.0%                     55.3%
+Core chains, ``clk_reg`` chain          1,058 to 1,059, 99        1,063 to 1,064, 108
+Scan flops                              17,036                    17,120
+Worst setup slack at SS after the       -23.9 ps                  +4.7 ps
+tree's repair (placement estimate)
+Leakage of the spares at SS, TT, FF     none                      6.2, 0.67, 0.37 uW
+(Liberty, tie states)
+======================================  ========================  ======================
+
+The spares take 0.2 points of utilization over the L and 0.66% of the placed
+cells. Their leakage is 0.29% of release 3.0's 2.153 mW at SS and under 0.1%
+at TT and FF. The 84 spare flops add 0.5% to the clock pins. At TT and
+925 MHz OpenSTA gives them 0.13 mW of internal power on sp-1's repaired
+database (``report_power -instances``, default activity), and their clock
+pins' own 0.49 fF each take about 0.02 mW more, so the spares cost about
+0.15 mW of clock power, 0.25% of release 3.0's 60.44 mW, before their share
+of the leaf buffers. The same report gives 0.67 uW of leakage for the spares
+at TT, as the Liberty's tie states do. The spares sit on no timed path, so
+the setup figure after the tree's repair moved with the placement around
+them, and sp-1 is one run.
+
+In sp-1 the farthest registers from a group are 14.4 um away in the register
+unit, 11.5 um in the block control, 14.1 um among the input unit's framing
+registers and 21.1 um among its data registers. Every spare flop is a sink
+of a leaf net of its own clock, a median 7.5 um and at most 22.9 um from the
+leaf's buffer, and stands on a chain, the nine ``clk_reg`` flops in chain
+16. One chain (14) ends on a spare flop.
+
 Budgets
 -------
 
