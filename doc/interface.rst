@@ -246,7 +246,8 @@ Waiting behind an earlier beat        T+2 or later  D, D+1 or D+2
 ====================================  ============  ==================================
 
 In both cases ``in_ready`` is low in the cycle after edge T, so the first beat
-comes at edge T+2 at the earliest. Any other reason for a low ``in_ready``
+comes at edge T+2 at the earliest, and not before edge D when the last beat
+waits. Any other reason for a low ``in_ready``
 (see Prediction and source input) takes edges out of the window. From edge D+2
 on, ``in_ready`` stays low at a first beat until ``HOLD`` is cleared. A block
 whose first beat is transferred within the window is completed and ranked,
