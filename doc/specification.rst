@@ -887,32 +887,41 @@ An ECO that puts a spare gate into a path adds two nets, from the source to
 the gate and from the gate back to the sink, each up to the distance to the
 nearest group. That distance is at most the pitch of a square grid
 (rectilinear, from the middle of a grid square), plus the distance by which
-the group stands off its node. The cost of a ``NOR2x1`` put into a path at
-SS follows from the kit's Liberty and the platform's wire model. At 40 ps of
-input slew the ``NOR2x1`` adds about 4.5 ps for each fF of load and a
-``BUFx2`` source about 2.3 ps. M3 has 0.154 fF and 36 ohm per um, so each um
-of distance costs about 1.05 ps in the two drivers, plus the wire's own RC:
+the group stands off its node. The cost follows from the kit's Liberty at SS
+and the platform's wire model, and the weakest source that the design uses
+sets it, since the spare's input net hangs on an existing driver. The
+control units' sources are x1 cells (an ``INVx1`` drives ``frame_error``,
+``NOR2x1`` gates drive the write decode, and a spare flop's QN comes from an
+``SDFHx1``). They rise at about 5.8 to 6.4 ps for each fF and give the spare
+gate 80 to 100 ps of input slew, and a ``NOR2x1`` rises at about 5.5 ps for
+each fF. The layers that an ECO net may use (M2 to M5) have 0.154 to
+0.189 fF per um. A ``NOR2x1`` inserted between two x1 cells then costs:
 
-========  ============  =============  ============  ========  ======
-Distance  Wire a net    ``NOR2x1``     Source        Wire RC   Added
-          (M3)          with its load  driver,                 delay
-                                       extra load
-========  ============  =============  ============  ========  ======
-15 um     2.3 fF        30.3 ps        7.8 ps        1.3 ps    39 ps
-22.5 um   3.5 fF        35.5 ps        10.4 ps       2.8 ps    49 ps
-30 um     4.6 fF        40.7 ps        13.0 ps       5.0 ps    59 ps
-37.5 um   5.8 fF        45.8 ps        15.7 ps       7.9 ps    69 ps
-========  ============  =============  ============  ========  ======
+========  ===========  ===========
+Distance  Added delay  With 5% OCV
+========  ===========  ===========
+15 um     54 to 58 ps  57 to 61 ps
+22.5 um   71 to 78 ps  74 to 81 ps
+30 um     89 to 98 ps  93 to 103 ps
+37.5 um   107 to 118   112 to 124
+========  ===========  ===========
 
-The grid's pitch is 30 um over the whole core L, so that a gate inserted on
-any path with about 60 ps of setup slack at SS (out of the 1,046 ps that a
-stage has at 1,081 ps) meets timing without a new placement. Over the
+The lower figure has the wire on M3 alone, the higher one at the mean
+capacitance of M2 to M5. A group's ``BUFx2`` put after a weak source takes
+its slope to about 2.3 ps for each fF, at the cost of one more level.
+
+The grid's pitch is 30 um over the core L, so that a gate inserted into a
+path with about 120 ps of setup slack at SS meets timing without a new
+placement. The datapath's worst paths keep about 30 ps, so no spare can go
+into them; the spares there serve the paths with more room. Over the
 register unit (``u_regs``), the block control (``u_control``) and the input
-unit's framing registers, where control fixes land, the pitch is 15 um, so
-that an inserted gate costs about 40 ps there. These units keep more than
-100 ps of setup slack (see "Clock budget at 1,081 ps"), so a fix there can
-take two levels of spare logic. The input unit's 128-bit data registers and
-their index fields stay on the 30 um grid.
+unit's framing registers, where control fixes land, the pitch is 15 um, and
+one inserted level costs about 60 to 80 ps. The registers that a control fix
+there touches keep over 500 ps of setup slack at 1,081 ps on release 3.0's
+final layout (``HOLD`` +605 ps, ``read_data[1]`` +544 ps,
+``frame_error_flag`` +533 ps), so such a fix can take several levels. The
+input unit's 128-bit data registers and their index fields stay on the
+30 um grid.
 
 The 15 um nodes lie on the same lattice as the 30 um ones, from 15 um inside
 the core's south-west corner and on past it to the core's edges, so that a
@@ -972,6 +981,21 @@ Registers                                 Grid                  Limit
 Input unit's data and index registers     30 um                 37.5 um
 ========================================  ====================  =======
 
+The check binds only these units. Over the datapath the grid leaves gaps
+where groups cannot stand: inside the lane regions and the residual channel.
+In trial sp-1 these registers lay more than 37.5 um from a group, so a fix
+there costs more than the table's last row:
+
+==================================  =========  ========
+Unit                                Registers  Farthest
+==================================  =========  ========
+Lane 1, outside its group           348        50.3 um
+Lane 1's group                      120        43.6 um
+Residual unit (residual channel)    157        60.5 um
+Ranking unit                        48         44.4 um
+Lane 0's group                      2          37.7 um
+==================================  =========  ========
+
 Cost
 ~~~~
 
@@ -1004,8 +1028,11 @@ at TT and FF. The 84 spare flops add 0.5% to the clock pins. At TT and
 925 MHz OpenSTA gives them 0.13 mW of internal power on sp-1's repaired
 database (``report_power -instances``, default activity), and their clock
 pins' own 0.49 fF each take about 0.02 mW more, so the spares cost about
-0.15 mW of clock power, 0.25% of release 3.0's 60.44 mW, before their share
-of the leaf buffers. The same report gives 0.67 uW of leakage for the spares
+0.15 mW in their own clock pins. The tree built for them holds 23 more
+buffers than release 3.0's at the same stage (20 ``BUFx8`` and 3 ``BUFx6f``),
+nine of whose leaves drive mostly spares, and those take about 0.15 to
+0.2 mW more, so the spares cost about 0.3 mW of clock power, 0.5% of release
+3.0's 60.44 mW. The same report gives 0.67 uW of leakage for the spares
 at TT, as the Liberty's tie states do. The spares sit on no timed path, so
 the setup figure after the tree's repair moved with the placement around
 them, and sp-1 is one run.

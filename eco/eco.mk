@@ -54,3 +54,161 @@ $(ECO_NETLIST): $(ECO_SYNTH_DIR)/synth.hash
 	echo "=== eco stage synth done in $$(( $$(date +%s) - start )) s"
 	@set -o pipefail; $(PYTHON) $(FLOW_SCRIPTS)/unit_cells.py $(ECO_SYNTH_DIR)/cells_by_module.json \
 	  --arithmetic $(ECO_SYNTH_DIR)/arithmetic_by_module.txt | tee $(ECO_SYNTH_DIR)/units.txt
+
+# Layout of the ECO
+# The base's final database and sign-off's extraction of it, which the ECO reads and
+# never writes
+ECO_START_DB ?= $(FINAL_DIR)/rdo_ranker.odb
+ECO_START_SPEF ?= $(FINAL_SPEF_DIR)
+ECO_START_CHAINS ?= $(FLOW_REPORTS)/scan_chains_cts.txt
+ECO_REPORTS := $(ECO_BUILD)/reports
+ECO_NETS_JSON := $(ECO_REPORTS)/eco_nets.json
+ECO_ROUTE_DIR := $(ECO_BUILD)/route
+ECO_ROUTED := $(ECO_BUILD)/6_2_route
+ECO_FINAL := $(ECO_BUILD)/final
+ECO_THREADS ?= 4
+ECO_METAL_SCRIPTS := $(ECO_SCRIPTS)/eco_metal_route.py $(ECO_SCRIPTS)/eco_metal_splice.py $(ECO_SCRIPTS)/eco_wire.py
+
+.PHONY: eco-map eco-route eco-final eco-gds
+
+eco-map: $(ECO_BUILD)/6_1_spares.odb
+eco-route: $(ECO_ROUTED)/rdo_ranker.odb
+eco-final: $(ECO_FINAL)/rdo_ranker.odb
+eco-gds: $(ECO_FINAL)/rdo_ranker.gds
+
+# Run one OpenROAD session of the ECO with its log in build/eco/logs. The first argument
+# is the script, the second names the log, the third sets variables for that run alone.
+define eco_stage
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	@echo "=== eco stage $(2)"
+	@start=$$(date +%s); \
+	if ! $(3) $(OPENROAD) $(1) > $(ECO_LOGS)/$(2).log 2>&1; then \
+	  tail -n 30 $(ECO_LOGS)/$(2).log; \
+	  echo "=== eco stage $(2) failed, log in $(ECO_LOGS)/$(2).log"; exit 1; \
+	fi; \
+	echo "$$(( $$(date +%s) - start ))" > $(ECO_LOGS)/$(2).seconds; \
+	echo "=== eco stage $(2) done in $$(( $$(date +%s) - start )) s"
+endef
+
+# Map the change onto spare cells: the paths timed before the edit on sign-off's
+# extraction of the base, the spares chosen by slack and distance, their inputs taken off
+# the ties and joined to the nets found from the registers
+$(ECO_BUILD)/spares.hash: $(ECO_START_DB) $(ECO_START_SPEF)/TT.spef $(SESSION_SCRIPTS) $(ECO_SCRIPTS)/eco_spares.tcl FORCE
+	$(hash_inputs)
+$(ECO_BUILD)/6_1_spares.odb: $(ECO_BUILD)/spares.hash
+	$(call eco_stage,-no_init -exit $(ECO_SCRIPTS)/eco_spares.tcl,spares,FLOW_CORNERS="ss ff" \
+	  ECO_START_DB=$(ECO_START_DB) ECO_SPEF_DIR=$(ECO_START_SPEF) ECO_REPORTS=$(ECO_REPORTS) \
+	  ECO_NETS_JSON=$(ECO_NETS_JSON) ECO_OUTPUT_DB=$@ ECO_THREADS=$(ECO_THREADS))
+
+# Route only what changed: every other net held as it is, the touched nets' wiring kept
+# and only the new branches routed below M6, then the new wiring spliced into the mapped
+# database
+ECO_METAL_ENV = ECO_EDITED_ODB=$(ECO_BUILD)/6_1_spares.odb ECO_BASE_ODB=$(ECO_START_DB) \
+  ECO_NETS=$(ECO_NETS_JSON) ECO_WORK_DIR=$(ECO_ROUTE_DIR) ROUTE_THREADS=$(ECO_THREADS)
+$(ECO_BUILD)/route.hash: $(ECO_BUILD)/6_1_spares.odb $(ECO_METAL_SCRIPTS) FORCE
+	$(hash_inputs)
+$(ECO_ROUTE_DIR)/eco_metal_wiring.json: $(ECO_BUILD)/route.hash
+	@mkdir -p $(ECO_ROUTE_DIR)
+	$(call eco_stage,-python -exit $(ECO_SCRIPTS)/eco_metal_route.py,metal_route,$(ECO_METAL_ENV))
+$(ECO_ROUTED)/rdo_ranker.odb: $(ECO_ROUTE_DIR)/eco_metal_wiring.json
+	$(call eco_stage,-python -exit $(ECO_SCRIPTS)/eco_metal_splice.py,metal_splice,$(ECO_METAL_ENV) \
+	  ECO_OUTPUT_DIR=$(ECO_ROUTED))
+
+# Final database, DEF and netlists, without new fill
+$(ECO_BUILD)/final.hash: $(ECO_ROUTED)/rdo_ranker.odb $(SESSION_SCRIPTS) $(ECO_SCRIPTS)/eco_final.tcl FORCE
+	$(hash_inputs)
+$(ECO_FINAL)/rdo_ranker.odb: $(ECO_BUILD)/final.hash
+	$(call eco_stage,-no_init -exit $(ECO_SCRIPTS)/eco_final.tcl,final,FLOW_CORNERS="ss ff" \
+	  ECO_FINAL_INPUT=$(ECO_ROUTED)/rdo_ranker.odb ECO_FINAL_DIR=$(ECO_FINAL))
+
+# Stream the GDS as for the base, from the ECO's final DEF, with the technology file
+# beside it
+ECO_GDS_LEFS := asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeram_256x128.lef fakeram7_128x64.lef fakeregfile_64x64.lef
+$(ECO_FINAL)/rdo_ranker.gds: $(ECO_FINAL)/rdo_ranker.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(ECO_FINAL)/klayout.lyt \
+	  --lef-files $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(ECO_GDS_LEFS)) --reference-dir $(ECO_FINAL)
+	@set -o pipefail; GDS_ALLOW_EMPTY="fake.*" $(KLAYOUT) -zz -rd design_name=rdo_ranker \
+	  -rd in_def=$(ECO_FINAL)/rdo_ranker.def \
+	  -rd in_files="$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds" \
+	  -rd seal_file="" -rd out_file=$(ECO_FINAL)/rdo_ranker.partial.gds -rd tech_file=$(ECO_FINAL)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_LOGS)/gds.log
+	@mv $(ECO_FINAL)/rdo_ranker.partial.gds $@
+
+# Hand-off views of the ECO's layout, as for the base
+ECO_VIEWS := VIEWS_DB=$(ECO_FINAL)/rdo_ranker.odb VIEWS_DIR=$(ECO_BUILD)/views VIEWS_GDS=$(ECO_FINAL)/rdo_ranker.gds \
+  -o $(ECO_FINAL)/rdo_ranker.odb -o $(ECO_FINAL)/rdo_ranker.gds
+
+.PHONY: eco-views eco-own-checks eco-check-final eco-clock-slew-final eco-hold-census eco-scan-sim eco-reset-sim \
+  eco-bench eco-check-views eco-compare-liberty eco-lef-pins
+
+eco-views: $(ECO_FINAL)/rdo_ranker.gds
+	$(MAKE) --no-print-directory views $(ECO_VIEWS)
+
+# Checks that the sign-off command does not make, on the ECO's layout and patched copy.
+# The [frozen] table of the ECO's configuration judges what the ECO may change, so no
+# check here repeats it.
+eco-own-checks: $(ECO_FINAL)/rdo_ranker.gds
+	@failed=0; \
+	for target in eco-check-final eco-clock-slew-final eco-hold-census eco-scan-sim eco-reset-sim eco-bench \
+	    eco-check-views eco-compare-liberty eco-lef-pins; do \
+	  echo "=== own check $$target"; \
+	  $(MAKE) --no-print-directory $$target || { failed=1; echo "=== own check $$target FAILED"; }; \
+	done; \
+	exit $$failed
+
+eco-check-final: $(ECO_FINAL)/rdo_ranker.odb
+	@mkdir -p $(ECO_REPORTS)
+	@set -o pipefail; $(OPENROAD) -python -exit scripts/check_floorplan.py --odb $(ECO_FINAL)/rdo_ranker.odb \
+	  --pin-order $(FLOW_DIR)/pin_order.txt --settings $(FLOW_SCRIPTS)/setup.tcl --stitched 2>&1 | tee $(ECO_REPORTS)/check_final.txt
+
+ECO_FINAL_SPEF_DIR := $(ECO_BUILD)/final_spef/parasitics
+$(ECO_FINAL_SPEF_DIR)/TT.spef: $(ECO_FINAL)/rdo_ranker.odb
+	signoff run signoff/rdo_ranker_eco.toml --only parasitics --out $(ECO_BUILD)/final_spef \
+	  -D final=$(ECO_FINAL) > $(ECO_LOGS)/final_spef.log 2>&1 || \
+	  { tail -n 30 $(ECO_LOGS)/final_spef.log; exit 1; }
+	@for corner in SS TT FF; do test -s $(ECO_FINAL_SPEF_DIR)/$$corner.spef || \
+	  { echo "sign-off wrote no $$corner parasitics"; exit 1; }; done
+
+eco-clock-slew-final: $(ECO_FINAL)/rdo_ranker.odb $(ECO_FINAL_SPEF_DIR)/TT.spef
+	$(call clock_slew,$<,$(ECO_FINAL_SPEF_DIR),$(ECO_REPORTS)/eco_clock_slew_final)
+
+# Hold cells by stage, all of them the base's: the ECO adds none
+eco-hold-census: $(ECO_FINAL)/rdo_ranker.odb $(ECO_FINAL_SPEF_DIR)/TT.spef
+	@stages="cts 0"; \
+	for stage in grt:global_route eco:eco; do \
+	  first=$$(grep -m1 -o "numbered from [0-9]*" $(FLOW_LOGS)/$${stage#*:}.log | grep -o "[0-9]*$$"); \
+	  [ -n "$$first" ] && stages="$$stages $${stage%:*} $$first"; \
+	done; \
+	echo "=== hold census of $<, stages $$stages"; \
+	FLOW_CORNERS=ff CENSUS_DB=$< CENSUS_PARASITICS=$(ECO_FINAL_SPEF_DIR)/FF.spef CENSUS_STAGES="$$stages" \
+	  CENSUS_OUT=$(ECO_REPORTS)/hold_census $(OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/hold_census.tcl \
+	  > $(ECO_LOGS)/hold_census.log 2>&1 || { tail -n 20 $(ECO_LOGS)/hold_census.log; exit 1; }
+	@cat $(ECO_REPORTS)/hold_census.txt $(ECO_REPORTS)/hold_census_acs.txt
+
+# The chains are the base's, so the base's chain report names them; the used spare flop
+# stays on its chain
+eco-scan-sim: $(ECO_FINAL)/rdo_ranker.odb $(ECO_START_CHAINS)
+	$(PYTHON) scripts/scan_shift_sim.py --odb $(ECO_FINAL)/rdo_ranker.odb --chains $(ECO_START_CHAINS) \
+	  --jobs $(SCAN_SIM_JOBS) --work $(ECO_BUILD)/scan_sim
+
+eco-reset-sim: $(ECO_NETLIST)
+	$(RESET_SIM) --netlist $(ECO_NETLIST) --work $(ECO_BUILD)/reset_sim
+
+# The workload's figures and every bench run with the recurrence checker, on the patched copy
+eco-bench: $(ECO_DESIGN)
+	@sources="$$($(PYTHON) -c "import json; d = json.load(open('$(ECO_DESIGN)')); print(' '.join(d['files'] + d['bench']['files']))")"; \
+	$(MAKE) --no-print-directory bench-figures recurrence-runs BENCH_BUILD=$(ECO_BUILD)/bench_figures \
+	  RECURRENCE_BUILD=$(ECO_BUILD)/recurrence BENCH_SOURCES="$(sort $(wildcard macros/*.v)) $$sources"
+
+eco-check-views: $(ECO_FINAL)/rdo_ranker.gds
+	$(MAKE) --no-print-directory check-views $(ECO_VIEWS)
+
+eco-compare-liberty:
+	$(MAKE) --no-print-directory compare-liberty $(ECO_VIEWS) COMPARE_NETLIST=$(ECO_FINAL)/rdo_ranker.v \
+	  COMPARE_SPEF_DIR=build/signoff/rdo_ranker_eco/parasitics
+
+eco-lef-pins:
+	$(MAKE) --no-print-directory lef-pins LEF_PINS_LEF=$(ECO_BUILD)/views/rdo_ranker.lef \
+	  LEF_PINS_OUT=$(ECO_BUILD)/views/lef_pins.txt
