@@ -55,9 +55,11 @@ trap stop_steps INT TERM
 # Steps and the steps they wait for. Thread counts are fixed, so that the steps that
 # run together stay within 15 cores and about 30 GB. early waits for function as well
 # as for the flow, because it takes over the cores of function and both sign-off runs
-# write to build/signoff/rdo_ranker.
+# write to build/signoff/rdo_ranker. eco_function checks the patched copy of the ECO
+# and writes to build/signoff/rdo_ranker_eco.
 add_step model "" "make model"
 add_step function "" "signoff run signoff/rdo_ranker.toml --only lock,design,bench,mutants,coverage -j 4"
+add_step eco_function "" "make eco-source && signoff run signoff/rdo_ranker_eco.toml --only lock,design,bench,mutants,coverage -j 4"
 add_step flow "" "make flow-ci THREADS=8"
 add_step early "flow function" 'signoff run signoff/rdo_ranker.toml --early "$(cat build/flow/ci_placed_db)" -j 4'
 add_step floorplan "flow" "make check-floorplan"
