@@ -1,9 +1,9 @@
-# rdo_ranker release 3.1 sign-off configuration, the STOP_ON_ERROR ECO on release 3.0's layout
+# rdo_ranker release 3.1 sign-off configuration: the STOP_ON_ERROR ECO on the base layout with spares
 include = "signoff/rdo_ranker.limits.toml"
 design = "build/eco/design.json"
 patience = 4
 
-# The ECO's final database, and release 3.0's, which the ECO starts from
+# The ECO's final database, and the base's, which the ECO starts from
 [vars]
 final = "build/eco/final"
 start = "build/flow/final"
@@ -12,6 +12,37 @@ start = "build/flow/final"
 synth = "build/eco/synth/rdo_ranker.v"
 odb = "$final/rdo_ranker.odb"
 gds = "$final/rdo_ranker.gds"
+
+# The ECO's layout against the base's final database: metal only, with the base layers,
+# the tree, the pins and the outline kept, and no shape changed on M6 to M9 or on the vias
+# that touch them, so that the fix needs new masks of M1 to M5 and V1 to V4 alone
+[frozen]
+start = "$start/rdo_ranker.odb"
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
+
+# The ECO's own goals: no cell added, removed, moved or resized, and at most twice the
+# plan's 18 changed nets (15 signal nets joined, the used group's two tie nets and the
+# used flop's scan net, eco/scripts/eco_spares.tcl's list) routed again
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 36
 
 # Scan chains are stitched after placement. The scan ports stand in the RTL, scan_out
 # tied low, so the layout rewires them, and the comparison holds scan_en at 0.
