@@ -1044,6 +1044,116 @@ of a leaf net of its own clock, a median 7.5 um and at most 22.9 um from the
 leaf's buffer, and stands on a chain, the nine ``clk_reg`` flops in chain
 16. One chain (14) ends on a spare flop.
 
+Metal-only ECO (release 3.1)
+----------------------------
+
+Release 3.1 is released as an ECO on the base layout with spares: ``CONTROL``
+bit 1 ``STOP_ON_ERROR`` (see the interface, "Stopping on a framing error"),
+made in metal on the base's final database. The base is release 3.0's RTL,
+function and period with the spares, signed off under
+``signoff/rdo_ranker.toml``; the ECO is signed off under
+``signoff/rdo_ranker_eco.toml``, and its layout is the released block.
+
+The ECO keeps the form of a change to a frozen design. ``rtl/`` and ``tb/``
+stay as they are, so that make still builds the base. ``eco/rtl.patch``
+changes ``rtl/register_file_core.sv`` and ``eco/tb.patch`` the locked
+testbench; ``make eco-source`` applies both to a copy in ``build/eco/src``,
+and ``make eco-synth`` synthesizes the copy with the base's script as the
+ECO's ``files.synth``. The layout stages run on the base's final database
+and never write it:
+
+===============  ============================================================
+Target           Stage
+===============  ============================================================
+``eco-map``      Map the change onto spares (``eco/scripts/eco_spares.tcl``)
+``eco-route``    Route the changed nets alone and splice the wiring in
+                 (``eco_metal_route.py``, ``eco_metal_splice.py``)
+``eco-final``    Final database, DEF and netlists, with no new fill
+``eco-gds``      GDS from the final DEF, as for the base
+``eco-views``    Hand-off views of the ECO's layout
+===============  ============================================================
+
+Mapping
+~~~~~~~
+
+No tool computes a patch for spares, so the stage maps the change by hand and
+proves it. It finds the nets from the registers that drive and take them,
+and checks each by its function over the registers behind it: ``HOLD``'s next
+state on ``u_regs.u_file.hold_reg``'s D pin, ``write_commit`` and
+``control_hit`` in that logic, the write data bit from the QN pin of
+``u_regs.u_file.table_wdata[1]`` (the access register's bit 1), the
+``frame_error`` pulse from ``u_input.frame_error_reg``, the buffered core
+reset nearest to the register unit, and the net where ``read_value[1]``
+enters ``read_data[1]``'s load enable. The change then takes nine cells of
+one group:
+
+============  ==================================================  ========================================
+Spare         Inputs                                              Function
+============  ==================================================  ========================================
+``flop_0``    D from ``nor2_0``; clock, SE and SI as built        ``STOP_ON_ERROR``, QN its complement
+``inv_0``     QN                                                  ``STOP_ON_ERROR``
+``nand2_0``   ``write_commit``, ``control_hit``                   complement of the ``CONTROL`` write
+``inv_1``     ``nand2_0``                                         the ``CONTROL`` write
+``ao22``      the write and its complement, write data, QN        complement of the enable mux
+``nor2_0``    core reset, ``ao22``                                next state, cleared by the reset
+``ao21``      ``STOP_ON_ERROR``, ``frame_error``, old next state  ``HOLD``'s next state, to its D pin
+``nand2_1``   ``control_hit``, ``STOP_ON_ERROR``                  complement of the new read term
+``and2``      the old ``read_value[1]`` term, ``nand2_1``         ``read_value[1]``
+============  ==================================================  ========================================
+
+The flop holds the true value, so that sign-off's equivalence check matches
+a renamed register without a complement. Before it writes the database the
+stage simulates each changed register input exhaustively against the
+patched RTL's next state (``STOP_ON_ERROR`` over 17 inputs, ``HOLD`` over 19,
+``read_data[1]`` over 17), and stops on a difference; ``ECO_BAD_CASE=1``
+swaps the mux's selects, which the proof must reject.
+
+The group is chosen by timing and distance. The stage times the paths into
+and out of the changed pins at 1,081 ps on sign-off's extraction of the base
+(setup at SS, hold at FF), adds the change in the placement estimate, and
+takes the group with the least new wire whose paths keep the project's
+margins (+20 ps of setup, +5 ps of hold). A path that falls short of hold
+takes the group's ``buf_0`` and then ``buf_1`` at the spare's input. No cell
+is added, removed, moved or resized, and the tree is untouched.
+
+Routing
+~~~~~~~
+
+The router moves neighbouring wires when it repairs a violation, whatever
+their wire type, so the ECO does not route in the design itself. In a
+scratch session on the mapped database, every net that did not change
+becomes special, with its exact shapes as special wires, and the router
+sees it as fixed. Each changed net is treated by its kind:
+
+* a new net is routed whole;
+* an existing net that gains loads keeps its wiring, which becomes one pin of
+  the net, and only the branches to its new pins are routed;
+* a net that loses a pin loses the wiring that reached it, pruned back to the
+  rest of the net, or is routed again whole when its wiring lies on M1 to M5
+  alone;
+* a spare group's tie net is pruned the same way.
+
+The stage writes its own guides, from each new pin to the nearest kept wire,
+and routes on M2 to M5. A second session splices the new wiring into the
+mapped database, so that every other net keeps its wiring as regular wiring
+of its own net, byte for byte. The stage stops on a router violation, a new
+wire above M5, a changed net with a shape changed on a held layer, a pin
+left open, a changed net that the list lacks, or a base wire that touches a
+pin of a changed cell.
+
+Sign-off's ``[frozen]`` table judges the result against the base's final
+database: ``base_layers``, ``clock_tree``, ``pins``, ``pin_order`` and
+``outline`` kept, and no shape changed on M6 to M9 or on V5 to V8. A fix in
+this form therefore needs new masks for M1 to M5 and V1 to V4 alone. M6 can
+be held because no net that this change touches uses it in the base: the
+nets joined lie on M1 to M5. The ECO's goals are no cell added, removed,
+moved or resized, and at most 36 nets routed again, twice the plan's 18:
+the eight nets that the spare gates drive, the flop's QN net (a scan net
+that gains two loads), the five existing nets that gain a branch
+(``write_commit``, ``control_hit``, the write data bit, the core reset and
+``frame_error``), the two whose loads move (``HOLD``'s and
+``read_value[1]``'s old terms), and the group's two tie nets.
+
 Budgets
 -------
 
