@@ -611,3 +611,124 @@ the reader's. Status is as of the release run, release-7
      - The specification gives 860 ps at 1,081 ps, 721 ps inside the scan ports, each reset's own bound, and the worst path at 1,176 ps.
      - Text.
      - Done (text)
+
+Release 3.1 review
+------------------
+
+The plan of release 3.1 (spare cells in the base layers and a metal-only ECO
+that adds ``STOP_ON_ERROR``) was read once by a reviewer of the plan's own
+section (H1 to H5) and once by an independent reader who had the
+requirements, the plan and the specification's new sections. The reader
+simulated the input unit with the patched register file in Icarus, timed
+release 3.0's final layout at 1,081 ps on sign-off's extraction, decoded the
+touched nets' wiring from release 3.0's final DEF, and queried trial sp-1's
+databases; it ran no ECO stage and no sign-off check (R1 to R8). The rows C1
+to C3 are release 3.0's open findings, carried. Status is as of trial
+eco31-1 on the base trial sp-2 (``runs/spares_1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - H1
+     - Holding M6 in ``[frozen] layers`` fails if a touched net is routed again from scratch, because the comparison takes each net's shapes on a held layer and a via counts on both metals.
+     - Serious
+     - The ECO keeps each touched net's wiring and routes only the new branches, on M2 to M5, with every other net held as special wiring; the mapping stage lists every touched net's base layers before the layers are chosen.
+     - The ECO configuration's ``layers`` (M6 to M9, V5 to V8); the layer list in ``build/eco/reports/eco_nets.json``.
+     - Open: trial eco31-1
+   * - H2
+     - The spare pitch understated the cost of reaching a spare: a 30 um grid leaves up to 30 um of rectilinear wire, and an inserted gate has two such nets.
+     - Moderate
+     - The specification derives the pitch from the drive slope and says which paths the spares serve (see R2).
+     - Specification, "Spare cells (release 3.1)"; the ECO's paths timed before the edit.
+     - Done (text)
+   * - H3
+     - No spare flop could serve the register clock.
+     - Moderate
+     - Each group over the register unit holds a ``clk_reg`` flop, on that clock's leaves and in chain 16.
+     - ``make check-floorplan`` (spares); ``make scan-sim`` of chain 16.
+     - Passed in trial sp-1: nine ``clk_reg`` spares, all in chain 16, shifted
+   * - H4
+     - A block can still be admitted after a discard sets ``HOLD``, because ``in_ready`` is a register computed from ``HOLD`` before the edge.
+     - Moderate
+     - The interface states the window exactly, counted from the drain edge D, and such a block is completed and ranked.
+     - ``eco/tb.patch``: the first beat offered at every edge T+1 to D+3, with and without waiting beats.
+     - Passed on the patched copy (bench 16 of 16)
+   * - H5
+     - The spares' count and area were understated.
+     - Minor
+     - The specification uses the measured figures.
+     - ``make check-floorplan`` (spares).
+     - Passed in trial sp-1: 42 groups, 714 cells, 82.7 um2
+   * - C1
+     - Port skew was 49.6 ps against 54.1 ps in release 3.0, because the step product registers that the tree clocks three buffers later ended scan chains.
+     - Moderate
+     - No chain starts or ends on a flop behind a ``clk_delay`` buffer.
+     - Sign-off's ``clocks`` check.
+     - Open: trial sp-2 (placement estimate in trial ps-1: the late end gone, largest end +70.2 ps against +80.8)
+   * - C2
+     - The hold census's check on SLVT cells near the ACS registers had been seen to fail only on release 2.1's layout.
+     - Minor
+     - ``make hold-census-bad`` run on release 3.0's final layout.
+     - ``make hold-census-bad``.
+     - Passed: fails on release-7's layout with ``u_lane0.loop_remaining_n[27]`` swapped to SLVT
+   * - C3
+     - ``scripts/check_lef_pins.py`` repeated one block of code.
+     - Minor
+     - One generator reads macro and pin statements.
+     - ``make lef-pins`` and ``make lef-pins-bad``, same output as before.
+     - Done
+   * - R1
+     - The interface's window row without waiting beats gives the next first beat at D+1 or D+2, but a simulation of the input unit with the register file alone took a first beat at D = T+1 after a bad end on a prediction beat.
+     - Moderate (not confirmed)
+     - None needed: in the full design ``bank_busy`` still holds the discarded block's half at edge T, so ``in_ready`` is low in the cycle after T and no first beat is taken at D. The reader's simulation drove ``bank_busy`` low. The interface now states that no first beat comes before D while the last beat waits.
+     - Full-design simulations of the interface's window (1,644 trials); ``eco/tb.patch``'s window cases.
+     - Passed on the patched copy; a bench case with a bad end on a prediction beat and no wait is not yet in ``eco/tb.patch``
+   * - R2
+     - The pitch derivation took a ``BUFx2`` source and 40 ps of slew, while the ECO's sources are x1 cells with 80 to 100 ps: one inserted gate costs 57 to 61 ps at 15 um and 93 to 103 ps at 30 um, not 39 and 59 ps.
+     - Moderate
+     - The specification derives the pitch from the weakest x1 source and states that the 30 um grid serves paths with about 120 ps of slack.
+     - Specification; the ECO's paths timed before and after the edit.
+     - Done (text)
+   * - R3
+     - The grid leaves datapath registers far from a group: in sp-1, 348 registers of lane 1 outside its group lie over 37.5 um away (50.3 um at most), 157 in the residual channel (60.5 um), 48 in the ranking unit (44.4 um).
+     - Moderate
+     - The specification states these gaps; the check binds only the control units.
+     - Specification, "Check".
+     - Done (text); no group was added in the lane regions or the residual channel
+   * - R4
+     - The plan did not say how the ECO routes, and release 3.0's ECO routing freed 5,259 nets that no change touched, which would break ``nets_rerouted`` and the held layers.
+     - Moderate
+     - The ECO routes in a scratch session with every untouched net held as special wiring and splices only the changed nets' wiring back.
+     - Sign-off's ``[frozen]`` check and ``nets_rerouted`` goal.
+     - Open: trial eco31-1 (synthetic tests on release 3.0: 8 nets, frozen 13 of 13)
+   * - R5
+     - Release 3.0 has no net for the ``CONTROL`` write enable, so the ECO must build it from ``write_commit`` and ``control_hit``, and the new nets between spares count towards ``nets_rerouted``.
+     - Minor
+     - The mapping builds the enable with a ``NAND2`` and an inverter, and the plan's count covers every net created or rewired (18).
+     - ``eco_nets.json``; the ``nets_rerouted`` goal.
+     - Open: trial eco31-1
+   * - R6
+     - The spares' clock power left out the leaf buffers they cause: 23 more clock buffers in sp-1, about 0.3 mW in all.
+     - Minor
+     - The specification gives the buffers and the total.
+     - Sign-off's power check on the base.
+     - Done (text); open: the base's power in the release run
+   * - R7
+     - Leaves that hold mostly spare flops arrive late (299 to 300 ps at FF against about 271 ps nearby), and chain 14 ends on six spare flops with a hop of 145.6 um, so a later fix on those flops loses about 28 ps of hold.
+     - Minor
+     - Listed as a weakness: a fix on such a flop must check its hold first.
+     - The hold census and the scan hops on the base.
+     - Listed
+   * - R8
+     - The plan's figures are stale: 11 ps a net at 15 um, 0.148 fF per um for M3, leakage up 0.6%.
+     - Minor
+     - The specification gives the measured figures.
+     - Text.
+     - Done (text)
