@@ -212,3 +212,26 @@ eco-compare-liberty:
 eco-lef-pins:
 	$(MAKE) --no-print-directory lef-pins LEF_PINS_LEF=$(ECO_BUILD)/views/rdo_ranker.lef \
 	  LEF_PINS_OUT=$(ECO_BUILD)/views/lef_pins.txt
+
+# Bad cases of the ECO's routing, which must each stop it: a change list short of one
+# net (the routing session), a V5 via added to the new wiring and a routed net cut open
+# (the splice session). They need the routing's own output, so they run after eco-route.
+ECO_BAD_DIR := $(ECO_BUILD)/bad_case
+.PHONY: eco-route-bad
+eco-route-bad: $(ECO_ROUTE_DIR)/eco_metal_wiring.json $(ECO_SCRIPTS)/eco_metal_bad.py
+	@mkdir -p $(ECO_BAD_DIR)/unlisted $(ECO_BAD_DIR)/held $(ECO_BAD_DIR)/open
+	@$(PYTHON) $(ECO_SCRIPTS)/eco_metal_bad.py unlisted $(ECO_NETS_JSON) $(ECO_BAD_DIR)/unlisted.json
+	@if $(ECO_METAL_ENV) ECO_NETS=$(ECO_BAD_DIR)/unlisted.json ECO_WORK_DIR=$(ECO_BAD_DIR)/unlisted \
+	    $(OPENROAD) -python -exit $(ECO_SCRIPTS)/eco_metal_route.py > $(ECO_BAD_DIR)/unlisted/route.log 2>&1; then \
+	  echo "the routing passed a change list short of one net"; exit 1; fi
+	@tail -n 3 $(ECO_BAD_DIR)/unlisted/route.log
+	@for case in held open; do \
+	  cp $(ECO_ROUTE_DIR)/eco_metal_plan.json $(ECO_BAD_DIR)/$$case/; \
+	  $(PYTHON) $(ECO_SCRIPTS)/eco_metal_bad.py $$case $(ECO_ROUTE_DIR)/eco_metal_wiring.json \
+	    $(ECO_BAD_DIR)/$$case/eco_metal_wiring.json || exit 1; \
+	  if $(ECO_METAL_ENV) ECO_WORK_DIR=$(ECO_BAD_DIR)/$$case ECO_OUTPUT_DIR=$(ECO_BAD_DIR)/$$case/out \
+	      $(OPENROAD) -python -exit $(ECO_SCRIPTS)/eco_metal_splice.py > $(ECO_BAD_DIR)/$$case/splice.log 2>&1; then \
+	    echo "the splice passed the bad case $$case"; exit 1; fi; \
+	  tail -n 3 $(ECO_BAD_DIR)/$$case/splice.log; \
+	done
+	@echo "the ECO's routing rejects every bad case as it should"
