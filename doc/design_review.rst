@@ -688,8 +688,8 @@ eco31-1 on the base trial sp-2 (``runs/spares_1.rst``).
      - The interface's window row without waiting beats gives the next first beat at D+1 or D+2, but a simulation of the input unit with the register file alone took a first beat at D = T+1 after a bad end on a prediction beat.
      - Moderate (not confirmed)
      - None needed: in the full design ``bank_busy`` still holds the discarded block's half at edge T, so ``in_ready`` is low in the cycle after T and no first beat is taken at D. The reader's simulation drove ``bank_busy`` low. The interface now states that no first beat comes before D while the last beat waits.
-     - Full-design simulations of the interface's window (1,644 trials); ``eco/tb.patch``'s window cases.
-     - Passed on the patched copy; a bench case with a bad end on a prediction beat and no wait is not yet in ``eco/tb.patch``
+     - Full-design simulations of the interface's window (1,644 trials); ``eco/tb.patch``'s window cases, with a bad end on a prediction beat and no wait.
+     - Passed on the patched copy: a block ending at prediction beat 40 drains at D = T+1, and its next first beat, offered from T+1, is taken at D+1 at the earliest
    * - R2
      - The pitch derivation took a ``BUFx2`` source and 40 ps of slew, while the ECO's sources are x1 cells with 80 to 100 ps: one inserted gate costs 57 to 61 ps at 15 um and 93 to 103 ps at 30 um, not 39 and 59 ps.
      - Moderate

@@ -1,5 +1,5 @@
 diff --git a/tb/rdo_ranker_tb.sv b/tb/rdo_ranker_tb.sv
-index a37a7a0..b064a80 100644
+index a37a7a0..3fd7af1 100644
 --- a/tb/rdo_ranker_tb.sv
 +++ b/tb/rdo_ranker_tb.sv
 @@ -267,6 +267,12 @@ module rdo_ranker_tb;
@@ -24,10 +24,14 @@ index a37a7a0..b064a80 100644
      rankings_sent = 0;
      sent_cycles.delete();
      prev_valid = 1'b0;
-@@ -361,6 +369,12 @@ module rdo_ranker_tb;
+@@ -361,6 +369,16 @@ module rdo_ranker_tb;
        if (job_active && beat == 540 && in_valid && receiving.offer_cycle < 0 && !core_quiet)
          receiving.offer_cycle = cycle;
  
++      // Check in_ready in the cycle after a discard's last beat under STOP_ON_ERROR
++      if (stop_known && drain_wait >= 0 && cycle == discard_cycle + 1 && in_ready && !core_quiet)
++        fail($sformatf("in_ready high in the cycle after the last beat of a discard at cycle %0d", discard_cycle));
++
 +      // Hold first beats from edge D+3 of a discard under STOP_ON_ERROR
 +      if (hold_from >= 0 && cycle >= hold_from) begin
 +        hold_known = 1;
@@ -37,7 +41,7 @@ index a37a7a0..b064a80 100644
        // Take an input beat
        if (in_valid && in_ready && !core_quiet) begin
          if (beat < SOURCE_BEATS && last_source_cycle == cycle - 1)
-@@ -372,6 +386,8 @@ module rdo_ranker_tb;
+@@ -372,6 +390,8 @@ module rdo_ranker_tb;
              fail($sformatf("beat 0 of block %0d accepted while HOLD is set", job.block));
            if (active_slice < 0)
              fail("a block was admitted while the slice registers match no case");
@@ -46,7 +50,7 @@ index a37a7a0..b064a80 100644
            receiving.block = job.block;
            receiving.slice = active_slice;
            receiving.first_cycle = cycle;
-@@ -391,6 +407,8 @@ module rdo_ranker_tb;
+@@ -391,6 +411,8 @@ module rdo_ranker_tb;
            end else begin
              blocks_discarded++;
              discard_cycle = cycle;
@@ -55,7 +59,7 @@ index a37a7a0..b064a80 100644
              if (expect_q.size() != 0)
                discards_behind_blocks++;
              if (note_discards)
-@@ -508,6 +526,8 @@ module rdo_ranker_tb;
+@@ -508,6 +530,8 @@ module rdo_ranker_tb;
            in_last <= 1'($urandom);
          end
        end else begin
@@ -64,7 +68,7 @@ index a37a7a0..b064a80 100644
          in_valid <= 1'b1;
          in_data <= block_mem[job.block * BEATS + beat];
          in_last <= job.last && beat == job.length - 1;
-@@ -720,6 +740,7 @@ module rdo_ranker_tb;
+@@ -720,6 +744,7 @@ module rdo_ranker_tb;
      reg_write_word(ADDR_CONTROL, {31'h0, hold});
      if (hold)
        hold_known = 1;
@@ -72,7 +76,7 @@ index a37a7a0..b064a80 100644
    endtask
  
    task automatic wait_idle(input string what);
-@@ -1461,9 +1482,9 @@ module rdo_ranker_tb;
+@@ -1461,9 +1486,9 @@ module rdo_ranker_tb;
      foreach (unmapped[i])
        expect_register(unmapped[i], 32'h0, "unmapped read");
      reg_write_word(ADDR_CONTROL, 32'hFFFF_FFFE);
@@ -84,7 +88,7 @@ index a37a7a0..b064a80 100644
      for (int w = 0; w < SLICE_WORDS; w++)
        if (used_word(w))
          write_word(w, slice_mem[SLICE_SECOND * SLICE_WORDS + w], 1);
-@@ -1922,7 +1943,7 @@ module rdo_ranker_tb;
+@@ -1922,7 +1947,7 @@ module rdo_ranker_tb;
      expect_block_count("end of mixed run");
    endtask
  
@@ -93,7 +97,7 @@ index a37a7a0..b064a80 100644
    localparam int IDLE_RISE_LIMIT = 256;
  
    bit watching = 0;
-@@ -2038,6 +2059,519 @@ module rdo_ranker_tb;
+@@ -2038,6 +2063,530 @@ module rdo_ranker_tb;
      wait_drain(8000, "block after the aborted block");
      expect_status(1, 0, 0, "end of aborts run");
      expect_block_count("end of aborts run");
@@ -104,7 +108,7 @@ index a37a7a0..b064a80 100644
 +  localparam int STOP_ON_ERROR = 1;
 +  localparam int HOLD_WATCH = 300;
 +
-+  typedef enum {LONE_BEAT, SOURCE_WAIT, MISSING_LAST, BEHIND_BLOCK} construct_t;
++  typedef enum {LONE_BEAT, PREDICTION_END, SOURCE_WAIT, MISSING_LAST, BEHIND_BLOCK} construct_t;
 +  typedef enum {CLEAR_HOLD, CLEAR_STOP, SET_STOP, CLEAR_FRAME, PROTECTED, READ_CONTROL, READ_DISCARDS, READ_STATUS} collision_t;
 +
 +  // Track clk_core as simulated, since its half period is rounded to the time precision
@@ -117,6 +121,7 @@ index a37a7a0..b064a80 100644
 +  end
 +
 +  int behind_length = 3;
++  int prediction_end = 40;
 +  int window_block = 0;
 +
 +  task automatic write_control(input logic [31:0] value);
@@ -135,6 +140,7 @@ index a37a7a0..b064a80 100644
 +  function automatic string construct_text(input construct_t kind);
 +    case (kind)
 +      LONE_BEAT: return "one-beat block from IDLE";
++      PREDICTION_END: return $sformatf("block ending at prediction beat %0d from IDLE", prediction_end);
 +      SOURCE_WAIT: return "33-beat block, last beat behind a source beat";
 +      MISSING_LAST: return "544 beats with in_last low from IDLE";
 +      default: return $sformatf("%0d-beat block right behind a good block", behind_length);
@@ -154,6 +160,7 @@ index a37a7a0..b064a80 100644
 +    entry.not_before = start - 1;
 +    case (kind)
 +      LONE_BEAT: entry.length = 1;
++      PREDICTION_END: entry.length = prediction_end + 1;
 +      SOURCE_WAIT: entry.length = SOURCE_BEATS + 1;
 +      MISSING_LAST: begin
 +        entry.length = BEATS;
@@ -320,6 +327,11 @@ index a37a7a0..b064a80 100644
 +
 +      if (first_offer_cycle != last_edge + at)
 +        fail($sformatf("bench sequence: next block first offered at T+%0d, meant T+%0d", first_offer_cycle - last_edge, at));
++      if (first_beat_block == next_block && first_beat_cycle > last_edge)
++        note($sformatf("first beat offered at T+%0d taken at T+%0d, edge D at T+%0d", at, first_beat_cycle - last_edge,
++                       wait_cycles));
++      else
++        note($sformatf("first beat offered at T+%0d held, edge D at T+%0d", at, wait_cycles));
 +      accept_edge = last_edge + (at > wait_cycles ? at : wait_cycles);
 +      if (at < 2 && wait_cycles < 2)
 +        accept_edge = last_edge + 2;
@@ -327,6 +339,9 @@ index a37a7a0..b064a80 100644
 +        if (first_beat_block != next_block || first_beat_cycle <= last_edge)
 +          fail($sformatf("%s: first beat offered at T+%0d (D+%0d) not transferred", construct_text(kind), at,
 +                         at - wait_cycles));
++        else if (first_beat_cycle == last_edge + 1)
++          fail($sformatf("%s: first beat taken at edge T+1 (D-%0d), in the cycle after edge T", construct_text(kind),
++                         wait_cycles - 1));
 +        else if (first_beat_cycle != accept_edge)
 +          fail($sformatf("%s: first beat offered at T+%0d transferred at T+%0d, expected T+%0d", construct_text(kind), at,
 +                         first_beat_cycle - last_edge, accept_edge - last_edge));
@@ -435,7 +450,7 @@ index a37a7a0..b064a80 100644
 +    int span;
 +    int wait_cycles;
 +    int lengths [3] = '{300, BEATS, 33};
-+    construct_t kinds [4] = '{LONE_BEAT, SOURCE_WAIT, MISSING_LAST, BEHIND_BLOCK};
++    construct_t kinds [5] = '{LONE_BEAT, PREDICTION_END, SOURCE_WAIT, MISSING_LAST, BEHIND_BLOCK};
 +    logic [31:0] data;
 +
 +    note("STOP_ON_ERROR: reset value and read-back");
@@ -498,7 +513,7 @@ index a37a7a0..b064a80 100644
 +      measure_span(kinds[i], span);
 +      measure_drain(kinds[i], span, wait_cycles);
 +      note($sformatf("%s: last beat at start+%0d, edge D at T+%0d", construct_text(kinds[i]), span, wait_cycles));
-+      if (kinds[i] == LONE_BEAT && wait_cycles != 1)
++      if ((kinds[i] == LONE_BEAT || kinds[i] == PREDICTION_END) && wait_cycles != 1)
 +        fail($sformatf("%s: edge D at T+%0d, expected T+1", construct_text(kinds[i]), wait_cycles));
 +      if (kinds[i] == SOURCE_WAIT && wait_cycles < 2)
 +        fail($sformatf("bench sequence: %s did not wait in the input registers (edge D at T+%0d)", construct_text(kinds[i]),
@@ -613,7 +628,7 @@ index a37a7a0..b064a80 100644
    endtask
  
    // lane_results: tied final states with results held in the lanes, and a rate subtraction that wraps
-@@ -2106,6 +2640,7 @@ module rdo_ranker_tb;
+@@ -2106,6 +2655,7 @@ module rdo_ranker_tb;
        "reset_sweep": run_reset_sweep();
        "table_load": run_table_load();
        "framing": run_framing();
