@@ -134,12 +134,12 @@ their cover). Run records are under `runs/`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI tests: reference model, sign-off function checks, flow through global placement, early sign-off, floorplan check, four-state reset simulation, and the bad cases of the own checks |
-| `make signoff` | Everything from a clean checkout: the flow to GDS and the hand-off views, `signoff run` in full (flags in `SIGNOFF_FLAGS`: `--release`, or `--record`, not both), and the own checks; fails if any part fails |
+| `make test` | The CI tests: reference model, sign-off function checks on the base and on the ECO's patched copy, flow through global placement, early sign-off, floorplan check, four-state reset simulation, and the bad cases of the own checks |
+| `make signoff` | Everything from a clean checkout: the base's flow to GDS and its hand-off views, then `signoff run` in full and the own checks on the base beside the metal-only ECO's stages and views, then `signoff run` in full and the own checks on the ECO (flags for both runs in `SIGNOFF_FLAGS`: `--release`, or `--record`, not both); fails if any part fails |
 | `make own-checks` | The own checks on the final layout: `check-final`, `clock-slew`, `clock-slew-final`, `hold-census`, `bench-figures`, `recurrence-runs`, `scan-sim` (on the final netlist), `reset-sim`, `check-views`, `compare-liberty`, `lef-pins` |
 | `make synth`, `floorplan`, `place`, `scan`, `cts`, `route`, `eco`, `final`, `gds` | Flow stages, each saved as a database under `build/flow/`; a stage reruns when the content of its inputs changes |
 | `make views` | LEF with the L outline, late and min Liberty views at SS and FF (one corner a session), SPEF, netlists, SDC and the pin list, with their check |
-| `make check-floorplan`, `check-final` | Floorplan, lane group, SLVT, utilization, pin and scan check on the placed or the final database |
+| `make check-floorplan`, `check-final` | Floorplan, lane group, SLVT, utilization, pin, scan and spare check on the placed or the final database |
 | `make scan-sim`, `reset-sim`, `bench-figures` | Scan shift through all 17 chains; control outputs after reset in a four-state simulation; the bench's interval, latency, loop and measured state recurrence against the goals |
 | `make scan-hops` | Scan hop lengths on a database and its chain report (`SCAN_HOPS_DB`, `SCAN_HOPS_CHAINS`, by default the tree stage's), from each flop's QN pin to the next flop's SI pin: hops within one clock leaf and between leaves, their distribution, the counts over 40 and 80 um, the median, the 95th percentile and the longest five |
 | `make recurrence-runs` | Every bench run with the state recurrence checker (`tb/state_recurrence_check.sv`) bound into both lanes |
@@ -149,16 +149,21 @@ their cover). Run records are under `runs/`.
 | `make regs-bench` | The register unit bench (`tests/unit/regs_tb.sv`), with `DISCARDS` |
 | `make unit-slack UNIT_STAGE=...` | Placed cells, area and worst setup slack at SS in the function mode by unit on one stage's database (`3_2_place_detail`, `4_1_cts`, `4_2_repair`, `5_1_grt`); `make synth` prints the synthesized cells, area and arithmetic by unit |
 | `make eco` | The ECO on the routed database: sign-off's extraction of it, then port buffers, slew and capacitance, sizing on the paths within 30 ps of the clock and hold repaired on those parasitics (`eco.tcl`), and the touched nets routed again, with the nets whose kept wires meet a pin away from the session's access points (`eco_access.tcl`), each attempt in a session of its own (`eco_route.tcl`, at most four); the nets routed again are listed with their reasons in `build/flow/reports/eco_nets.txt` and `eco_route_nets_N.txt` |
+| `make eco-source`, `eco-synth` | The ECO's patched copy (`eco/rtl.patch`, `eco/tb.patch` applied to copies of `rtl/`, `tb/` and `design.json` in `build/eco/src`) and its synthesis, the ECO's `files.synth` |
+| `make eco-map`, `eco-route`, `eco-final`, `eco-gds`, `eco-views` | The metal-only ECO on the base's final database: the change mapped onto spare cells with its proof (`eco/scripts/eco_spares.tcl`), only the changed nets routed with every other net held (`eco_metal_route.py`, `eco_metal_splice.py`), the final database without new fill, the GDS and the hand-off views, under `build/eco/` |
+| `make eco-own-checks` | The own checks on the ECO's layout and patched copy: `eco-check-final`, `eco-clock-slew-final`, `eco-hold-census`, `eco-scan-sim`, `eco-reset-sim`, `eco-bench`, `eco-check-views`, `eco-compare-liberty`, `eco-lef-pins` |
 | `make compare-liberty` | The Liberty views against flat timing of the final netlist on twelve port arcs at SS and FF |
 | `make lane-bench`, `make mutant-proofs` | The lane unit testbench; the formal proofs and the row pass testbench that answer the surviving mutants |
-| `make check-floorplan-bad`, `scan-sim-bad`, `reset-sim-bad`, `check-views-bad`, `bench-figures-bad`, `compare-liberty-bad`, `mutant-proofs-bad`, `recurrence-check-bad`, `clock-slew-bad`, `scan-hops-bad`, `period-timing-bad`, `regs-bench-bad`, `lef-pins-bad`, `hold-census-bad` | Each own check on a bad input, which it must reject (`hold-census-bad` needs a final layout, so CI leaves it out) |
+| `make check-floorplan-bad`, `scan-sim-bad`, `reset-sim-bad`, `check-views-bad`, `bench-figures-bad`, `compare-liberty-bad`, `mutant-proofs-bad`, `recurrence-check-bad`, `clock-slew-bad`, `scan-hops-bad`, `period-timing-bad`, `regs-bench-bad`, `lef-pins-bad`, `hold-census-bad`, `eco-route-bad` | Each own check on a bad input, which it must reject (`hold-census-bad` needs a final layout and `eco-route-bad` the ECO's routing, so CI leaves them out) |
 | `make period-timing` | An analysis aid, not a check: a final layout (`PERIOD_DB`, by default `build/flow/final`) timed on sign-off's extraction (`PERIOD_SPEF_DIR`) at the committed core period, one session for each mode and corner (`PERIOD_JOBS` at once, at most 6, of `PERIOD_THREADS` threads, at most 2): slack, TNS and violating endpoints, the endpoints and cells under +20 ps at SS by unit with their SLVT twins, the ten worst paths' cell and wire delay and weak drivers, hold into the ACS registers at FF, and leakage as LVT and SLVT, reports in `PERIOD_OUT` (`runs/timing_21_at_1081.rst`) |
 | `scripts/setup_trace.sh BUILD OUT` | An analysis aid, not a check: the ten worst setup paths of a release build timed on its global routes, before the ECO and on the final layout, with where the slack moved and the wire RC by layer (`runs/setup_trace.rst`) |
 | `make model`, `make cases` | Reference model tests; regenerates the bench inputs in `tests/cases/` |
 
-The test command that CI runs is `make test`; its 19 steps run side by side
-and took 622 s on a fresh clone of commit 60380da with an empty `HOME` (634 s
-on commit 3749220, beside the first stages of the release run). Detailed
+The test command that CI runs is `make test`; its 20 steps run side by side
+and took 641 s on a fresh clone of commit 9cc9771 with an empty `HOME`, beside
+the routing stages of trial sp-2 (release 3.0's 19 steps took 622 s on commit
+60380da). The ECO's function checks (`eco_function`, 617 s) are the longest
+step. Detailed
 routing peaked at 39 GB of memory at 12 threads (`ROUTE_THREADS`) in
 release-5, and the ECO's routing at 37 GB, for 21 minutes of routing in an
 attempt of 31.
