@@ -224,14 +224,17 @@ eco-route-bad: $(ECO_ROUTE_DIR)/eco_metal_wiring.json $(ECO_SCRIPTS)/eco_metal_b
 	@if $(ECO_METAL_ENV) ECO_NETS=$(ECO_BAD_DIR)/unlisted.json ECO_WORK_DIR=$(ECO_BAD_DIR)/unlisted \
 	    $(OPENROAD) -python -exit $(ECO_SCRIPTS)/eco_metal_route.py > $(ECO_BAD_DIR)/unlisted/route.log 2>&1; then \
 	  echo "the routing passed a change list short of one net"; exit 1; fi
-	@tail -n 3 $(ECO_BAD_DIR)/unlisted/route.log
-	@for case in held open; do \
-	  cp $(ECO_ROUTE_DIR)/eco_metal_plan.json $(ECO_BAD_DIR)/$$case/; \
-	  $(PYTHON) $(ECO_SCRIPTS)/eco_metal_bad.py $$case $(ECO_ROUTE_DIR)/eco_metal_wiring.json \
-	    $(ECO_BAD_DIR)/$$case/eco_metal_wiring.json || exit 1; \
-	  if $(ECO_METAL_ENV) ECO_WORK_DIR=$(ECO_BAD_DIR)/$$case ECO_OUTPUT_DIR=$(ECO_BAD_DIR)/$$case/out \
-	      $(OPENROAD) -python -exit $(ECO_SCRIPTS)/eco_metal_splice.py > $(ECO_BAD_DIR)/$$case/splice.log 2>&1; then \
-	    echo "the splice passed the bad case $$case"; exit 1; fi; \
-	  tail -n 3 $(ECO_BAD_DIR)/$$case/splice.log; \
+	@grep "not in the change list" $(ECO_BAD_DIR)/unlisted/route.log || \
+	  { tail -n 5 $(ECO_BAD_DIR)/unlisted/route.log; echo "the unlisted case failed for another reason"; exit 1; }
+	@for case in held:"new wiring on \['M6', 'V5'\]" open:"open, its pins fall into"; do \
+	  name=$${case%%:*}; reason=$${case#*:}; \
+	  cp $(ECO_ROUTE_DIR)/eco_metal_plan.json $(ECO_BAD_DIR)/$$name/; \
+	  $(PYTHON) $(ECO_SCRIPTS)/eco_metal_bad.py $$name $(ECO_ROUTE_DIR)/eco_metal_wiring.json \
+	    $(ECO_BAD_DIR)/$$name/eco_metal_wiring.json || exit 1; \
+	  if $(ECO_METAL_ENV) ECO_WORK_DIR=$(ECO_BAD_DIR)/$$name ECO_OUTPUT_DIR=$(ECO_BAD_DIR)/$$name/out \
+	      $(OPENROAD) -python -exit $(ECO_SCRIPTS)/eco_metal_splice.py > $(ECO_BAD_DIR)/$$name/splice.log 2>&1; then \
+	    echo "the splice passed the bad case $$name"; exit 1; fi; \
+	  grep "$$reason" $(ECO_BAD_DIR)/$$name/splice.log || \
+	    { tail -n 5 $(ECO_BAD_DIR)/$$name/splice.log; echo "the $$name case failed for another reason"; exit 1; }; \
 	done
 	@echo "the ECO's routing rejects every bad case as it should"
