@@ -238,3 +238,10 @@ eco-route-bad: $(ECO_ROUTE_DIR)/eco_metal_wiring.json $(ECO_SCRIPTS)/eco_metal_b
 	    { tail -n 5 $(ECO_BAD_DIR)/$$name/splice.log; echo "the $$name case failed for another reason"; exit 1; }; \
 	done
 	@echo "the ECO's routing rejects every bad case as it should"
+
+# Picture of the ECO's region: the used spares in red, the other spare cells in blue, the
+# cells whose pins moved in orange, and the wiring that the ECO added, by layer
+.PHONY: eco-picture
+eco-picture: $(ECO_FINAL)/rdo_ranker.odb $(ECO_NETS_JSON)
+	$(OPENROAD) -python -exit $(ECO_SCRIPTS)/eco_picture.py $(ECO_FINAL)/rdo_ranker.odb $(ECO_START_DB) \
+	  $(ECO_NETS_JSON) $(ECO_REPORTS)/eco_region.png
