@@ -18,6 +18,65 @@ outline, pins and supply straps, with the core clock at 1,081 ps. Every
 measured figure below is from run release-7 unless the figures table names
 another run.
 
+Changes from release 3.0
+------------------------
+
+Release 3.1 is release 3.0's block with spare cells in its base layers and
+one metal-only fix made on them, ``CONTROL`` bit 1 ``STOP_ON_ERROR``. The
+released layout is the ECO's, built by ``make eco-views`` into
+``build/eco/views/`` (the base's views in ``build/flow/views/`` belong to the
+layout without the fix). Ports, pins, pin order, outline and supply straps
+are release 2.0's, so a chip that placed release 3.0 keeps its placement and
+its routing to the block and swaps the views:
+
+* ``CONTROL`` bit 1 is ``STOP_ON_ERROR``, reset 0. Release 3.0 read 0 there
+  and ignored writes, so software that leaves the bit at 0 sees no change.
+  With the bit set, a discarded block sets ``HOLD``, and the host must clear
+  ``HOLD`` to go on (*Interface*, section *Stopping on a framing error*).
+* ``make lef-pins`` finds the ECO's abstract equal to release 2.0's in its
+  outline and every pin. The obstructions differ, since the cells inside
+  moved and the spares were added.
+* The base was placed, routed and closed again with the spares, so its
+  timing views, clock arrivals, hold cells and scan chains are new. Take
+  the netlist, GDS, SPEF, constraints and the Liberty views at SS and FF
+  from ``build/eco/views/``. The port budgets and the period are release
+  3.0's.
+* The spares add 714 cells (42 groups) and about 0.3 mW of clock power at
+  925 MHz, and their leakage is under 0.1% at TT (trial sp-2; the release
+  run's figures will stand here).
+
+Metal-only fixes on this base
+-----------------------------
+
+The base layers of release 3.1 carry 42 spare groups, each of two scan flops
+and 13 gates with their own ties (specification, *Spare cells (release
+3.1)*). Release 3.1's own fix used nine cells of one group beside the
+register unit. A later fix is made the same way, on the released ECO's
+final database:
+
+#. Write the change as a patch on the RTL and one on the locked testbench,
+   in ``eco/``, and check them on the patched copy (``make eco-source``,
+   then sign-off's bench, coverage and mutants).
+#. Map the change onto spares in a stage like ``eco/scripts/eco_spares.tcl``:
+   find the nets from the registers that drive and take them, prove every
+   changed register input against the patched RTL, and choose groups by the
+   slack of the paths at 1,081 ps and their distance. The specification's
+   cost table gives what a spare gate adds at each distance; the 30 um grid
+   serves paths with about 120 ps of setup slack, the 15 um grid over the
+   register unit, the block control and the input unit's framing logic
+   about 80 ps a level. Use a group's ``BUFx2`` for hold.
+#. A spare flop keeps its clock and its place on its chain. Over the
+   register unit, ``flop_1`` of each group is on ``clk_reg``. A few spare
+   flops hang on leaves of their own that arrive up to about 30 ps later
+   than their neighbours at FF; check hold on those first.
+#. Route only the changed nets with ``eco/scripts/eco_metal_route.py`` and
+   ``eco_metal_splice.py``, which hold every other net and route new
+   wiring on M2 to M5.
+#. Sign off with a ``[frozen]`` table that keeps ``base_layers``,
+   ``clock_tree``, ``pins``, ``pin_order`` and ``outline`` and holds M6 to
+   M9 with V5 to V8, so that the fix needs new masks of M1 to M5 and V1 to
+   V4 alone.
+
 Changes from release 2.1
 ------------------------
 
