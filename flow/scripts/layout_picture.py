@@ -26,6 +26,7 @@ UNIT_COLOURS = {
     "u_control": (210, 190, 40),
 }
 OTHER = (160, 160, 160)
+SPARE = (230, 40, 140)
 
 
 def write_png(path, image):
@@ -97,6 +98,14 @@ def main():
             box = inst.getBBox()
             fill(box.xMin(), box.yMin(), box.xMax(), box.yMax(), MACRO)
 
+    # Mark the spare groups over the units, a pixel taller each way so that they show
+    spares = 0
+    for inst in block.getInsts():
+        if inst.getName().startswith("spare_"):
+            box = inst.getBBox()
+            fill(box.xMin(), box.yMin() - 1 / scale, box.xMax(), box.yMax() + 1 / scale, SPARE)
+            spares += 1
+
     # Outline lane regions and mark pins
     for region in block.getRegions():
         for box in region.getBoundaries():
@@ -109,7 +118,7 @@ def main():
                 fill(box.xMin() - 400, box.yMin() - 400, box.xMax() + 400, box.yMax() + 400, PIN)
 
     write_png(args.png, image)
-    print(f"Wrote {args.png}: {placed} cells, {args.pixels} x {args.pixels} pixels")
+    print(f"Wrote {args.png}: {placed} cells, {spares} of them spares, {args.pixels} x {args.pixels} pixels")
 
     # Print the legend, one colour a line
     legend = {}
@@ -118,7 +127,7 @@ def main():
     for colour, units in legend.items():
         print(f"legend #{bytes(colour).hex()} {', '.join(units)}")
     for name, colour in (("other cells (clock tree, repair and hold buffers, taps excluded)", OTHER),
-                         ("SRAM macros", MACRO), ("lane regions (outline)", REGION), ("pins", PIN),
+                         ("spare groups", SPARE), ("SRAM macros", MACRO), ("lane regions (outline)", REGION), ("pins", PIN),
                          ("free rows", CORE)):
         print(f"legend #{bytes(colour).hex()} {name}")
 
