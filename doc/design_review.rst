@@ -641,7 +641,7 @@ eco31-1 on the base trial sp-2 (``runs/spares_1.rst``).
      - Serious
      - The ECO keeps each touched net's wiring and routes only the new branches, on M2 to M5, with every other net held as special wiring; the mapping stage lists every touched net's base layers before the layers are chosen.
      - The ECO configuration's ``layers`` (M6 to M9, V5 to V8); the layer list in ``build/eco/reports/eco_nets.json``.
-     - Open: trial eco31-1
+     - Passed in trial eco31-1: the 18 touched nets lay on M1 to M4 in the base, and ``frozen`` found 0 changes on M6 to M9 and V5 to V8
    * - H2
      - The spare pitch understated the cost of reaching a spare: a 30 um grid leaves up to 30 um of rectilinear wire, and an inserted gate has two such nets.
      - Moderate
@@ -653,7 +653,7 @@ eco31-1 on the base trial sp-2 (``runs/spares_1.rst``).
      - Moderate
      - Each group over the register unit holds a ``clk_reg`` flop, on that clock's leaves and in chain 16.
      - ``make check-floorplan`` (spares); ``make scan-sim`` of chain 16.
-     - Passed in trial sp-1: nine ``clk_reg`` spares, all in chain 16, shifted
+     - Passed in trials sp-1 and sp-2: nine ``clk_reg`` spares, all in chain 16; sp-2's 17 chains shifted on the final netlist
    * - H4
      - A block can still be admitted after a discard sets ``HOLD``, because ``in_ready`` is a register computed from ``HOLD`` before the edge.
      - Moderate
@@ -671,7 +671,7 @@ eco31-1 on the base trial sp-2 (``runs/spares_1.rst``).
      - Moderate
      - No chain starts or ends on a flop behind a ``clk_delay`` buffer.
      - Sign-off's ``clocks`` check.
-     - Open: trial sp-2 (placement estimate in trial ps-1: the late end gone, largest end +70.2 ps against +80.8)
+     - Passed in trial sp-2: 38.0 ps at SS, the farthest end a column-storage flop
    * - C2
      - The hold census's check on SLVT cells near the ACS registers had been seen to fail only on release 2.1's layout.
      - Minor
@@ -707,19 +707,19 @@ eco31-1 on the base trial sp-2 (``runs/spares_1.rst``).
      - Moderate
      - The ECO routes in a scratch session with every untouched net held as special wiring and splices only the changed nets' wiring back.
      - Sign-off's ``[frozen]`` check and ``nets_rerouted`` goal.
-     - Open: trial eco31-1 (synthetic tests on release 3.0: 8 nets, frozen 13 of 13)
+     - Passed in trial eco31-1: ``nets_rerouted`` 18, frozen 13 of 13, 0 router violations
    * - R5
      - Release 3.0 has no net for the ``CONTROL`` write enable, so the ECO must build it from ``write_commit`` and ``control_hit``, and the new nets between spares count towards ``nets_rerouted``.
      - Minor
      - The mapping builds the enable with a ``NAND2`` and an inverter, and the plan's count covers every net created or rewired (18).
      - ``eco_nets.json``; the ``nets_rerouted`` goal.
-     - Open: trial eco31-1
+     - Passed in trial eco31-1: 18 nets, goal at most 36
    * - R6
      - The spares' clock power left out the leaf buffers they cause: 23 more clock buffers in sp-1, about 0.3 mW in all.
      - Minor
      - The specification gives the buffers and the total.
      - Sign-off's power check on the base.
-     - Done (text); open: the base's power in the release run
+     - Done (text); trial sp-2's sign-off: 60.72 mW against release-7's 60.44 mW, 8.84 mW of it clock power
    * - R7
      - Leaves that hold mostly spare flops arrive late (299 to 300 ps at FF against about 271 ps nearby), and chain 14 ends on six spare flops with a hop of 145.6 um, so a later fix on those flops loses about 28 ps of hold.
      - Minor

@@ -56,6 +56,10 @@ g30-1       global rt.  see (ad)      -19.8     -94       -14.3    0         not
 g30-2       global rt.  see (ad)      +2.6      0         -14.1    0         not run  not kept  ``grade_3.rst``
 g30-3       global rt.  3749220 (ad)  +2.6      0         +2.0     0         not run  114,143   ``grade_3.rst``
 release-7   sign-off    3749220 (ae)  +32.1     0         +3.5     0         0 (d)    114,467   ``release_7.rst``
+sp-1        tree        7c694e8 (af)  +4.7      0         -80.9    not run   not run  111,848   ``spares_1.rst``
+ps-1        tree        82415e9 (af)  -23.9     -84       -60.7    not run   not run  not kept  ``spares_1.rst``
+sp-2        sign-off    7c694e8 (ag)  +29.3     0         +4.0     0         0 (d)    115,126   ``spares_1.rst``
+eco31-1     sign-off    9cc9771 (ag)  +29.3     0         +4.0     0         0 (d)    115,126   ``spares_1.rst``
 ==========  ==========  ============  ========  ========  =======  ========  =======  ========  ===================
 
 (a) With the lane and transform files as they stood in the working tree during
@@ -159,3 +163,11 @@ g30-3 is that commit's flow. Cells with taps.
 fresh clone of commit 3749220 with an empty ``build/``, at the 1,081 ps core
 period; ``signoff run --release`` at commit 3ae8ff5 on the same build. Cells
 with taps.
+(af) Spare and scan-order trials from release 3.0's databases, the flow's own
+figures after the tree's repair (hold before the repair on the global
+routes), 4 threads. sp-1 ran with the working tree that led to commit
+7c694e8; ps-1 is commit 82415e9's order on release 3.0's placement.
+(ag) Base with spares built from a fresh clone of commit 7c694e8 with 8
+routing threads, and the metal-only ECO on its final database at commit
+9cc9771, each judged by ``signoff run`` without ``--release``; the ECO's
+record item failed on release 2.1's rows (``spares_1.rst``). Cells with taps.
