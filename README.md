@@ -54,6 +54,31 @@ The lock now holds release 2.1's testbench, so an earlier commit fails the
 lock item against the current lock, and releases before 2.1 have no
 `DISCARDS` register for the new checks to read.
 
+## Release 3.1 (in progress)
+
+Release 3.1 puts 42 spare groups (714 cells) into the base layers of the
+925 MHz layout and proves them with a metal-only ECO that adds `CONTROL`
+bit 1 `STOP_ON_ERROR` (interface, "Stopping on a framing error"). `make
+signoff` builds the base (release 3.0's RTL with the spares, signed off
+under `signoff/rdo_ranker.toml`) and the ECO on the base's final database
+(`signoff/rdo_ranker_eco.toml`), whose layout is the released block. The
+RTL and testbench changes are `eco/rtl.patch` and `eco/tb.patch`, applied
+to a copy; `rtl/` and `tb/` are release 3.0's. The specification's sections
+"Spare cells (release 3.1)" and "Metal-only ECO (release 3.1)" give the
+spares and the ECO's stages.
+
+Release 3.1 is not signed off yet: its release run has not been made. In
+trials sp-2 and eco31-1 (`runs/spares_1.rst`, commits 7c694e8 and 9cc9771,
+`signoff run` without `--release`), the base gave SIGNOFF PASS with 28
+checks passed (setup +29.3 ps at SS, hold +4.0 ps at FF, port skew 38.0 ps,
+3,150 hold cells or 2.87%, 60.72 mW), and the ECO passed every check but the
+record, whose `rdo_ranker_eco` rows in `runs/signoff.csv` are still release
+2.1's: `frozen` kept the base layers, the tree, pins, pin order and outline
+and every shape on M6 to M9 and V5 to V8, with 0 cells added, removed,
+moved or resized and 18 nets routed again (the goal allows 36), and `equiv`
+proved the mapped spares against the patched RTL's synthesis. Every own
+check of the base passed on sp-2.
+
 ## Targets and results
 
 Release 3.0's figures are from run release-7 (`runs/release_7.rst`, commit
@@ -179,12 +204,12 @@ are the project's own and read the platform files where they lie.
 
 ## Known weaknesses
 
-* Port skew is 49.6 ps against sign-off's limit of 54.1 ps (5% of the
-  period) at SS. The registers furthest from the mean arrival are the step
-  product registers that end scan chains (`step_product_n[5]` of lane 0
-  drives `scan_out[2]`), which the tree stage clocks three buffers later.
-  A fourth buffer, or a chain order that ends no chain on them, would break
-  or relieve the limit; neither was tried.
+* Release 3.0's port skew is 49.6 ps against sign-off's limit of 54.1 ps
+  (5% of the period) at SS, because step product registers that the tree
+  clocks three buffers later ended scan chains. The flow now starts and
+  ends no chain on a flop behind a `clk_delay` buffer, and trial sp-2 read
+  38.0 ps; the farthest end is then a column-storage flop on a gated
+  branch, which the rule does not touch.
 * The hold margin at FF is 3.5 ps (release 2.1: 2.3 ps). The worst hold path
   is release 2.0's known one, from the column transform's output delay
   registers into a column-storage register behind its own clock gate.
@@ -199,8 +224,22 @@ are the project's own and read the platform files where they lie.
 * The specification splits the SLVT allowance by unit, but the flow does not
   assign SLVT by unit and no check fails on one unit's count; the check binds
   the block to 25%, and the release record holds the counts against the plan.
-* The hold census's check on SLVT cells near the ACS registers was seen to
-  fail on release 2.1's layout (`make hold-census-bad`), not on release 3.0's.
+* The spares reach the control units within 22.5 um, but the grid leaves
+  datapath registers farther away: in trial sp-1, 348 registers of lane 1
+  outside its group lie over 37.5 um from a group (50.3 um at most), 157 of
+  the residual unit (60.5 um) and 48 of the ranking unit (44.4 um), since no
+  group stands in a lane region or the residual channel.
+* Leaves that hold mostly spare flops arrive up to about 30 ps later than
+  their neighbours at FF, and chain 14 ends on six spare flops with a hop of
+  145.6 um (trial sp-1), so a later fix on those flops must check hold first.
+* Sign-off's mutant draws (the default and three other seeds) put no mutant
+  on the ECO's new logic; the patched bench's checks of it were seen to fail
+  on release 3.0's RTL (122 checks), not on a mutant.
+* Sign-off allows twelve bench runs, so the patched bench's
+  `STOP_ON_ERROR` checks run inside the `aborts` run (229 us of the 300 us
+  watchdog), not in a run of their own.
+* `make eco-route-bad` needs the ECO's routing, so CI leaves it out; it was
+  seen to fail each bad case for its reason on trial eco31-1.
 * The register unit's own bench reads every other unmapped address as
   before. The locked top-level bench's `table_load` run still reads 0x006 as
   unmapped and passes only because no block is discarded in that run; it
