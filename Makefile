@@ -26,23 +26,28 @@ signoff-function:
 	$(SIGNOFF) run signoff/rdo_ranker.toml --only lock,design,bench
 
 # Full sign-off from a clean checkout: the base's flow to GDS and the hand-off views,
-# then, side by side, the sign-off command and the project's own checks on the base and
-# the metal-only ECO built on the base's final database, then the sign-off command and
-# the own checks on the ECO. Every part runs, and the target fails if any of them failed.
-# SIGNOFF_FLAGS passes flags to both sign-off runs: --release for the release bars, or
-# --record to renew runs/signoff.csv (the command refuses the two together).
+# then the sign-off command on the base beside the metal-only ECO's stages and views, then
+# the sign-off command on the ECO beside the base's own checks, then the ECO's own checks.
+# The two sign-off runs follow one another, since each writes runs/signoff.csv under
+# --record. Every part runs, and the target fails if any of them failed. SIGNOFF_FLAGS
+# passes flags to both sign-off runs: --release for the release bars, or --record to renew
+# runs/signoff.csv (the command refuses the two together).
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 4
 signoff: gds views build/flow/final_spef/parasitics/TT.spef
 	@failed=0; \
-	( $(SIGNOFF) run signoff/rdo_ranker.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
-	  $(MAKE) --no-print-directory own-checks || status=1; exit $${status:-0} ) > build/signoff_base.log 2>&1 & \
+	$(SIGNOFF) run signoff/rdo_ranker.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > build/signoff_base.log 2>&1 & \
 	base=$$!; \
 	$(MAKE) --no-print-directory eco-synth eco-views || failed=1; \
 	wait $$base || failed=1; \
-	echo "=== base: sign-off and own checks"; cat build/signoff_base.log; \
-	echo "=== ECO: sign-off and own checks"; \
-	$(SIGNOFF) run signoff/rdo_ranker_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || failed=1; \
+	echo "=== base: sign-off"; cat build/signoff_base.log; \
+	$(SIGNOFF) run signoff/rdo_ranker_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > build/signoff_eco.log 2>&1 & \
+	eco=$$!; \
+	echo "=== base: own checks"; \
+	$(MAKE) --no-print-directory own-checks || failed=1; \
+	wait $$eco || failed=1; \
+	echo "=== ECO: sign-off"; cat build/signoff_eco.log; \
+	echo "=== ECO: own checks"; \
 	$(MAKE) --no-print-directory eco-own-checks || failed=1; \
 	exit $$failed
 

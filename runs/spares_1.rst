@@ -158,4 +158,12 @@ Not run or left open
 * The release run's ``make signoff`` and ``--release`` were not run: they
   are the release's, and they renew the ``rdo_ranker_eco`` rows of
   ``runs/signoff.csv``.
-* The ECO's own checks on eco31-1 are in the runs table's note.
+
+Every own check of the ECO passed on eco31-1 (``make eco-own-checks``):
+``eco-check-final``, ``eco-clock-slew-final`` (37.2 ps at TT),
+``eco-hold-census`` (the base's 3,150 hold cells, none added),
+``eco-scan-sim`` (17 chains of the ECO's final netlist, the used spare flop
+on chain 4 as the base stitched it), ``eco-reset-sim`` and ``eco-bench`` on the
+patched copy (12 recurrence runs, 4 cycles), ``eco-check-views``,
+``eco-compare-liberty`` (within +5.52 ps at SS and +6.13 ps at FF) and
+``eco-lef-pins`` (all 354 pins equal release 2.0's).
