@@ -1,8 +1,7 @@
 diff --git a/tb/rdo_ranker_tb.sv b/tb/rdo_ranker_tb.sv
-index a37a7a0..3fd7af1 100644
 --- a/tb/rdo_ranker_tb.sv
 +++ b/tb/rdo_ranker_tb.sv
-@@ -267,6 +267,12 @@ module rdo_ranker_tb;
+@@ -267,6 +267,12 @@
    int core_high_edges = 0;
    bit core_quiet = 0;
    bit hold_known = 1;
@@ -15,7 +14,7 @@ index a37a7a0..3fd7af1 100644
    bit check_latency = 0;
    bit record_first_beats = 0;
    bit record_offer_latency = 0;
-@@ -313,6 +319,8 @@ module rdo_ranker_tb;
+@@ -313,6 +319,8 @@
      in_valid <= 1'b0;
      in_last <= 1'b0;
      hold_known = 1;
@@ -24,7 +23,7 @@ index a37a7a0..3fd7af1 100644
      rankings_sent = 0;
      sent_cycles.delete();
      prev_valid = 1'b0;
-@@ -361,6 +369,16 @@ module rdo_ranker_tb;
+@@ -361,6 +369,16 @@
        if (job_active && beat == 540 && in_valid && receiving.offer_cycle < 0 && !core_quiet)
          receiving.offer_cycle = cycle;
  
@@ -41,7 +40,7 @@ index a37a7a0..3fd7af1 100644
        // Take an input beat
        if (in_valid && in_ready && !core_quiet) begin
          if (beat < SOURCE_BEATS && last_source_cycle == cycle - 1)
-@@ -372,6 +390,8 @@ module rdo_ranker_tb;
+@@ -372,6 +390,8 @@
              fail($sformatf("beat 0 of block %0d accepted while HOLD is set", job.block));
            if (active_slice < 0)
              fail("a block was admitted while the slice registers match no case");
@@ -50,7 +49,7 @@ index a37a7a0..3fd7af1 100644
            receiving.block = job.block;
            receiving.slice = active_slice;
            receiving.first_cycle = cycle;
-@@ -391,6 +411,8 @@ module rdo_ranker_tb;
+@@ -391,6 +411,8 @@
            end else begin
              blocks_discarded++;
              discard_cycle = cycle;
@@ -59,7 +58,7 @@ index a37a7a0..3fd7af1 100644
              if (expect_q.size() != 0)
                discards_behind_blocks++;
              if (note_discards)
-@@ -508,6 +530,8 @@ module rdo_ranker_tb;
+@@ -508,6 +530,8 @@
            in_last <= 1'($urandom);
          end
        end else begin
@@ -68,7 +67,7 @@ index a37a7a0..3fd7af1 100644
          in_valid <= 1'b1;
          in_data <= block_mem[job.block * BEATS + beat];
          in_last <= job.last && beat == job.length - 1;
-@@ -720,6 +744,7 @@ module rdo_ranker_tb;
+@@ -720,6 +744,7 @@
      reg_write_word(ADDR_CONTROL, {31'h0, hold});
      if (hold)
        hold_known = 1;
@@ -76,7 +75,7 @@ index a37a7a0..3fd7af1 100644
    endtask
  
    task automatic wait_idle(input string what);
-@@ -1461,9 +1486,9 @@ module rdo_ranker_tb;
+@@ -1461,9 +1486,9 @@
      foreach (unmapped[i])
        expect_register(unmapped[i], 32'h0, "unmapped read");
      reg_write_word(ADDR_CONTROL, 32'hFFFF_FFFE);
@@ -88,7 +87,7 @@ index a37a7a0..3fd7af1 100644
      for (int w = 0; w < SLICE_WORDS; w++)
        if (used_word(w))
          write_word(w, slice_mem[SLICE_SECOND * SLICE_WORDS + w], 1);
-@@ -1922,7 +1947,7 @@ module rdo_ranker_tb;
+@@ -1922,7 +1947,7 @@
      expect_block_count("end of mixed run");
    endtask
  
@@ -97,7 +96,7 @@ index a37a7a0..3fd7af1 100644
    localparam int IDLE_RISE_LIMIT = 256;
  
    bit watching = 0;
-@@ -2038,6 +2063,530 @@ module rdo_ranker_tb;
+@@ -2038,6 +2063,585 @@
      wait_drain(8000, "block after the aborted block");
      expect_status(1, 0, 0, "end of aborts run");
      expect_block_count("end of aborts run");
@@ -445,6 +444,57 @@ index a37a7a0..3fd7af1 100644
 +    stop_known = control_end[STOP_ON_ERROR];
 +  endtask
 +
++  // A protected write with its access edge at T+k of a one-beat discard under STOP_ON_ERROR,
++  // the next block's first beat transferred at edge T+2 (D+1), where HOLD is set. Before edges
++  // T+1 and T+2 HOLD is clear, and before T+3 to T+5 a block is partly received, so each write
++  // is refused, and the block is ranked with the slice that it started under.
++  task automatic protected_after_first_beat(input int k);
++    string what = $sformatf("STEP written at edge T+%0d, next first beat at T+2", k);
++    logic [31:0] held = shadow[0];
++    logic [31:0] wdata = 32'd4000;
++    logic [31:0] data;
++    int reg_edges;
++    longint access_edge;
++    longint start;
++    int sent = blocks_discarded;
++    int ranked = rankings_total;
++    int next_block = 20 + k;
++    job_t entry = good_job(next_block);
++
++    write_control(32'h2);
++    reg_write_word(ADDR_STATUS, 32'h6);
++    drain_wait = -1;
++    entry.pause_at = 0;
++    entry.pause_cycles = 0;
++    aim_access(k, reg_edges, access_edge);
++    start = access_edge - k;
++    queue_construct(LONE_BEAT, start);
++    jobs.push_back(entry);
++    fire_access(reg_edges, access_edge, 1'b1, ADDR_STEP, wdata, data);
++    wait_cycle(start + 8);
++    if (blocks_discarded != sent + 1 || discard_cycle != start)
++      fail($sformatf("bench sequence: %s: one-beat block not discarded at cycle %0d", what, start));
++    if (first_beat_block != next_block || first_beat_cycle != start + 2)
++      fail($sformatf("bench sequence: %s: next block's first beat at T+%0d", what, first_beat_cycle - start));
++    hold_known = 1;
++    expect_status(0, 1, 1, what);
++    expect_register(ADDR_CONTROL, 32'h3, what);
++    reg_read_word(ADDR_STEP, data);
++    if (data != held)
++      fail($sformatf("%s: STEP reads %0d, expected the write refused and %0d kept", what, data, held));
++    wait_rankings(ranked + 1);
++    expect_discards(what);
++    write_control(32'h2);
++    wait_drain(8000, what);
++    if (data != held) begin
++      write_control(32'h3);
++      wait_idle("restoring STEP");
++      reg_write_word(ADDR_STEP, held);
++      write_control(32'h2);
++    end
++    reg_write_word(ADDR_STATUS, 32'h6);
++  endtask
++
 +  task automatic run_stop_on_error();
 +    logic [31:0] control_values [7] = '{32'h2, 32'h3, 32'h0, 32'hFFFF_FFFE, 32'hFFFF_FFFD, 32'hFFFF_FFFF, 32'hFFFF_FFFC};
 +    int span;
@@ -533,6 +583,10 @@ index a37a7a0..3fd7af1 100644
 +    reg_write_word(ADDR_STATUS, 32'h6);
 +    expect_status(1, 0, 0, "after the accesses at the discard's edges");
 +    expect_discards("after the accesses at the discard's edges");
++
++    note("protected writes at edges T+1 to T+5 of a one-beat discard, the next block's first beat at T+2");
++    for (int k = 1; k <= 5; k++)
++      protected_after_first_beat(k);
 +
 +    note("core reset alone in traffic with STOP_ON_ERROR set, read in the first cycle after it");
 +    offer(6);
@@ -628,7 +682,7 @@ index a37a7a0..3fd7af1 100644
    endtask
  
    // lane_results: tied final states with results held in the lanes, and a rate subtraction that wraps
-@@ -2106,6 +2655,7 @@ module rdo_ranker_tb;
+@@ -2106,6 +2710,7 @@
        "reset_sweep": run_reset_sweep();
        "table_load": run_table_load();
        "framing": run_framing();

@@ -112,11 +112,12 @@ module block_control #(
   assign last_row_allowed = ~bank_busy[~port_half]
                           | (running[~port_half] & ~|lane_result_valid & (cycles_left <= ADMIT_CYCLES));
 
-  // Report idle when nothing is received, processed or waiting to be sent
+  // Report idle when nothing is received, processed or waiting to be sent. A block counts
+  // as received from the edge at which its first beat is transferred.
   always_ff @(posedge clk)
     if (rst)
       idle <= 1'b1;
     else
-      idle <= input_idle & ~|bank_busy & ranking_ready;
+      idle <= input_idle & ~block_begin & ~|bank_busy & ranking_ready;
 
 endmodule
