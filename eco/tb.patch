@@ -96,7 +96,7 @@ diff --git a/tb/rdo_ranker_tb.sv b/tb/rdo_ranker_tb.sv
    localparam int IDLE_RISE_LIMIT = 256;
  
    bit watching = 0;
-@@ -2038,6 +2063,585 @@
+@@ -2038,6 +2063,583 @@
      wait_drain(8000, "block after the aborted block");
      expect_status(1, 0, 0, "end of aborts run");
      expect_block_count("end of aborts run");
@@ -418,23 +418,21 @@ diff --git a/tb/rdo_ranker_tb.sv b/tb/rdo_ranker_tb.sv
 +    expect_register(ADDR_CONTROL, control_end, what);
 +    expect_discards(what);
 +
-+    // HOLD is set at D+1, but IDLE has no stated edge, so a protected write at D+2 may go either way
++    // HOLD is set and IDLE rises at D+1, so a protected write is refused up to D+1 and taken at D+2
 +    if (kind == PROTECTED) begin
 +      reg_read_word(word_address(word), after);
 +      reg_read_word(ADDR_STATUS, data);
 +      if (offset < 2 && (after != held || !data[WRITE_REFUSED]))
 +        fail($sformatf("%s: TABLE word %0d 0x%08h, STATUS 0x%08h, expected refused with 0x%08h", what, word - 4, after,
 +                       data, held));
-+      else if (offset == 2 && !(after == held && data[WRITE_REFUSED]) && !(after == wdata && !data[WRITE_REFUSED]))
-+        fail($sformatf("%s: TABLE word %0d 0x%08h with STATUS 0x%08h", what, word - 4, after, data));
++      else if (offset == 2 && (after != wdata || data[WRITE_REFUSED]))
++        fail($sformatf("%s: TABLE word %0d 0x%08h, STATUS 0x%08h, expected taken with 0x%08h", what, word - 4, after,
++                       data, wdata));
 +      if (data[FRAME_ERROR] !== 1'b1)
 +        fail($sformatf("%s: STATUS 0x%08h, FRAME_ERROR not set", what, data));
 +      if (after != held) begin
-+        note($sformatf("%s: write taken with HOLD set and IDLE high", what));
 +        wait_idle("restoring the table");
 +        reg_write_word(word_address(word), held);
-+      end else if (offset == 2) begin
-+        note($sformatf("%s: write refused, IDLE still low", what));
 +      end
 +      check_word(word, what);
 +    end else begin
@@ -682,7 +680,7 @@ diff --git a/tb/rdo_ranker_tb.sv b/tb/rdo_ranker_tb.sv
    endtask
  
    // lane_results: tied final states with results held in the lanes, and a rate subtraction that wraps
-@@ -2106,6 +2710,7 @@
+@@ -2106,6 +2708,7 @@
        "reset_sweep": run_reset_sweep();
        "table_load": run_table_load();
        "framing": run_framing();
