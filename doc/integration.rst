@@ -275,28 +275,21 @@ folder.
 Reset
 -----
 
-Both reset pins are asynchronous and active low. Each passes through a
-two-stage synchronizer in its own clock domain and then acts synchronously.
-
-============== ========================= ==================================================
-Reset          Minimum length            What it clears
-============== ========================= ==================================================
-``rst_core_n`` 32 ``clk_core`` cycles    All core state, blocks in flight and rankings not yet sent. ``HOLD`` is set, ``STATUS`` is cleared and ``BLOCKS`` is 0. Protected registers keep their values.
-``rst_reg_n``  8 ``clk_reg`` cycles      The register port. ``reg_ack`` falls, and a request that has not been acknowledged is abandoned.
-============== ========================= ==================================================
+Both reset pins are asynchronous and active low. Their minimum lengths and
+what each clears are in the interface page (*Interface*, section *Resets*).
 
 To start the block:
 
 1. Hold ``scan_en`` and ``test_mode`` at 0.
-2. Run both clocks. They must run while either reset is low.
+2. Run both clocks.
 3. Pull both resets low for at least their minimum lengths, then release them.
-   ``in_ready`` is low from the third ``clk_core`` rising edge after
-   ``rst_core_n`` falls until at least the third after it rises.
+   At power-up, ``rst_reg_n`` must fall at least four ``clk_reg`` cycles
+   before ``rst_core_n`` rises, because until its own reset the register
+   domain can hold a request from its start state. ``in_ready`` is low from
+   the third ``clk_core`` rising edge after ``rst_core_n`` falls until at
+   least the third after it rises.
 4. Load the slice parameters as below. The reset sets ``HOLD``, so the first
    block waits until you clear it.
-
-The 32-cycle minimum of ``rst_core_n`` covers its synchronizer and the longest
-register handshake that can be in flight across the clocks.
 
 Programming
 -----------

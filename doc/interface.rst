@@ -6,6 +6,7 @@ release 3.0, 850 MHz up to release 2.1) runs the prediction input, the
 ranking output and all processing. The register clock ``clk_reg`` (250 MHz)
 is asynchronous to it and runs the register port. All
 inputs are sampled and all outputs change on the rising edge of their clock.
+Both clocks must run at all times. The block does not support a stopped clock.
 
 Ports
 -----
@@ -42,8 +43,9 @@ Prediction and source input
 ---------------------------
 
 A beat is transferred in every ``clk_core`` cycle in which ``in_valid`` and
-``in_ready`` are both high. While ``in_valid`` is high, ``in_data`` and
-``in_last`` must hold their values until the beat is transferred.
+``in_ready`` are both high. Once ``in_valid`` is high, ``in_valid``,
+``in_data`` and ``in_last`` must hold their values until the beat is
+transferred or ``rst_core_n`` falls.
 ``in_data[16 i + 15 : 16 i]`` is sample ``i`` of the beat (``i`` from 0 to 7),
 and a beat carries eight horizontally adjacent samples.
 
@@ -77,9 +79,11 @@ there, and then later. A beat waits in the input registers while the transform
 chain reads the input memories, and for a cycle behind a source beat, which
 takes two writes. The edge at which the last beat leaves is the block's drain
 edge, called edge D below. The block sets ``FRAME_ERROR``, and is counted in
-``DISCARDS``, at edge D+1. A block that ends within its 32 source beats, and
-whose first beat finds ``IDLE`` high, never waits, so its edge D is the edge
-after its last beat.
+``DISCARDS``, at edge D+1. ``in_ready`` is low in the cycle after the edge at
+which a discarded block's last beat is transferred. A block that ends within
+its 32 source beats, and whose first beat is transferred while no other block
+is partly received, being processed or waiting to be sent, never waits, so its
+edge D is the edge after its last beat.
 
 ``in_ready`` can be low in any cycle. It is always low in these cases:
 
@@ -89,7 +93,7 @@ after its last beat.
 * at every source beat that follows another source beat in the previous
   cycle, since the source memory takes a 128-bit beat as two 64-bit writes
   (source beats are accepted at most every second cycle);
-* at beat 540 (admission control, below).
+* at beat 540 while admission control holds it (below).
 
 ``in_ready`` is a register, computed at each edge from the state before it. At
 a first beat it therefore falls at the edge after the one that sets ``HOLD``,
@@ -147,9 +151,10 @@ The register port is a four-phase handshake on ``clk_reg``:
 4. The block drops ``reg_ack``. The host may raise the next request in the
    cycle after it sees ``reg_ack`` low.
 
-An access takes six ``clk_reg`` cycles from the request to the acknowledge,
-because the request and the acknowledge each cross a two-stage synchronizer.
-``reg_ack`` falls two cycles after ``reg_req`` falls.
+``reg_ack`` rises at the sixth ``clk_reg`` rising edge that samples
+``reg_req`` high, because the request and the acknowledge each cross a
+two-stage synchronizer. It falls at the second edge that samples ``reg_req``
+low.
 Once ``reg_ack`` is high it stays high until ``reg_req`` falls, even if the
 core is reset meanwhile.
 
@@ -162,8 +167,9 @@ as it was before its access edge, and a write takes effect at it.
 Registers
 ---------
 
-Addresses are word addresses. Reads of unmapped addresses return 0, and
-writes to them are acknowledged and ignored.
+Addresses are word addresses. Bits above a register's field read 0, and
+writes to them are ignored. Reads of unmapped addresses return 0, and writes
+to them are acknowledged and ignored.
 
 ============  ================  ======  =====  ============================================
 Address       Name              Access  Reset  Function
@@ -173,12 +179,12 @@ Address       Name              Access  Reset  Function
 0x002         ``STEP``          RW, P   --     Bits 11:0, quantizer step
 0x003         ``RECIP``         RW, P   --     Bits 16:0, reciprocal of the step
 0x004         ``ESCAPE``        RW, P   --     Bits 15:0, λ-weighted rate of one escape bin
-0x005         ``BLOCKS``        RO      0      Number of rankings sent, wraps at 2**32
+0x005         ``BLOCKS``        RO      0      Number of rankings sent, counted at the edge after the one at which a ranking's last beat is transferred. Wraps at 2**32
 0x006         ``DISCARDS``      RO      0      Bits 15:0, number of blocks discarded for their framing, holds at 65,535
 0x100-0x13B   ``TABLE[i]``      RW, P   --     Bits 15:0, rate table entry ``i = 30 q + 6 c + b``
 ============  ================  ======  =====  ============================================
 
-``CONTROL`` bits (bits 31:2 read 0, and writes to them are ignored):
+``CONTROL`` bits:
 
 =====  ==================  =====  ====================================================
 Bit    Name                Reset  Function
@@ -195,7 +201,7 @@ bit 1 at 0 sees no change in release 3.1.
 =====  ==================  ====================================================
 Bit    Name                Function
 =====  ==================  ====================================================
-0      ``IDLE``            No block is partly received, being processed, or waiting to be sent
+0      ``IDLE``            No block is partly received, being processed, or waiting to be sent. Falls at the edge at which a block's first beat is transferred. Once nothing else is in flight, rises at the edge after the one at which a ranking's last beat is transferred, or at edge D+1 of a discarded block
 1      ``WRITE_REFUSED``   Sticky. A write to a protected register was refused. Write 1 to clear
 2      ``FRAME_ERROR``     Sticky. A block was discarded for its framing. Write 1 to clear
 =====  ==================  ====================================================
@@ -204,7 +210,7 @@ Bit    Name                Function
 early, and a block whose 544th beat has ``in_last`` low. Each such block counts
 once, whether or not ``FRAME_ERROR`` was already set, and writing 1 to clear
 ``FRAME_ERROR`` leaves the count as it is. The count stops at 65,535 and stays
-there until the next core reset. Bits 31:16 read 0. A write to ``DISCARDS`` is
+there until the next core reset. A write to ``DISCARDS`` is
 acknowledged and ignored, like a write to ``BLOCKS``, and does not set
 ``WRITE_REFUSED``. Release 2.0 reads 0 at this address.
 
@@ -213,8 +219,8 @@ block is counted at the access edge of a read of ``DISCARDS``, the read returns
 the count before that block, and the next read returns it. A block counted at the access edge of a write of 1 that clears
 ``FRAME_ERROR`` leaves ``FRAME_ERROR`` set.
 
-Registers marked P are protected. A write to them takes effect only while
-``HOLD`` is set and ``IDLE`` is high. Otherwise the write is acknowledged as
+Registers marked P are protected. A write to them takes effect only if
+``HOLD`` is set and ``IDLE`` is high before its access edge. Otherwise the write is acknowledged as
 usual, changes nothing, and sets ``WRITE_REFUSED``. Protected registers are
 not reset, and their contents are undefined until the host writes them. Reads
 of them are always allowed, and a ``TABLE`` read returns lane 0's copy.
@@ -245,9 +251,8 @@ No earlier beat waiting               T+1           D+1 or D+2
 Waiting behind an earlier beat        T+2 or later  D, D+1 or D+2
 ====================================  ============  ==================================
 
-In both cases ``in_ready`` is low in the cycle after edge T, so the first beat
-comes at edge T+2 at the earliest, and not before edge D when the last beat
-waits. Any other reason for a low ``in_ready``
+The first beat therefore comes at edge T+2 at the earliest, and not before
+edge D when the last beat waits. Any other reason for a low ``in_ready``
 (see Prediction and source input) takes edges out of the window. From edge D+2
 on, ``in_ready`` stays low at a first beat until ``HOLD`` is cleared. A block
 whose first beat is transferred within the window is completed and ranked,
@@ -277,8 +282,7 @@ Resets
 ------
 
 Both reset pins are asynchronous. Each passes through a two-stage reset
-synchronizer in its own clock domain, and then acts synchronously. Both clocks
-must run while either reset is low.
+synchronizer in its own clock domain, and then acts synchronously.
 
 ================  ============================  ==============================================
 Reset             Minimum length                What it clears
@@ -286,6 +290,10 @@ Reset             Minimum length                What it clears
 ``rst_core_n``    32 ``clk_core`` cycles        All core state: blocks in flight and rankings not yet sent are dropped, ``HOLD`` is set, ``STOP_ON_ERROR`` and ``STATUS`` are cleared, ``BLOCKS`` and ``DISCARDS`` are 0. Protected registers keep their values.
 ``rst_reg_n``     8 ``clk_reg`` cycles          The register port: ``reg_ack`` falls, and a request that has not been acknowledged is abandoned
 ================  ============================  ==============================================
+
+At power-up, ``rst_reg_n`` must fall at least four ``clk_reg`` cycles before
+``rst_core_n`` rises, because until its own reset the register domain can hold
+a request from its start state.
 
 A reset of one domain alone has these effects on the other:
 
@@ -305,7 +313,8 @@ A reset of one domain alone has these effects on the other:
   core keeps working and blocks are not affected, ``CONTROL`` (``HOLD`` and
   ``STOP_ON_ERROR``) keeps its value, and ``BLOCKS`` and ``DISCARDS`` keep
   counting. A request that is high when the reset ends is taken as a new
-  request.
+  request. The port takes requests again from the third ``clk_reg`` rising
+  edge after the pin rises.
 
 The 32-cycle minimum of ``rst_core_n`` covers the reset synchronizer and the
 longest crossing of a register handshake in flight (the acknowledge crossing
