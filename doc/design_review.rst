@@ -732,3 +732,9 @@ eco31-1 on the base trial sp-2 (``runs/spares_1.rst``).
      - The specification gives the measured figures.
      - Text.
      - Done (text)
+   * - D1
+     - A protected write whose access edge follows the edge of a first beat was taken, and the block in flight was ranked with the new value, because the ``idle`` register was loaded from state before the edge and fell one edge after the first beat. Under ``STOP_ON_ERROR`` a discard sets ``HOLD`` with no access, so the next block's first beat at D+1 and a write at D+2 meet.
+     - Serious
+     - ``block_control`` also loads ``idle`` with ``~block_begin``, so ``IDLE`` falls at the first beat's edge; the interface states both edges of ``IDLE``.
+     - ``eco/tb.patch``: a one-beat discard, the next first beat at T+2, and a write to ``STEP`` at each edge T+1 to T+5; the collision case at D+2 requires the write taken.
+     - Passed on the patched copy; before the fix the ``stop_on_error`` run failed at T+3 with 7 errors

@@ -1050,7 +1050,9 @@ Metal-only ECO (release 3.1)
 Release 3.1 is released as an ECO on the base layout with spares: ``CONTROL``
 bit 1 ``STOP_ON_ERROR`` (see the interface, "Stopping on a framing error"),
 made in metal on the base's final database. The base is release 3.0's RTL,
-function and period with the spares, signed off under
+function and period with the spares, except that ``IDLE`` falls at the edge at
+which a block's first beat is transferred (``rtl/block_control.sv``), signed
+off under
 ``signoff/rdo_ranker.toml``; the ECO is signed off under
 ``signoff/rdo_ranker_eco.toml``, and its layout is the released block.
 
