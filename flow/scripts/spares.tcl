@@ -82,6 +82,7 @@ foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+set region_keep_outs $keep_outs
 set macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -174,9 +175,9 @@ proc free_spans {y} {
   return $spans
 }
 
-# Find the legal place nearest a node whose group centre lies within reach of it
-proc group_place {x y} {
-  set reach [dbu $::spare_reach]
+# Find the legal place nearest a point whose group centre lies within reach of it
+proc group_place {x y {reach_um ""}} {
+  set reach [dbu [expr {$reach_um eq "" ? $::spare_reach : $reach_um}]]
   set half [expr {$::group_width / 2}]
   set best {}
   set best_distance [expr {$reach + 1}]
@@ -212,6 +213,7 @@ set step [expr {int(round($spare_pitch / $spare_dense_pitch + 1e-6))}]
 set first_i [expr {-int(floor(($origin_x - [um [$core xMin]]) / $spare_dense_pitch + 1e-6))}]
 set first_j [expr {-int(floor(($origin_y - [um [$core yMin]]) / $spare_dense_pitch + 1e-6))}]
 set dense_nodes [dict create]
+set dense_members [dict create]
 foreach unit {u_regs u_control u_input} {
   if {![llength [dict get $unit_registers $unit]]} {
     error "no registers found for the spare area of $unit"
@@ -223,6 +225,8 @@ foreach unit {u_regs u_control u_input} {
     if {![dict exists $dense_nodes [list $i $j]]} {
       dict set dense_nodes [list $i $j] $unit
     }
+    dict lappend dense_members [list $i $j] [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 }
 set nodes {}
@@ -239,13 +243,29 @@ for {set j $first_j} {$origin_y + $j * $spare_dense_pitch <= [um [$core yMax]]} 
 }
 
 # Place each group at its node, or leave the node out when no legal place lies within
-# reach (inside an SRAM, a lane region or the notch)
+# reach (inside an SRAM, a lane region or the notch). A dense node without a place
+# takes its group at the legal place nearest the centre of its registers, within one
+# dense pitch and outside the lane regions only, because the placer can put a control
+# register in the channel between two SRAMs, where the keep-outs leave no room.
 set group_boxes {}
 set groups {}
 set skipped {}
+set moved_dense {}
 foreach node $nodes {
   lassign $node i j x y class area
   set place [group_place [dbu $x] [dbu $y]]
+  if {![llength $place] && $class eq "dense"} {
+    set members [dict get $dense_members [list $i $j]]
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / [llength $members]}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    set macro_keep_outs $keep_outs
+    set keep_outs $region_keep_outs
+    set place [group_place $centre_x $centre_y $spare_dense_pitch]
+    set keep_outs $macro_keep_outs
+    if {[llength $place]} {
+      lappend moved_dense "([format %.2f $x], [format %.2f $y])"
+    }
+  }
   if {![llength $place]} {
     lappend skipped "([format %.2f $x], [format %.2f $y])"
     continue
@@ -255,6 +275,7 @@ foreach node $nodes {
   lappend groups [list {*}$node $left $row_y]
 }
 puts "Spare nodes left out, no legal place within $spare_reach um: [llength $skipped] [join $skipped]"
+puts "Dense spare nodes placed at their registers: [llength $moved_dense] [join $moved_dense]"
 
 # Make each group's cells and tie nets, fixed where they stand
 set clock_core [[$block findBTerm clk_core] getNet]
