@@ -504,6 +504,14 @@ buffer moves the registers about 17 ps later at SS. Every path out of them
 had at least +142 ps of setup, and their data inputs at least +110 ps of
 hold at FF; their scan inputs had +15 ps at FF and take hold cells instead.
 
+From release 3.1 each product register is also placed on the gate that
+drives its D pin before detailed placement (``flow/scripts/place_detail.tcl``).
+Global placement had put lane 1's registers beside their loads, 86 um east
+of the multiplier, and the last gate's 17.9 fF cost about 70 ps at SS on the
+stage that already binds. The wire now lies on the output side, whose paths
+had over +180 ps at placement (+180.9 ps in lane 0, +238.5 ps in lane 1,
+commit a3c392e's netlist, before repair).
+
 Each SRAM macro is clocked through its own clock gate, which is a sink of
 the core tree. The tree builder skips the one-sink net behind the gate, and
 the gates sit up to 100 um from their macros, so each macro clock pin gets a
@@ -929,8 +937,12 @@ row of nodes runs along the south edge, under the coefficient banks, where
 part of the register unit stands. A node joins the dense grid when a
 register of those units lies within its square of 15 um. Each group stands
 at the legal place nearest its node, row- and site-aligned, with its centre
-at most 7.5 um from the node; a node with no such place is left out. A group
-never stands on:
+at most 7.5 um from the node. A regular node with no such place is left out. A
+dense node with none takes its group at the legal place nearest the centre of
+its registers, within 15 um, with the lane regions as the only keep-out,
+because global placement can put a framing register in the residual channel
+(``u_input.source_phase`` at (39.4, 162.4) um on commit a3c392e's netlist).
+Otherwise a group never stands on:
 
 * an SRAM or its halo, or the notch (they have no rows);
 * a lane region, which keeps other cells out;
