@@ -33,6 +33,10 @@ its routing to the block and swaps the views:
   and ignored writes, so software that leaves the bit at 0 sees no change.
   With the bit set, a discarded block sets ``HOLD``, and the host must clear
   ``HOLD`` to go on (*Interface*, section *Stopping on a framing error*).
+* ``IDLE`` falls at the edge at which a block's first beat is transferred,
+  one edge earlier than in release 3.0, so a protected write whose access
+  edge follows that beat is refused. Software that waits for ``IDLE`` with
+  ``HOLD`` set before it writes the slice sees no change.
 * ``make lef-pins`` finds the ECO's abstract equal to release 2.0's in its
   outline and every pin. The obstructions differ, since the cells inside
   moved and the spares were added.
@@ -41,14 +45,15 @@ its routing to the block and swaps the views:
   the netlist, GDS, SPEF, constraints and the Liberty views at SS and FF
   from ``build/eco/views/``. The port budgets and the period are release
   3.0's.
-* The spares add 714 cells (42 groups) and about 0.3 mW of clock power at
-  925 MHz, and their leakage is under 0.1% at TT (trial sp-2; the release
-  run's figures will stand here).
+* The spares add 731 cells (43 groups, run r31-c's placement) and about
+  0.3 mW of clock power at 925 MHz, and their leakage is under 0.1% at TT
+  (trial sp-2, 714 cells in 42 groups; the release run's figures will stand
+  here).
 
 Metal-only fixes on this base
 -----------------------------
 
-The base layers of release 3.1 carry 42 spare groups, each of two scan flops
+The base layers of release 3.1 carry 43 spare groups, each of two scan flops
 and 13 gates with their own ties (specification, *Spare cells (release
 3.1)*). Release 3.1's own fix used nine cells of one group beside the
 register unit. A later fix is made the same way, on the released ECO's

@@ -60,6 +60,9 @@ sp-1        tree        7c694e8 (af)  +4.7      0         -80.9    not run   not
 ps-1        tree        82415e9 (af)  -23.9     -84       -60.7    not run   not run  not kept  ``spares_1.rst``
 sp-2        sign-off    7c694e8 (ag)  +29.3     0         +4.0     0         0 (d)    115,126   ``spares_1.rst``
 eco31-1     sign-off    9cc9771 (ag)  +29.3     0         +4.0     0         0 (d)    115,126   ``spares_1.rst``
+r31-a       global rt.  a3c392e (ah)  -69.0     -595      -2.1     0         not run  not kept  ``release31_runs.rst``
+r31-b       placement   570931b (ah)  not run   not run   not run  not run   not run  not kept  ``release31_runs.rst``
+r31-c       global rt.  4db2325 (ah)  +4.1      0         +2.5     0         not run  not kept  ``release31_runs.rst``
 ==========  ==========  ============  ========  ========  =======  ========  =======  ========  ===================
 
 (a) With the lane and transform files as they stood in the working tree during
@@ -171,3 +174,8 @@ routes), 4 threads. sp-1 ran with the working tree that led to commit
 routing threads, and the metal-only ECO on its final database at commit
 9cc9771, each judged by ``signoff run`` without ``--release``; the ECO's
 record item failed on release 2.1's rows (``spares_1.rst``). Cells with taps.
+(ah) Release runs of release 3.1 from fresh clones with an empty ``build/``,
+``make signoff SIGNOFF_FLAGS=--record ROUTE_THREADS=12``, each stopped before
+sign-off: the flow's own figures after global routing (r31-a, r31-c); r31-b
+stopped when the floorplan check failed on CI's placed database of the same
+commit.

@@ -56,28 +56,48 @@ lock item against the current lock, and releases before 2.1 have no
 
 ## Release 3.1 (in progress)
 
-Release 3.1 puts 42 spare groups (714 cells) into the base layers of the
-925 MHz layout and proves them with a metal-only ECO that adds `CONTROL`
-bit 1 `STOP_ON_ERROR` (interface, "Stopping on a framing error"). `make
-signoff` builds the base (release 3.0's RTL with the spares, signed off
-under `signoff/rdo_ranker.toml`) and the ECO on the base's final database
-(`signoff/rdo_ranker_eco.toml`), whose layout is the released block. The
-RTL and testbench changes are `eco/rtl.patch` and `eco/tb.patch`, applied
-to a copy; `rtl/` and `tb/` are release 3.0's. The specification's sections
-"Spare cells (release 3.1)" and "Metal-only ECO (release 3.1)" give the
-spares and the ECO's stages.
+Release 3.1 puts spare groups (43 groups, 731 cells on the current netlist)
+into the base layers of the 925 MHz layout and proves them with a metal-only
+ECO that adds `CONTROL` bit 1 `STOP_ON_ERROR` (interface, "Stopping on a
+framing error"). `make signoff` builds the base (release 3.0's RTL with the
+spares, signed off under `signoff/rdo_ranker.toml`) and the ECO on the
+base's final database (`signoff/rdo_ranker_eco.toml`), whose layout is the
+released block. The ECO's RTL and testbench changes are `eco/rtl.patch` and
+`eco/tb.patch`, applied to a copy. The specification's sections "Spare
+cells (release 3.1)" and "Metal-only ECO (release 3.1)" give the spares and
+the ECO's stages.
 
-Release 3.1 is not signed off yet: its release run has not been made. In
-trials sp-2 and eco31-1 (`runs/spares_1.rst`, commits 7c694e8 and 9cc9771,
-`signoff run` without `--release`), the base gave SIGNOFF PASS with 28
-checks passed (setup +29.3 ps at SS, hold +4.0 ps at FF, port skew 38.0 ps,
-3,150 hold cells or 2.87%, 60.72 mW), and the ECO passed every check but the
-record, whose `rdo_ranker_eco` rows in `runs/signoff.csv` are still release
-2.1's: `frozen` kept the base layers, the tree, pins, pin order and outline
-and every shape on M6 to M9 and V5 to V8, with 0 cells added, removed,
-moved or resized and 18 nets routed again (the goal allows 36), and `equiv`
-proved the mapped spares against the patched RTL's synthesis. Every own
-check of the base passed on sp-2.
+The base differs from release 3.0's RTL in one place: `IDLE` falls at the
+edge at which a block's first beat is transferred (`rtl/block_control.sv`,
+commit a3c392e). Before, it fell one edge later, so under `STOP_ON_ERROR` a
+protected write at the edge after the next block's first beat was taken and
+the block was ranked with the new value. The patched bench's
+`protected_after_first_beat` case (a write to `STEP` at each edge T+1 to T+5
+of a one-beat discard) failed at T+3 with 7 errors on the RTL before the
+change and passes after it. The locked bench passes 16 of 16 on the changed
+base.
+
+Release 3.1 is not signed off. The `IDLE` change moved the base's placement,
+and three release runs from fresh clones were stopped before sign-off
+(`runs/release31_runs.rst`): r31-a (a3c392e) left lane 1's step product
+registers 86 um from their multiplier, at -69.0 ps on the global routes;
+r31-b (570931b) failed the floorplan check with a framing register in the
+residual channel; r31-c (4db2325), with both fixed, reached +4.1 ps setup
+and +2.5 ps hold on the global routes and was stopped in detailed routing at
+the end of the session, since on this machine the whole target takes about
+6 to 7 hours. The figures below for release 3.1 are still the trials' on the
+netlist before the `IDLE` change.
+
+In trials sp-2 and eco31-1 (`runs/spares_1.rst`, commits 7c694e8 and
+9cc9771, `signoff run` without `--release`), the base gave SIGNOFF PASS with
+28 checks passed (setup +29.3 ps at SS, hold +4.0 ps at FF, port skew
+38.0 ps, 3,150 hold cells or 2.87%, 60.72 mW), and the ECO passed every
+check but the record, whose `rdo_ranker_eco` rows in `runs/signoff.csv` are
+still release 2.1's: `frozen` kept the base layers, the tree, pins, pin order
+and outline and every shape on M6 to M9 and V5 to V8, with 0 cells added,
+removed, moved or resized and 18 nets routed again (the goal allows 36), and
+`equiv` proved the mapped spares against the patched RTL's synthesis. Every
+own check of the base passed on sp-2.
 
 ## Targets and results
 
@@ -235,6 +255,20 @@ are the project's own and read the platform files where they lie.
 * Sign-off's mutant draws (the default and three other seeds) put no mutant
   on the ECO's new logic; the patched bench's checks of it were seen to fail
   on release 3.0's RTL (122 checks), not on a mutant.
+* The patched bench's case for a protected write after a first beat runs on
+  the bench's typical slice (`STEP` 32, `RECIP` 2,048) with a write of 4,000,
+  not on the slice of the report that found the fault (`STEP` 40, `RECIP`
+  1,638), because the bench's slices and expected rankings are locked cases.
+* The step product registers now stand at their multiplier's last gates, and
+  their output nets run up to about 90 um to their loads. At placement,
+  before repair, those paths had +180.9 ps (lane 0) and +238.5 ps (lane 1);
+  they have not been timed on a routed layout yet.
+* One spare group (group 35 in r31-c's placement) stands in the residual
+  channel between the prediction memories, beside the framing register
+  that it serves, where the other groups keep out to leave room for the
+  read buses. Its effect on routing there has not been measured.
+* The power-up order of the resets (interface, "Resets") is a stated limit
+  on the chip, not a check: no test drives the resets in the wrong order.
 * Sign-off allows twelve bench runs, so the patched bench's
   `STOP_ON_ERROR` checks run inside the `aborts` run (229 us of the 300 us
   watchdog), not in a run of their own.
