@@ -259,6 +259,9 @@ are the project's own and read the platform files where they lie.
   the bench's typical slice (`STEP` 32, `RECIP` 2,048) with a write of 4,000,
   not on the slice of the report that found the fault (`STEP` 40, `RECIP`
   1,638), because the bench's slices and expected rankings are locked cases.
+* The `IDLE` change and its bench case were written together, from the
+  fault report's input, not by separate authors as the rest of the patched
+  bench was.
 * The step product registers now stand at their multiplier's last gates, and
   their output nets run up to about 90 um to their loads. At placement,
   before repair, those paths had +180.9 ps (lane 0) and +238.5 ps (lane 1);
