@@ -116,11 +116,11 @@ paths are lane 1's step product multiplier (+20.2 ps into
 and the ranking unit's output registers (+20.7 ps), against +18.7 ps in
 release-7's flow (trial g30-3) on the same measure.
 
-Detailed routing started at 22:07 with 21,347 violations after the first
-iteration (release-7: 21,545) and had reached 60% of its second iteration
-after 27 minutes of it, at 37.4 GB. Each iteration took about 45 minutes,
-against under 10 in release-7, whose eight iterations took 3,453 s in all.
-STOPPED_LINE
+Detailed routing started at 22:07. Its first two iterations left 21,347 and
+2,500 violations (release-7: 21,545 and 2,330), each in about 45 minutes
+(the second: 8 h 30 min of CPU time in 45 min 42 s, a peak of 38.8 GB),
+where release-7's eight iterations took 3,453 s in all. The run was stopped
+at 23:46, in the third iteration.
 
 Not run
 -------
