@@ -205,9 +205,10 @@ their cover). Run records are under `runs/`.
 | `make model`, `make cases` | Reference model tests; regenerates the bench inputs in `tests/cases/` |
 
 The test command that CI runs is `make test`; its 20 steps run side by side
-and took 619 s on a fresh clone of commit 68e15fc with an empty `HOME` (641 s
-on commit 9cc9771, beside the routing stages of trial sp-2; release 3.0's 19
-steps took 622 s on commit 60380da). The ECO's function checks (`eco_function`, 617 s) are the longest
+and took 994 s on a fresh clone of commit f9bbebe with an empty `HOME`, on a
+machine whose flow stages ran 1.3 to 2.3 times as long as before (619 s on
+commit 68e15fc on the earlier machine; release 3.0's 19 steps took 622 s on
+commit 60380da). The ECO's function checks (`eco_function`, 956 s) are the longest
 step. Detailed
 routing peaked at 39 GB of memory at 12 threads (`ROUTE_THREADS`) in
 release-5, and the ECO's routing at 37 GB, for 21 minutes of routing in an
