@@ -25,31 +25,19 @@ cases:
 signoff-function:
 	$(SIGNOFF) run signoff/rdo_ranker.toml --only lock,design,bench
 
-# Full sign-off from a clean checkout: the base's flow to GDS and the hand-off views,
-# then the sign-off command on the base beside the metal-only ECO's stages and views, then
-# the sign-off command on the ECO beside the base's own checks, then the ECO's own checks.
-# The two sign-off runs follow one another, since each writes runs/signoff.csv under
-# --record. Every part runs, and the target fails if any of them failed. SIGNOFF_FLAGS
-# passes flags to both sign-off runs: --release for the release bars, or --record to renew
-# runs/signoff.csv (the command refuses the two together).
+# Full sign-off from a clean checkout: the base's flow to GDS and sign-off's extraction,
+# then scripts/signoff_all.sh: the sign-off command on the base at once, the metal-only
+# ECO's stages and then its sign-off beside the base's, and the hand-off views and own
+# checks of both while the two runs go on. Under --record the two runs each write
+# runs/signoff.csv, so the ECO's follows the base's. Every part runs, and the target fails
+# if any of them failed. SIGNOFF_FLAGS passes flags to both sign-off runs: --release for
+# the release bars, or --record to renew runs/signoff.csv (the command refuses the two
+# together).
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 4
-signoff: gds views build/flow/final_spef/parasitics/TT.spef
-	@failed=0; \
-	$(SIGNOFF) run signoff/rdo_ranker.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > build/signoff_base.log 2>&1 & \
-	base=$$!; \
-	$(MAKE) --no-print-directory eco-synth eco-views || failed=1; \
-	wait $$base || failed=1; \
-	echo "=== base: sign-off"; cat build/signoff_base.log; \
-	$(SIGNOFF) run signoff/rdo_ranker_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > build/signoff_eco.log 2>&1 & \
-	eco=$$!; \
-	echo "=== base: own checks"; \
-	$(MAKE) --no-print-directory own-checks || failed=1; \
-	wait $$eco || failed=1; \
-	echo "=== ECO: sign-off"; cat build/signoff_eco.log; \
-	echo "=== ECO: own checks"; \
-	$(MAKE) --no-print-directory eco-own-checks || failed=1; \
-	exit $$failed
+signoff: gds build/flow/final_spef/parasitics/TT.spef
+	@MAKE="$(MAKE)" SIGNOFF="$(SIGNOFF)" SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" SIGNOFF_JOBS="$(SIGNOFF_JOBS)" \
+	  bash scripts/signoff_all.sh
 
 # Checks that the sign-off command does not make
 own-checks: gds
@@ -68,3 +56,21 @@ include flow/views.mk
 include tests/bench.mk
 include formal/formal.mk
 include eco/eco.mk
+
+# The body of make signoff against stub commands, and the bad case: a copy of it that
+# starts the ECO's sign-off beside the base's under --record too, which the test must reject
+.PHONY: signoff-order-test signoff-order-test-bad
+signoff-order-test:
+	bash tests/signoff_all_test.sh
+signoff-order-test-bad:
+	@mkdir -p build/signoff_order_bad
+	@sed 's/\[ "\$$flag" = "--record" \] && record=1/: record stays 0/' scripts/signoff_all.sh \
+	  > build/signoff_order_bad/signoff_all.sh
+	@! grep -q 'record=1' build/signoff_order_bad/signoff_all.sh || { echo "the bad copy still reads --record"; exit 1; }
+	@if SIGNOFF_ALL_SCRIPT=build/signoff_order_bad/signoff_all.sh bash tests/signoff_all_test.sh \
+	    > build/signoff_order_bad/result.txt 2>&1; then \
+	  cat build/signoff_order_bad/result.txt; echo "the test passed a script that ignores --record"; exit 1; fi
+	@cat build/signoff_order_bad/result.txt
+	@grep -q "^FAIL record: 'signoff rdo_ranker end' not before 'signoff rdo_ranker_eco --record start'" \
+	  build/signoff_order_bad/result.txt || { echo "the bad case failed for another reason"; exit 1; }
+	@echo "the order test rejects the script that ignores --record, as it should"

@@ -75,6 +75,8 @@ add_step mutant_proofs_bad_case "mutant_proofs" "make mutant-proofs-bad"
 add_step regs_bench "" "make regs-bench THREADS=2"
 add_step regs_bench_bad_case "" "make regs-bench-bad THREADS=2"
 add_step lef_pins_bad_case "" "make lef-pins-bad"
+add_step signoff_order "" "make signoff-order-test"
+add_step signoff_order_bad_case "" "make signoff-order-test-bad"
 
 # Take the netlist as the flow step left it. Without -o this make would rehash the
 # synthesis inputs at the same time as the floorplan step's make does.
