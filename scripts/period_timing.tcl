@@ -628,6 +628,63 @@ proc period::leakage {names} {
   }
 }
 
+# The step product registers of each lane (u_laneN.u_quant_candidates.step_product_n[*]):
+# the worst setup slack of the paths into their D pins and out of their Q pins, and the
+# routed length, fanout and slack of each output net, the longest five listed
+proc period::step_products {} {
+  section step_products "setup slack at $::period::corner into and out of the step product registers, and their output nets' routed length"
+  set found 0
+  foreach lane {u_lane0 u_lane1} {
+    set registers [get_cells -quiet $lane.u_quant_candidates.step_product_n*]
+    if {![llength $registers]} {
+      error "no step product registers in $lane"
+    }
+    set worst_d ""
+    set worst_q ""
+    set nets {}
+    foreach register $registers {
+      incr found
+      set d [$register find_pin D]
+      set q [$register find_pin QN]
+      if {$q eq "NULL"} {
+        set q [$register find_pin Q]
+      }
+      if {$d eq "NULL" || $q eq "NULL"} {
+        error "register [get_full_name $register] lacks a D or Q pin"
+      }
+      set slack [pin_slack $d max]
+      if {$slack ne "" && ($worst_d eq "" || $slack < [lindex $worst_d 0])} {
+        set worst_d [list $slack [get_full_name $d]]
+      }
+      set slack [pin_slack $q max]
+      if {$slack eq ""} {
+        error "no setup path out of [get_full_name $q]"
+      }
+      if {$worst_q eq "" || $slack < [lindex $worst_q 0]} {
+        set worst_q [list $slack [get_full_name $q]]
+      }
+      set net [get_full_name [get_nets -of_objects $q]]
+      set fanout [expr {[llength [get_pins -quiet -of_objects [get_nets -of_objects $q] -filter "direction==input"]]}]
+      lappend nets [list [net_length $net] $fanout $slack $net]
+    }
+    if {$worst_d eq ""} {
+      error "no setup path into the step product registers of $lane"
+    }
+    set nets [lsort -real -decreasing -index 0 $nets]
+    set total 0.0
+    foreach item $nets {
+      set total [expr {$total + [lindex $item 0]}]
+    }
+    line [format "%s: %d registers; into D worst %.2f ps at %s; out of Q worst %.2f ps at %s" $lane \
+      [llength $registers] [lindex $worst_d 0] [lindex $worst_d 1] [lindex $worst_q 0] [lindex $worst_q 1]]
+    line [format "  output nets: longest %.1f um, mean %.1f um" [lindex $nets 0 0] [expr {$total / [llength $nets]}]]
+    foreach item [lrange $nets 0 4] {
+      lassign $item length fanout slack net
+      line [format "  %7.1f um  fanout %2d  slack %8.2f ps  %s" $length $fanout $slack $net]
+    }
+  }
+}
+
 # The report, with the timer's own summary and worst paths in the session's log
 report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
@@ -655,6 +712,7 @@ if {$period::mode eq "func" && $period::corner eq "SS"} {
   period::endpoints_by_unit
   set period::names [period::cells_by_unit $period::placed $period::taps $period::slvt]
   period::worst_setup_paths 10
+  period::step_products
 } elseif {$period::mode eq "func"} {
   # The SS session's list starts with its count, which may be zero when every path
   # keeps the margin
