@@ -623,8 +623,11 @@ simulated the input unit with the patched register file in Icarus, timed
 release 3.0's final layout at 1,081 ps on sign-off's extraction, decoded the
 touched nets' wiring from release 3.0's final DEF, and queried trial sp-1's
 databases; it ran no ECO stage and no sign-off check (R1 to R8). The rows C1
-to C3 are release 3.0's open findings, carried. Status is as of trial
-eco31-1 on the base trial sp-2 (``runs/spares_1.rst``).
+to C3 are release 3.0's open findings, carried. Row D1 came later, from a
+fault report against the base's RTL, and run r31-e laid out the base with
+its fix (``runs/release31_runs.rst``). Status is as of trial eco31-1 on the
+base trial sp-2 (``runs/spares_1.rst``). Release 3.1 is not signed off, so
+no status here is a release run's.
 
 .. list-table::
    :header-rows: 1

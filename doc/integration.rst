@@ -45,10 +45,11 @@ its routing to the block and swaps the views:
   the netlist, GDS, SPEF, constraints and the Liberty views at SS and FF
   from ``build/eco/views/``. The port budgets and the period are release
   3.0's.
-* The spares add 731 cells (43 groups, run r31-c's placement) and about
-  0.3 mW of clock power at 925 MHz, and their leakage is under 0.1% at TT
-  (trial sp-2, 714 cells in 42 groups; the release run's figures will stand
-  here).
+* The spares add 731 cells in 43 groups (runs r31-c and r31-e, the same
+  placement) and about 0.3 mW of clock power at 925 MHz, and their leakage
+  is under 0.1% at TT (the specification's figures from trial sp-1, 714
+  cells in 42 groups). Release 3.1 is not signed off yet, so no release
+  run's power stands here.
 
 Metal-only fixes on this base
 -----------------------------

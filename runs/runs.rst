@@ -63,6 +63,8 @@ eco31-1     sign-off    9cc9771 (ag)  +29.3     0         +4.0     0         0 (
 r31-a       global rt.  a3c392e (ah)  -69.0     -595      -2.1     0         not run  not kept  ``release31_runs.rst``
 r31-b       placement   570931b (ah)  not run   not run   not run  not run   not run  not kept  ``release31_runs.rst``
 r31-c       global rt.  4db2325 (ah)  +4.1      0         +2.5     0         not run  not kept  ``release31_runs.rst``
+r31-d       global rt.  aa98e47 (ah)  +4.1      0         +2.5     0         not run  not kept  ``release31_runs.rst``
+r31-e       final       aa98e47 (ai)  +1.9      0         +4.7     0         not run  114,992   ``release31_runs.rst``
 ==========  ==========  ============  ========  ========  =======  ========  =======  ========  ===================
 
 (a) With the lane and transform files as they stood in the working tree during
@@ -176,6 +178,11 @@ routing threads, and the metal-only ECO on its final database at commit
 record item failed on release 2.1's rows (``spares_1.rst``). Cells with taps.
 (ah) Release runs of release 3.1 from fresh clones with an empty ``build/``,
 ``make signoff SIGNOFF_FLAGS=--record ROUTE_THREADS=12``, each stopped before
-sign-off: the flow's own figures after global routing (r31-a, r31-c); r31-b
-stopped when the floorplan check failed on CI's placed database of the same
-commit.
+sign-off: the flow's own figures after global routing (r31-a, r31-c, r31-d);
+r31-b stopped when the floorplan check failed on CI's placed database of the
+same commit, and r31-d in detailed routing when the machine was stopped.
+(ai) Release run of release 3.1 from a fresh clone of commit aa98e47 with an
+empty ``build/``, ``make signoff SIGNOFF_FLAGS=--record ROUTE_THREADS=12``,
+stopped by hand after the base's final layout and GDS. Timing from sign-off's
+record run on its build at commit 948a965 (``--only``, no DRC deck); cells
+with taps.

@@ -54,58 +54,52 @@ The lock now holds release 2.1's testbench, so an earlier commit fails the
 lock item against the current lock, and releases before 2.1 have no
 `DISCARDS` register for the new checks to read.
 
-## Release 3.1 (in progress)
+## Release 3.1 (not signed off)
 
-Release 3.1 puts spare groups (43 groups, 731 cells on the current netlist)
-into the base layers of the 925 MHz layout and proves them with a metal-only
-ECO that adds `CONTROL` bit 1 `STOP_ON_ERROR` (interface, "Stopping on a
-framing error"). `make signoff` builds the base (release 3.0's RTL with the
-spares, signed off under `signoff/rdo_ranker.toml`) and the ECO on the
-base's final database (`signoff/rdo_ranker_eco.toml`), whose layout is the
-released block. The ECO's RTL and testbench changes are `eco/rtl.patch` and
-`eco/tb.patch`, applied to a copy. The specification's sections "Spare
-cells (release 3.1)" and "Metal-only ECO (release 3.1)" give the spares and
-the ECO's stages.
+Release 3.1 is release 3.0 with spare cells in the base layers (43 groups,
+731 cells) and one fix made in metal on them, `CONTROL` bit 1
+`STOP_ON_ERROR` (interface, "Stopping on a framing error"). Its `IDLE` bit
+falls at the edge at which a block's first beat is transferred
+(`rtl/block_control.sv`), so a protected write whose access edge follows
+that beat is refused and the block is ranked with the slice it started
+under. `make signoff` builds the base (the RTL in `rtl/`, signed off under
+`signoff/rdo_ranker.toml`) and the ECO on the base's final database
+(`signoff/rdo_ranker_eco.toml`), whose layout is the released block. The
+ECO's RTL and testbench changes are `eco/rtl.patch` and `eco/tb.patch`,
+applied to a copy. The specification's sections "Spare cells (release 3.1)"
+and "Metal-only ECO (release 3.1)" give the spares and the ECO's stages.
+The change to `IDLE` is in the base's RTL, so it needs no ECO script or
+patch of its own.
 
-The base differs from release 3.0's RTL in one place: `IDLE` falls at the
-edge at which a block's first beat is transferred (`rtl/block_control.sv`,
-commit a3c392e). Before, it fell one edge later, so under `STOP_ON_ERROR` a
-protected write at the edge after the next block's first beat was taken and
-the block was ranked with the new value. The patched bench's
-`protected_after_first_beat` case (a write to `STEP` at each edge T+1 to T+5
-of a one-beat discard) failed at T+3 with 7 errors on the RTL before the
-change and passes after it. The locked bench passes 16 of 16 on the changed
-base.
+Release 3.1 is not signed off yet: no release run has reached the end of
+`make signoff`. On this machine the target takes longer than a session
+allows (detailed routing alone took 9,567 s in run r31-e, against 3,453 s
+in release-7), so run r31-e (commit aa98e47) was stopped after the base's
+final layout, and the ECO's stages ran by hand on its build. On that build,
+kept for the next session, `signoff run --record --only` wrote the figures
+of the base and of the ECO into `runs/signoff.csv` at commit 948a965, whose
+stage inputs equal aa98e47's (`runs/release31_runs.rst`). Every check that
+the two record runs made passed. The base's setup at SS is +1.9 ps, which
+passes sign-off but misses the project's margin of +20 ps (release 3.0:
++32.1 ps), because the timing ECO's routing added 0.9 fF beside the output
+of a half adder on lane 0's worst path and the flow does not time the
+layout after that routing.
 
-Release 3.1 is not signed off. The `IDLE` change moved the base's placement,
-and three release runs from fresh clones were stopped before sign-off
-(`runs/release31_runs.rst`): r31-a (a3c392e) left lane 1's step product
-registers 86 um from their multiplier, at -69.0 ps on the global routes;
-r31-b (570931b) failed the floorplan check with a framing register in the
-residual channel; r31-c (4db2325), with both fixed, reached +4.1 ps setup
-and +2.5 ps hold on the global routes and was stopped in detailed routing at
-the end of the session, since on this machine the whole target takes about
-6 to 7 hours. The figures below for release 3.1 are still the trials' on the
-netlist before the `IDLE` change.
-
-In trials sp-2 and eco31-1 (`runs/spares_1.rst`, commits 7c694e8 and
-9cc9771, `signoff run` without `--release`), the base gave SIGNOFF PASS with
-28 checks passed (setup +29.3 ps at SS, hold +4.0 ps at FF, port skew
-38.0 ps, 3,150 hold cells or 2.87%, 60.72 mW), and the ECO passed every
-check but the record, whose `rdo_ranker_eco` rows in `runs/signoff.csv` are
-still release 2.1's: `frozen` kept the base layers, the tree, pins, pin order
-and outline and every shape on M6 to M9 and V5 to V8, with 0 cells added,
-removed, moved or resized and 18 nets routed again (the goal allows 36), and
-`equiv` proved the mapped spares against the patched RTL's synthesis. Every
-own check of the base passed on sp-2.
+`make signoff` now runs the ECO's sign-off beside the base's, and the views
+and own checks of both while the two runs go on (`scripts/signoff_all.sh`),
+so that under `SIGNOFF_FLAGS=--release` the ECO's sign-off no longer
+waits for the base's, nor the own checks for either. The `--release` run of
+both configurations and the own checks of both layouts on r31-e's build are
+still to come (run release-8).
 
 ## Targets and results
 
 Release 3.0's figures are from run release-7 (`runs/release_7.rst`, commit
 3749220, records in 3ae8ff5) and release 2.1's from run release-6
 (`runs/release_6.rst`, commit 3be7ad1, records in ced5a38), each judged by
-`signoff run --release`. `runs/signoff.csv` holds release 3.0's figures in
-its `rdo_ranker` rows; the `rdo_ranker_eco` rows are release 2.1's.
+`signoff run --release`. `runs/signoff.csv` holds release 3.1's figures from
+run r31-e's build, the base's in its `rdo_ranker` rows and the ECO's in its
+`rdo_ranker_eco` rows.
 
 | Target | Specification | Release 2.1 (release-6, 3be7ad1) | Release 3.0 (release-7, 3749220) | Status |
 |---|---|---|---|---|
@@ -180,7 +174,8 @@ their cover). Run records are under `runs/`.
 | Command | What it does |
 |---|---|
 | `make test` | The CI tests: reference model, sign-off function checks on the base and on the ECO's patched copy, flow through global placement, early sign-off, floorplan check, four-state reset simulation, and the bad cases of the own checks |
-| `make signoff` | Everything from a clean checkout: the base's flow to GDS and its hand-off views, then `signoff run` in full and the own checks on the base beside the metal-only ECO's stages and views, then `signoff run` in full and the own checks on the ECO (flags for both runs in `SIGNOFF_FLAGS`: `--release`, or `--record`, not both); fails if any part fails |
+| `make signoff` | Everything from a clean checkout: the base's flow to GDS and sign-off's extraction, then `scripts/signoff_all.sh`: `signoff run` in full on the base at once, the metal-only ECO's stages and then `signoff run` in full on the ECO beside the base's run, and the hand-off views and own checks of the base and of the ECO while the two runs go on (flags for both runs in `SIGNOFF_FLAGS`: `--release`, or `--record`, not both; under `--record` the ECO's run follows the base's, since each writes `runs/signoff.csv`); fails if any part fails |
+| `make signoff-order-test` | `scripts/signoff_all.sh` against stub commands: the order of its parts with and without `--record`, and a failing status when a part fails (`signoff-order-test-bad`: a copy that ignores `--record` must fail it) |
 | `make own-checks` | The own checks on the final layout: `check-final`, `clock-slew`, `clock-slew-final`, `hold-census`, `bench-figures`, `recurrence-runs`, `scan-sim` (on the final netlist), `reset-sim`, `check-views`, `compare-liberty`, `lef-pins` |
 | `make synth`, `floorplan`, `place`, `scan`, `cts`, `route`, `eco`, `final`, `gds` | Flow stages, each saved as a database under `build/flow/`; a stage reruns when the content of its inputs changes |
 | `make views` | LEF with the L outline, late and min Liberty views at SS and FF (one corner a session), SPEF, netlists, SDC and the pin list, with their check |
@@ -200,19 +195,22 @@ their cover). Run records are under `runs/`.
 | `make compare-liberty` | The Liberty views against flat timing of the final netlist on twelve port arcs at SS and FF |
 | `make lane-bench`, `make mutant-proofs` | The lane unit testbench; the formal proofs and the row pass testbench that answer the surviving mutants |
 | `make check-floorplan-bad`, `scan-sim-bad`, `reset-sim-bad`, `check-views-bad`, `bench-figures-bad`, `compare-liberty-bad`, `mutant-proofs-bad`, `recurrence-check-bad`, `clock-slew-bad`, `scan-hops-bad`, `period-timing-bad`, `regs-bench-bad`, `lef-pins-bad`, `hold-census-bad`, `eco-route-bad` | Each own check on a bad input, which it must reject (`hold-census-bad` needs a final layout and `eco-route-bad` the ECO's routing, so CI leaves them out) |
-| `make period-timing` | An analysis aid, not a check: a final layout (`PERIOD_DB`, by default `build/flow/final`) timed on sign-off's extraction (`PERIOD_SPEF_DIR`) at the committed core period, one session for each mode and corner (`PERIOD_JOBS` at once, at most 6, of `PERIOD_THREADS` threads, at most 2): slack, TNS and violating endpoints, the endpoints and cells under +20 ps at SS by unit with their SLVT twins, the ten worst paths' cell and wire delay and weak drivers, hold into the ACS registers at FF, and leakage as LVT and SLVT, reports in `PERIOD_OUT` (`runs/timing_21_at_1081.rst`) |
+| `make period-timing` | An analysis aid, not a check: a final layout (`PERIOD_DB`, by default `build/flow/final`) timed on sign-off's extraction (`PERIOD_SPEF_DIR`) at the committed core period, one session for each mode and corner (`PERIOD_JOBS` at once, at most 6, of `PERIOD_THREADS` threads, at most 2): slack, TNS and violating endpoints, the endpoints and cells under +20 ps at SS by unit with their SLVT twins, the ten worst paths' cell and wire delay and weak drivers, the slack into and out of the quantizers' step product registers with their output nets' routed length, hold into the ACS registers at FF, and leakage as LVT and SLVT, reports in `PERIOD_OUT` (`runs/timing_21_at_1081.rst`) |
 | `scripts/setup_trace.sh BUILD OUT` | An analysis aid, not a check: the ten worst setup paths of a release build timed on its global routes, before the ECO and on the final layout, with where the slack moved and the wire RC by layer (`runs/setup_trace.rst`) |
 | `make model`, `make cases` | Reference model tests; regenerates the bench inputs in `tests/cases/` |
 
-The test command that CI runs is `make test`; its 20 steps run side by side
-and took 994 s on a fresh clone of commit f9bbebe with an empty `HOME`, on a
-machine whose flow stages ran 1.3 to 2.3 times as long as before (619 s on
-commit 68e15fc on the earlier machine; release 3.0's 19 steps took 622 s on
-commit 60380da). The ECO's function checks (`eco_function`, 956 s) are the longest
-step. Detailed
-routing peaked at 39 GB of memory at 12 threads (`ROUTE_THREADS`) in
-release-5, and the ECO's routing at 37 GB, for 21 minutes of routing in an
-attempt of 31.
+The test command that CI runs is `make test`; its 22 steps run side by side.
+Its 20 steps before the order test took 994 s on a fresh clone of commit
+f9bbebe with an empty `HOME`, on a machine whose flow stages ran 1.3 to 2.3
+times as long as before (619 s on commit 68e15fc on the earlier machine;
+release 3.0's 19 steps took 622 s on commit 60380da); the ECO's function
+checks (`eco_function`, 956 s) are the longest step. The order test and its
+bad case (`signoff_order`, `signoff_order_bad_case`) were added at commit
+ed8d5f9 and passed alone in 14 s each; CI as a whole has not been run
+on that commit, since the machine's memory was taken by run r31-e. Detailed
+routing peaked at 39.3 GB of memory at 12 threads (`ROUTE_THREADS`) in run
+r31-e, and the ECO's routing at 37 GB in release-5, for 21 minutes of
+routing in an attempt of 31.
 
 ## Tools
 
@@ -264,9 +262,17 @@ are the project's own and read the platform files where they lie.
   fault report's input, not by separate authors as the rest of the patched
   bench was.
 * The step product registers now stand at their multiplier's last gates, and
-  their output nets run up to about 90 um to their loads. At placement,
-  before repair, those paths had +180.9 ps (lane 0) and +238.5 ps (lane 1);
-  they have not been timed on a routed layout yet.
+  their output nets run up to 85.9 um (lane 0) and 116.0 um (lane 1) to
+  their loads on run r31-e's base. There the paths out of them have +138.1
+  and +219.2 ps at SS, and the paths into them +52.2 and +52.4 ps (`make
+  period-timing`, `runs/release31_runs.rst`).
+* On run r31-e's base, setup at SS is +1.9 ps, under the project's margin of
+  +20 ps, at 20 endpoints of lane 0's ACS group (none negative). On the
+  worst path the half adder `_87359_` (`HAxp5`) drives 0.92 fF more wire
+  capacitance than before the timing ECO, though its net was not routed
+  again, and its delay rose by 16.6 ps. The flow does not time the layout
+  after the ECO's routing. A timing check after that routing, and a buffer
+  after the half adder, need a new layout run.
 * One spare group (group 35 in r31-c's placement) stands in the residual
   channel between the prediction memories, beside the framing register
   that it serves, where the other groups keep out to leave room for the
