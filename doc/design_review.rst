@@ -626,8 +626,9 @@ databases; it ran no ECO stage and no sign-off check (R1 to R8). The rows C1
 to C3 are release 3.0's open findings, carried. Row D1 came later, from a
 fault report against the base's RTL, and run r31-e laid out the base with
 its fix (``runs/release31_runs.rst``). Status is as of trial eco31-1 on the
-base trial sp-2 (``runs/spares_1.rst``). Release 3.1 is not signed off, so
-no status here is a release run's.
+base trial sp-2 (``runs/spares_1.rst``). Run release-8 signed off the base
+and the ECO of release 3.1 with every own check passed, D1's bench case
+among the ECO's (``runs/release_8.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -48,8 +48,8 @@ its routing to the block and swaps the views:
 * The spares add 731 cells in 43 groups (runs r31-c and r31-e, the same
   placement) and about 0.3 mW of clock power at 925 MHz, and their leakage
   is under 0.1% at TT (the specification's figures from trial sp-1, 714
-  cells in 42 groups). Release 3.1 is not signed off yet, so no release
-  run's power stands here.
+  cells in 42 groups). Release 3.1's power on the bench workload at TT is
+  60.69 mW, against release 3.0's 60.44 mW (run release-8).
 
 Metal-only fixes on this base
 -----------------------------

@@ -13,7 +13,8 @@ r31-e at aa98e47, whose flow is the same): r31-c was stopped in detailed
 routing at the end of its session, r31-d ended in detailed routing when the
 machine was stopped, and r31-e was stopped after the base's final layout,
 so that sign-off could record the figures of the base and of the ECO on its
-build.
+build. Run release-8 then ran the rest of r31-e's target on that build
+and signed off release 3.1 (``release_8.rst``).
 
 =======  ========  ==============================================  =================================
 Run      Commit    Stopped                                         Decided
@@ -307,15 +308,12 @@ Other sections of the same ``make period-timing``:
 * leakage 2.155 mW at SS, 0.916 mW at TT and 0.851 mW at FF, of which the
   SRAM macros' 0.773 mW in each.
 
-Still to run
-------------
+Release run
+-----------
 
-The records leave out most of sign-off (coverage, mutants, gatesim, equiv,
-rtl, structure, crossings, macros, grid, antenna, ir, drc, lvs, corners,
-parasitics, clocks, electrical and faults of both configurations), the
-hand-off views and every own check. They are to run as ``make signoff
-SIGNOFF_FLAGS=--release`` in a clone of the commit that holds the records,
-on r31-e's build, as run release-8.
+The records left out most of sign-off and every own check. Run release-8,
+``make signoff SIGNOFF_FLAGS=--release`` in a clone of commit a20ca82 on
+r31-e's build, ran them and signed off both layouts (``release_8.rst``).
 
 On this machine the stages from synthesis to the base's final layout took
 17,621 s (4 h 54 min), 2.7 times release-7's 6,630 s; detailed routing and

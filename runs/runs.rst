@@ -65,6 +65,7 @@ r31-b       placement   570931b (ah)  not run   not run   not run  not run   not
 r31-c       global rt.  4db2325 (ah)  +4.1      0         +2.5     0         not run  not kept  ``release31_runs.rst``
 r31-d       global rt.  aa98e47 (ah)  +4.1      0         +2.5     0         not run  not kept  ``release31_runs.rst``
 r31-e       final       aa98e47 (ai)  +1.9      0         +4.7     0         not run  114,992   ``release31_runs.rst``
+release-8   sign-off    a20ca82 (aj)  +1.9      0         +4.7     0         0 (d)    114,992   ``release_8.rst``
 ==========  ==========  ============  ========  ========  =======  ========  =======  ========  ===================
 
 (a) With the lane and transform files as they stood in the working tree during
@@ -186,3 +187,7 @@ empty ``build/``, ``make signoff SIGNOFF_FLAGS=--record ROUTE_THREADS=12``,
 stopped by hand after the base's final layout and GDS. Timing from sign-off's
 record run on its build at commit 948a965 (``--only``, no DRC deck); cells
 with taps.
+(aj) ``make signoff SIGNOFF_FLAGS=--release`` in a clone of commit a20ca82
+on r31-e's build, which redid no stage: both configurations signed off and
+every own check passed; the ECO's layout has the base's figures but for hold
+(+4.67 ps). Cells with taps.

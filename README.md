@@ -6,55 +6,32 @@ it forms the bi-prediction average and residual, runs the two-pass 16-point
 integer DCT-II, and runs four-state dependent quantization in two lanes that
 interleave four pairs each. It returns the pairs in rank order with cost, rate
 and distortion. The block is one flat ASAP7 macro with six SRAM macros in an
-L-shaped outline. Release 3.0 is its 925 MHz grade; releases up to 2.1 run at
-850 MHz.
+L-shaped outline. Releases 3.0 and 3.1 run at 925 MHz; releases up to 2.1
+run at 850 MHz.
 
-![routed layout](runs/release_7.png)
+![routed layout](runs/release_8.png)
 
-The picture is of release-7's final layout, release 3.0. Colours: blue lane
+The picture is of release-8's final layout, release 3.1. Colours: blue lane
 0, green lane 1, orange row transform, purple column transform, cyan residual
 and input, yellow ranking, registers and control, mid grey clock, repair and
-hold cells (taps left out), dark grey SRAMs, red outlines the lane regions,
-black the pins, light grey free rows.
+hold cells (taps left out), dark grey SRAMs, magenta the spare groups, red
+outlines the lane regions, black the pins, light grey free rows.
 
-The block is **signed off** as release 3.0: run release-7, a `make signoff`
-from a fresh clone of commit 3749220 with an empty `build/`, built the layout
-from the RTL at a core clock of 1,081 ps and renewed `runs/signoff.csv`
-(`--record`). With that file committed (commit 3ae8ff5), `signoff run
-signoff/rdo_ranker.toml --release` on the same build gave `SIGNOFF PASS`
-(29 checks passed in both modes at every corner, 5 not applicable), and
-every own check passed (`runs/release_7.rst`). The `period_ns` goal of the
-configuration holds the grade at 1.081 ns.
+## Release 3.1
 
-Release 3.0 has release 2.1's function (the `DISCARDS` register, merged into
-`rtl/`, `runs/merge_3.rst`) on release 2.0's outline and pins: `make
-lef-pins` finds the LEF's outline and all 354 pins equal to release 2.0's.
-What a chip that placed release 2.0 or 2.1 must change is in
-`doc/integration.rst`. The grade is reached without an RTL change, by three
-flow changes from the trials of `runs/grade_3.rst`:
-
-* the quantizers' step product registers clocked three `BUFx6f` later, since
-  their multiplier was the one stage that the tree's setup repair left short
-  at 1,081 ps (lane 1 at -35 ps on the global routes);
-* hold cells sized against their delay at SS, with the stage's setup margin
-  kept, and placed up the short paths of an endpoint that has no setup room
-  (the ranking unit's compare registers, which were 15 ps short at FF);
-* SLVT cells only where setup repair needs them, 1,164 of 109,067 (1.07%).
-
-The timing of release 2.1's layout at the new period is in
-`runs/timing_21_at_1081.rst` (run period21: -53.1 ps at SS), and the
-specification's section "Speed grade (release 3.0)" gives the clock budget,
-the Vt plan and the hold cost of the later clocks.
-
-Earlier releases: 2.1 is commit 3be7ad1 (run release-6, records in ced5a38),
-2.0 is 89c8480 (release-5), 1.2 is 5c233a3 (release-4), 1.1 is 94c73eb
-(release-3) and 1.0 is d8ce4d4 (release-1). Each builds its layout, views and
-sign-off from its own commit, against the testbench it was released with.
-The lock now holds release 2.1's testbench, so an earlier commit fails the
-lock item against the current lock, and releases before 2.1 have no
-`DISCARDS` register for the new checks to read.
-
-## Release 3.1 (not signed off)
+The block is **signed off** as release 3.1. Run r31-e, a `make signoff`
+from a fresh clone of commit aa98e47 with an empty `build/`, built the base
+layout from the RTL at a core clock of 1,081 ps and was stopped after the
+base's GDS at the end of its session, and the metal-only ECO's stages ran
+on its build. In the next session `signoff run --record --only` wrote the
+figures of both layouts into `runs/signoff.csv` (commit a20ca82). Run
+release-8, `make signoff SIGNOFF_FLAGS=--release` in a clone of a20ca82 on
+the same build, redid no stage, since no stage's inputs had changed, and
+gave `SIGNOFF PASS` on the base (29 checks passed, 5 not applicable) and on
+the ECO (30 passed, 4 not applicable). Every own check of both layouts
+passed (`runs/release_8.rst`, `runs/release31_runs.rst`). The target was
+not run from an empty `build/` in one session, because on this machine the
+flow alone takes 4 h 54 min.
 
 Release 3.1 is release 3.0 with spare cells in the base layers (43 groups,
 731 cells) and one fix made in metal on them, `CONTROL` bit 1
@@ -64,88 +41,93 @@ falls at the edge at which a block's first beat is transferred
 that beat is refused and the block is ranked with the slice it started
 under. `make signoff` builds the base (the RTL in `rtl/`, signed off under
 `signoff/rdo_ranker.toml`) and the ECO on the base's final database
-(`signoff/rdo_ranker_eco.toml`), whose layout is the released block. The
-ECO's RTL and testbench changes are `eco/rtl.patch` and `eco/tb.patch`,
-applied to a copy. The specification's sections "Spare cells (release 3.1)"
-and "Metal-only ECO (release 3.1)" give the spares and the ECO's stages.
+(`signoff/rdo_ranker_eco.toml`), whose layout is the released block and
+whose views are in `build/eco/views/`. The ECO's RTL and testbench changes
+are `eco/rtl.patch` and `eco/tb.patch`, applied to a copy. The
+specification's sections "Spare cells (release 3.1)" and "Metal-only ECO
+(release 3.1)" give the spares and the ECO's stages, and what a chip that
+placed release 3.0 must change is in `doc/integration.rst`. The outline and
+all 354 pins are release 2.0's (`make lef-pins` and `make eco-lef-pins`).
 The change to `IDLE` is in the base's RTL, so it needs no ECO script or
 patch of its own.
 
-Release 3.1 is not signed off yet: no release run has reached the end of
-`make signoff`. On this machine the target takes longer than a session
-allows (detailed routing alone took 9,567 s in run r31-e, against 3,453 s
-in release-7), so run r31-e (commit aa98e47) was stopped after the base's
-final layout, and the ECO's stages ran by hand on its build. On that build,
-kept for the next session, `signoff run --record --only` wrote the figures
-of the base and of the ECO into `runs/signoff.csv` at commit 948a965, whose
-stage inputs equal aa98e47's (`runs/release31_runs.rst`). Every check that
-the two record runs made passed. The base's setup at SS is +1.9 ps, which
-passes sign-off but misses the project's margin of +20 ps (release 3.0:
-+32.1 ps), because the timing ECO's routing added 0.9 fF beside the output
-of a half adder on lane 0's worst path and the flow does not time the
-layout after that routing.
+Setup at SS is +1.9 ps, which passes sign-off but misses the project's
+margin of +20 ps (release 3.0: +32.1 ps). The timing ECO's routing added
+0.92 fF beside the output of a half adder on lane 0's worst path, and the
+flow does not time the layout after that routing (`runs/release31_runs.rst`,
+"Setup under the project's margin").
 
-`make signoff` now runs the ECO's sign-off beside the base's, and the views
-and own checks of both while the two runs go on (`scripts/signoff_all.sh`),
-so that under `SIGNOFF_FLAGS=--release` the ECO's sign-off no longer
-waits for the base's, nor the own checks for either. The `--release` run of
-both configurations and the own checks of both layouts on r31-e's build are
-still to come (run release-8).
+`make signoff` runs the ECO's sign-off beside the base's, and the views and
+own checks of both while the two runs go on (`scripts/signoff_all.sh`).
+Under `SIGNOFF_FLAGS=--record` the ECO's run follows the base's.
+
+Earlier releases: 3.0 is commit 3749220 (run release-7, records in
+3ae8ff5), 2.1 is 3be7ad1 (release-6, records in ced5a38), 2.0 is 89c8480
+(release-5), 1.2 is 5c233a3 (release-4), 1.1 is 94c73eb (release-3) and 1.0
+is d8ce4d4 (release-1). Each builds its layout, views and sign-off from its
+own commit, against the testbench it was released with. The lock holds
+release 2.1's testbench, so a commit before 2.1 fails the lock item against
+the current lock, and releases before 2.1 have no `DISCARDS` register for
+the new checks to read. Release 3.0 reached its grade without an RTL change,
+by three flow changes that release 3.1 keeps (`runs/grade_3.rst`): the
+quantizers' step product registers clocked three `BUFx6f` later, hold cells
+sized against their delay at SS, and SLVT only in setup repair.
 
 ## Targets and results
 
-Release 3.0's figures are from run release-7 (`runs/release_7.rst`, commit
-3749220, records in 3ae8ff5) and release 2.1's from run release-6
-(`runs/release_6.rst`, commit 3be7ad1, records in ced5a38), each judged by
-`signoff run --release`. `runs/signoff.csv` holds release 3.1's figures from
-run r31-e's build, the base's in its `rdo_ranker` rows and the ECO's in its
-`rdo_ranker_eco` rows.
+Release 3.1's figures are from run release-8 (`runs/release_8.rst`, commit
+a20ca82, on run r31-e's build of commit aa98e47) and release 3.0's from run
+release-7 (`runs/release_7.rst`, commit 3749220, records in 3ae8ff5), each
+judged by `signoff run --release`. Release 2.1's are in `runs/release_6.rst`
+(commit 3be7ad1). `runs/signoff.csv` holds release 3.1's figures, the base's
+in its `rdo_ranker` rows and the ECO's in its `rdo_ranker_eco` rows.
 
-| Target | Specification | Release 2.1 (release-6, 3be7ad1) | Release 3.0 (release-7, 3749220) | Status |
+| Target | Specification | Release 3.0 (release-7, 3749220) | Release 3.1 (release-8, a20ca82) | Status |
 |---|---|---|---|---|
-| Outline | L with a north-east notch of about 40% x 45%, derived at 52% from synthesis | 224.64 x 224.64 um, notch 89.64 x 101.52 um, L 41,363 um2 (50,463 um2 box) | the same; LEF outline and pins equal release 2.0's (`make lef-pins`) | Frozen |
-| Utilization over the L | 52% from synthesis | 51.9% from synthesis, 55.7% placed | 51.9% from synthesis, 55.7% placed | Met |
-| Core clock | 850 MHz (1,176 ps) up to 2.1; 925 MHz (1,081 ps) for 3.0 | 1,176 ps | 1,081 ps (`period_ns` goal at most 1.081) | Met |
-| Setup, func | 35 ps uncertainty, 5% OCV; project margin +20 ps at SS | +41.9 ps at SS, +306.9 at TT, +361.1 at FF | +32.1 ps at SS, +207.4 at TT, +267.3 at FF | Met |
-| Shift, setup | 100 MHz, non-negative | +947.0 ps at SS | +827.2 ps at SS | Met |
-| Hold | 8 ps uncertainty, non-negative at every corner in both modes | +7.5 ps at SS, +11.1 at TT, +2.3 at FF | +20.1 ps at SS, +11.3 at TT, +3.5 at FF (-3.3 ps before the ECO) | Met |
-| Hold at FF into the ACS registers | recorded, no SLVT on their paths under +15 ps | +12.4 / +8.6 ps (lanes 0 / 1) | +13.2 / +10.3 ps; no SLVT cell on 62 such paths | Met |
-| Clock-pin slew | at most 60 ps at TT (54 ps, the project's goal), no ECO leaf buffer | 49.0 / 41.3 / 38.4 ps at SS / TT / FF | 44.3 / 35.1 / 32.5 ps; no ECO leaf buffer | Met |
-| Port skew | within 5% of the period of the mean arrival | within the limit | 49.6 ps against 54.1 ps | Met |
-| Hold cells | at most 3% of the placed cells | 3,482 (3.19% of 109,114) | 3,258 (2.99% of 109,067), 324 of them in the ECO | Met |
-| ECO routing | one attempt | logic and timing ECOs one attempt each (1,338 s, 1,265 s) | one attempt, 1,351 s; 640 nets rerouted, 5,259 freed by the access rule | Met |
-| SLVT | at most 25% of the placed cells, by unit against the specification's plan | 520 (0.48%) | 1,164 (1.07%): front ends 292 and 353, lanes' other units 50 and 32, lane 1's group 1, ranking 13, cells without a unit 423 | Met |
+| Outline | L with a north-east notch of about 40% x 45%, derived at 52% from synthesis | the same; LEF outline and pins equal release 2.0's (`make lef-pins`) | the same (`make lef-pins`, `make eco-lef-pins`) | Frozen |
+| Utilization over the L | 52% from synthesis | 51.9% from synthesis, 55.7% placed | 51.9% from synthesis, 55.9% placed | Met |
+| Core clock | 850 MHz (1,176 ps) up to 2.1; 925 MHz (1,081 ps) from 3.0 | 1,081 ps (`period_ns` goal at most 1.081) | 1,081 ps (`period_ns` goal at most 1.081) | Met |
+| Setup, func | 35 ps uncertainty, 5% OCV; project margin +20 ps at SS | +32.1 ps at SS, +207.4 at TT, +267.3 at FF | +1.9 ps at SS (under the project's +20 ps), +204.0 at TT, +268.9 at FF | Met in sign-off; project margin missed |
+| Shift, setup | 100 MHz, non-negative | +827.2 ps at SS | +842.8 ps at SS | Met |
+| Hold | 8 ps uncertainty, non-negative at every corner in both modes | +20.1 ps at SS, +11.3 at TT, +3.5 at FF (-3.3 ps before the ECO) | +12.4 ps at SS, +11.8 at TT, +4.7 at FF (ECO's layout +4.67) | Met |
+| Hold at FF into the ACS registers | recorded, no SLVT on their paths under +15 ps | +13.2 / +10.3 ps; no SLVT cell on 62 such paths | +7.68 / +7.56 ps; no SLVT cell on 41 such paths | Met |
+| Clock-pin slew | at most 60 ps at TT (54 ps, the project's goal), no ECO leaf buffer | 44.3 / 35.1 / 32.5 ps; no ECO leaf buffer | 46.1 / 41.8 / 40.8 ps; no ECO leaf buffer | Met |
+| Port skew | within 5% of the period of the mean arrival | 49.6 ps against 54.1 ps | 39.7 ps against 54.1 ps | Met |
+| Hold cells | at most 3% of the placed cells | 3,258 (2.99% of 109,067), 324 of them in the ECO | 3,023 (2.76% of 109,592), 207 of them in the timing ECO | Met |
+| ECO routing | one attempt | one attempt, 1,351 s; 640 nets rerouted, 5,259 freed by the access rule | timing ECO one attempt, 3,738 s, 483 nets rerouted, 5,235 freed by the access rule; metal ECO 18 nets, 0 violations | Met |
+| SLVT | at most 25% of the placed cells, by unit against the specification's plan | 1,164 (1.07%): front ends 292 and 353, lanes' other units 50 and 32, lane 1's group 1, ranking 13, cells without a unit 423 | 1,001 (0.91%): front ends 227 and 273, lanes' other units 42 and 33, lane 0's group 13, ranking 2, cells without a unit 411 | Met |
 | Lane groups | each box under 4,800 um2, apart | 2,503 um2 each | 2,503 um2 each | Met |
-| Slew and capacitance, Liberty | at most 320 ps | no pin over | no pin over (288 ps at worst) | Met |
+| Slew and capacitance, Liberty | at most 320 ps | no pin over (288 ps at worst) | no pin over (289.6 ps at worst) | Met |
 | Port buffers | a buffer at every port | every port | every port | Met |
 | Sustained block interval | at most 1,024 cycles | 1,024 | 1,024 | Met |
-| Latency, last prediction row to last ranking beat | at most 1,200 cycles | 1,188 from acceptance, 1,190 from offer | the same (1.28 us at 925 MHz) | Met |
+| Latency, last prediction row to last ranking beat | at most 1,200 cycles | the same (1.28 us at 925 MHz) | the same | Met |
 | State recurrence | 4 cycles, no multicycle path | 4 | 4 | Met |
-| Size | about 50,000 placed cells, ceiling 100,000 | 99,362 synthesized; 109,114 placed | 99,362 synthesized; 109,067 placed (114,467 with taps) | Ceiling met; plan missed (own pending row) |
-| Cell area, wire | recorded | 16,135 um2; 0.633 m | 16,145 um2; 0.631 m | Recorded |
-| Routing | no overflow, no DRC marker | no overflow, 0 router violations | no overflow, 0 router violations | Met |
-| DRC, LVS | the kit's deck, and every pin traced | pass | pass | Met |
-| IR drop | at most 2% per rail | 1.30% on VDD, 0.79% on VSS | 1.36% on VDD, 0.83% on VSS | Met |
-| Power | recorded, on the bench workload | 57.06 mW at 850 MHz (0.93 mW leakage at TT) | 60.44 mW at 925 MHz (0.94 mW leakage at TT) | Recorded |
-| Leakage at SS / TT / FF | recorded | 2.121 / 0.910 / 0.847 mW | 2.153 / 0.916 / 0.851 mW | Recorded |
-| Equivalence, crossings, structure, gate-level bench | pass | pass | pass | Met |
-| RTL against the final netlist | pass | every register and SRAM input proved | every register and SRAM input proved; 193 of 52,061 points rest on the random runs | Met |
-| Coverage | 90% of lines and branches | 99.8% | 99.8% of lines, 99.8% of branches | Met |
+| Size | about 50,000 placed cells, ceiling 100,000 | 99,362 synthesized; 109,067 placed (114,467 with taps) | 99,363 synthesized (ECO 99,373); 109,592 placed (114,992 with taps) | Ceiling met; plan missed (own pending row) |
+| Cell area, wire | recorded | 16,145 um2; 0.631 m | 16,216 um2; 0.643 m | Recorded |
+| Routing | no overflow, no DRC marker | no overflow, 0 router violations | 0 router violations | Met |
+| DRC, LVS | the kit's deck, and every pin traced | pass | pass, base and ECO | Met |
+| IR drop | at most 2% per rail | 1.36% on VDD, 0.83% on VSS | 1.36% on VDD, 0.83% on VSS | Met |
+| Power | recorded, on the bench workload | 60.44 mW at 925 MHz (0.94 mW leakage at TT) | 60.69 mW at 925 MHz (0.94 mW leakage at TT) | Recorded |
+| Leakage at SS / TT / FF | recorded | 2.153 / 0.916 / 0.851 mW | 2.155 / 0.916 / 0.851 mW (base) | Recorded |
+| Equivalence, crossings, structure, gate-level bench | pass | pass | pass, base and ECO | Met |
+| RTL against the final netlist | pass | every register and SRAM input proved; 193 of 52,061 points rest on the random runs | 16,948 of 17,143 registers' next states and every output, clock, reset and SRAM input proved; 0 differences in 64 random runs | Met |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.8% of branches | 99.8% of lines, 99.8% of branches | Met |
 | Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 16 of 20 | 30 of 30 and 16 of 20 | Met |
-| Scan | 16 core chains and one register chain, shifted | 17 chains pass | 17 chains pass the shift simulation on the final netlist (longest 1,059 flops) | Met |
-| Hand-off views | timed as sign-off times the block | `check-views` passes; within -4.79 ps at SS and +5.12 ps at FF | `check-views` passes (57 checks); within -5.20 ps at SS and +5.23 ps at FF | Met |
+| Scan | 16 core chains and one register chain, shifted | 17 chains pass the shift simulation on the final netlist (longest 1,059 flops) | 17 chains pass on the base's and the ECO's final netlists (longest 1,064 flops) | Met |
+| Hand-off views | timed as sign-off times the block | `check-views` passes (57 checks); within -5.20 ps at SS and +5.23 ps at FF | `check-views` passes (57 checks); within -6.23 ps at SS and +4.89 ps at FF | Met |
 | Reset | no control output unknown after reset | passes | passes | Met |
-| CI time | about 20 minutes | 550 s (18 steps) | 634 s on a fresh clone of commit 3749220 (19 of 19 steps, empty `HOME`) | Met |
+| CI time | about 20 minutes | 634 s on a fresh clone of commit 3749220 (19 of 19 steps, empty `HOME`) | 1,308 s on a fresh clone of commit a20ca82 (22 of 22 steps, empty `HOME`) | 9% over, on a slower machine and beside a release run (weakness) |
 
 Leakage at each corner is from `make period-timing` on each release's final
-layout (runs period21 and release-7), the rest from sign-off. The SRAMs'
-typical views give 0.77 mW of the leakage at every corner.
+layout (release-7's, and r31-e's base for release 3.1), the rest from
+sign-off. The SRAMs' typical views give 0.77 mW of the leakage at every
+corner.
 
-In release-7's `make signoff` every own check passed on the final database:
-`check-final`, `clock-slew`, `clock-slew-final`, `hold-census` (with its
-ACS section), `bench-figures`, `recurrence-runs`, `scan-sim` (17 chains of
-the final netlist), `reset-sim`, `check-views`, `compare-liberty` and
-`lef-pins`.
+In release-8's `make signoff` every own check passed on the base's final
+database (`check-final`, `clock-slew`, `clock-slew-final`, `hold-census`
+with its ACS section, `bench-figures`, `recurrence-runs`, `scan-sim`,
+`reset-sim`, `check-views`, `compare-liberty` and `lef-pins`) and on the
+ECO's (`make eco-own-checks`).
 
 ## Release 2.1
 
@@ -200,17 +182,12 @@ their cover). Run records are under `runs/`.
 | `make model`, `make cases` | Reference model tests; regenerates the bench inputs in `tests/cases/` |
 
 The test command that CI runs is `make test`; its 22 steps run side by side.
-Its 20 steps before the order test took 994 s on a fresh clone of commit
-f9bbebe with an empty `HOME`, on a machine whose flow stages ran 1.3 to 2.3
-times as long as before (619 s on commit 68e15fc on the earlier machine;
-release 3.0's 19 steps took 622 s on commit 60380da); the ECO's function
-checks (`eco_function`, 956 s) are the longest step. The order test and its
-bad case (`signoff_order`, `signoff_order_bad_case`) were added at commit
-ed8d5f9 and passed alone in 14 s each; CI as a whole has not been run
-on that commit, since the machine's memory was taken by run r31-e. Detailed
-routing peaked at 39.3 GB of memory at 12 threads (`ROUTE_THREADS`) in run
-r31-e, and the ECO's routing at 37 GB in release-5, for 21 minutes of
-routing in an attempt of 31.
+They took 1,308 s on a fresh clone of commit a20ca82 with an empty `HOME`,
+partly beside run release-8 (release 3.0's 19 steps took 622 s on commit
+60380da, on an earlier machine whose flow stages ran 1.3 to 2.3 times as
+fast). The ECO's function checks (`eco_function`) are the longest step.
+Detailed routing peaked at 39.3 GB of memory at 12 threads
+(`ROUTE_THREADS`) in run r31-e, and the ECO's routing at 38.5 GB there.
 
 ## Tools
 
@@ -223,23 +200,21 @@ are the project's own and read the platform files where they lie.
 
 ## Known weaknesses
 
-* Release 3.0's port skew is 49.6 ps against sign-off's limit of 54.1 ps
-  (5% of the period) at SS, because step product registers that the tree
-  clocks three buffers later ended scan chains. The flow now starts and
-  ends no chain on a flop behind a `clk_delay` buffer, and trial sp-2 read
-  38.0 ps; the farthest end is then a column-storage flop on a gated
-  branch, which the rule does not touch.
-* The hold margin at FF is 3.5 ps (release 2.1: 2.3 ps). The worst hold path
-  is release 2.0's known one, from the column transform's output delay
-  registers into a column-storage register behind its own clock gate.
-* Hold cells are 2.99% of the placed cells (3,258 of 109,067), 0.01 points
-  under the project's margin of 3%. Release 2.0's own pending row for them
-  was removed, since release 3.0 meets the margin; another layout may not.
-* The worst setup path at SS (+32.1 ps) is lane 1's S2 adder stage, whose
-  largest stage is an `HAxp5` at 137 ps. No larger half adder exists and the
-  flow bars its SLVT twin. A second `BUFx6f` on the ACS registers would give
-  that stage about 20 ps at SS, at about 12 ps of hold at FF into them
-  (design review, S5); the flow keeps one.
+* The port skew is 39.7 ps against sign-off's limit of 54.1 ps (5% of the
+  period) at SS. The flow starts and ends no scan chain on a flop behind a
+  `clk_delay` buffer, but the rule does not touch gated branches, and the
+  register furthest from the mean arrival is an input unit flop
+  (`u_input.pred_wdata[123]`).
+* The hold margin at FF is 4.7 ps (release 3.0: 3.5 ps), from lane 0's
+  state file into its lane winner (`u_lane0.u_lane_winner.low_cost[26]`).
+  Hold into the ACS registers at FF is +7.68 and +7.56 ps (lanes 0 and 1),
+  so SLVT stays barred from their 41 paths under +15 ps.
+* Hold cells are 2.76% of the placed cells (3,023 of 109,592), under the
+  project's margin of 3%; release 3.0 had 2.99%.
+* The worst setup paths at SS run through an `HAxp5`, the kit's only
+  half adder, whose SLVT twin the flow bars. A second `BUFx6f` on the ACS
+  registers would give lane 1's S2 adder stage about 20 ps at SS, at about
+  12 ps of hold at FF into them (design review, S5); the flow keeps one.
 * The specification splits the SLVT allowance by unit, but the flow does not
   assign SLVT by unit and no check fails on one unit's count; the check binds
   the block to 25%, and the release record holds the counts against the plan.
@@ -277,6 +252,13 @@ are the project's own and read the platform files where they lie.
   channel between the prediction memories, beside the framing register
   that it serves, where the other groups keep out to leave room for the
   read buses. Its effect on routing there has not been measured.
+* CI took 1,308 s on commit a20ca82, 9% over the specification's figure of
+  about 20 minutes. It ran on this slower machine and, for its first 11
+  minutes, beside release-8's own checks; `eco_function` alone took 1,286 s.
+  It has not been timed on an idle machine.
+* `make -n signoff` runs the sign-off for real: make runs a recipe line that
+  names `$(MAKE)` even under `-n`, and the target's one line starts
+  `scripts/signoff_all.sh`. To list out-of-date stages, use `make -n gds`.
 * The power-up order of the resets (interface, "Resets") is a stated limit
   on the chip, not a check: no test drives the resets in the wrong order.
 * Sign-off allows twelve bench runs, so the patched bench's
@@ -291,8 +273,9 @@ are the project's own and read the platform files where they lie.
 * Lane 0's state files still trail its ACS registers by about 21 ps at FF
   after the tree, and lane 1's by about 6 ps, with the one extra buffer on
   the ACS registers (`runs/outline_2.rst`).
-* The design is 2.0 times its planned cell count: 99,362 synthesized cells,
-  under the specification's ceiling of 100,000 by 638 (`runs/area_1.rst`).
+* The design is 2.0 times its planned cell count: 99,363 synthesized cells
+  (the ECO's copy 99,373), under the specification's ceiling of 100,000 by
+  637 (`runs/area_1.rst`).
   The lanes hold 64% of them. The cell figure stands in `signoff/pending` as
   an own row.
 * The ECO's pin-access rule reads only each pin's preferred access point,
